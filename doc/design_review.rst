@@ -1,0 +1,251 @@
+===========================
+Nailsea-RACK design review
+===========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each finding below is a failing case worked through the plan, with the
+change it led to and the test or run that covers it. Bench runs are those of
+the Nailsea-RACK specification, section Verification.
+
+Ordinary operation
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP-1
+     - Two short walks of different connections back to back in one slice
+       share one sacked-now vector. The second walk's pass 1 overwrites bits
+       before the first walk's pass 2 reads them. One connection's records are
+       then marked with the other's SACKs.
+     - serious
+     - Two vectors alternate, and a walk starts only when its vector is
+       released.
+     - walks run, pipeline model
+   * - OP-2
+     - Pass 2 can find several separate lost records in one step, and the
+       queue takes one report a cycle. Some losses are never reported.
+     - serious
+     - One report per walk, naming every newly lost slot in a 64-bit mask.
+     - walks run (alternating lost and sacked slots)
+   * - OP-3
+     - An ACK every 2 cycles holds only for round-robin traffic. Connections
+       0 to 23 in one slice give 56 Mpps, and uniform traffic with an in-order
+       queue of 4 gives 242 to 327 Mpps for 6 to 8 lanes.
+     - serious
+     - Connection ``c`` goes to slice ``c mod 8``, an 8-entry ACK queue starts
+       the oldest ACK whose connection is idle, and ``LANES`` is 8 or 16.
+     - workload run (``bench_ack_rate_mpps`` at least 298), consecutive run
+   * - OP-4
+     - With lanes indexed by window position, a head of 3 needs lane 0 to
+       read bank 3, which it is not wired to. Seven head values in eight read
+       the wrong record, or a crossbar of about 15,000 cells is needed.
+     - serious
+     - Lane ``l`` serves slots congruent to ``l`` modulo ``LANES``, and the
+       start chain enters at ``head mod LANES``.
+     - walks run (every head 0 to 63, full windows wrapping into the head's
+       group)
+   * - OP-5
+     - A retransmit rewrite arriving after a SACK of the same slot clears
+       ``sacked``, and the record is later declared lost again.
+     - serious
+     - The rewrite is a read-modify-write in the sequencer that keeps
+       ``sacked``.
+     - rewrite run
+   * - OP-6
+     - Appends read ``open`` from a state word that a walk of the same
+       connection is writing.
+     - minor
+     - ``open`` lives in flip-flops.
+     - hazards run
+   * - OP-7
+     - A SACK of the original of a spuriously retransmitted record moves the
+       RACK time and declares in-flight records lost.
+     - minor
+     - The rule for RFC 8985 section 6.2 step 2 is stated in the
+       specification.
+     - rewrite run
+
+Limits, errors and mode changes
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LM-1
+     - A connection idle for more than 2^28 ticks keeps its old RACK time, new
+       send times compare as older, and every ACK declares the whole window
+       lost for seconds.
+     - serious
+     - The RACK time has a valid bit, cleared on open and when the last
+       record retires.
+     - dsack run
+   * - LM-2
+     - ``open`` in unreset macros reads unknown after reset, and the unknown
+       reaches credit and loss outputs.
+     - serious
+     - ``open`` in flip-flops cleared by reset, and opening writes the whole
+       state word.
+     - malformed run, core_reset run, four-state simulation
+   * - LM-3
+     - With ``loss_ready`` low, reports fill every buffer and a later walk's
+       losses, already flagged, are never reported.
+     - serious
+     - A walk reserves a report entry at its start and declares nothing lost
+       without one. It never waits on ``loss_ready``.
+     - backpressure run
+   * - LM-4
+     - A core reset drops an outstanding slice read, which never completes.
+       An AXI reset clears the outstanding flag, and the next access gets the
+       old request's data.
+     - serious
+     - The outstanding flag is in the core domain, slice addresses stall in a
+       core reset, a cut-off access ends with SLVERR and stale responses are
+       dropped.
+     - core_reset run, axil_reset run
+   * - LM-5
+     - A late rewrite of slot 12 after the ring has wrapped overwrites the new
+       record in that slot.
+     - serious
+     - A rewrite applies only if the slot is outstanding and its end sequence
+       matches.
+     - rewrite run, malformed run
+   * - LM-6
+     - An append to a full ring is rejected while the ACK that would free it
+       is still queued.
+     - minor
+     - The append waits while an ACK of that connection is queued or walking.
+     - workload run, hazards run
+   * - LM-7
+     - Every DSACK raises the multiplier, not once a round.
+     - minor
+     - The round rule is stated in the specification.
+     - dsack run
+   * - LM-8
+     - Loss of lock resets only the core domain, and a fast output before
+       unlock breaks AXI timing.
+     - minor
+     - A glitch-free lock gate on the PLL output, and loss of lock also resets
+       the AXI domain.
+     - pll run
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BU-1
+     - The slice outline held about 3,000 um2 of cells. Scan flip-flops, hold
+       buffers on the macro inputs and the tree bring it to about 4,300 um2,
+       62% in 143 x 102 um.
+     - serious
+     - 155 x 111 um a slice and about 375 x 515 um for the block, set again
+       from the placed area at RTL freeze.
+     - slice placement run, floorplan check
+   * - BU-2
+     - Slice clock pins matched to the top leave about 3,600 spine-to-slice
+       bits about 67 ps short of hold at FF, about 7,200 buffers.
+     - serious
+     - The top's slice-facing registers are balanced to the slices' port
+       register arrival taken from the slice Liberty.
+     - flat timing at FF
+   * - BU-3
+     - Routing blockages on M1 to M7 over the whole PLL ring cut off the
+       PLL's own clock, reference and supplies.
+     - serious
+     - The LEF blocks the body. The ring blocks placement and every other net,
+       with openings at the PLL pins.
+     - top routing run, PLL ring and pin load script, floorplan check
+   * - BU-4
+     - Gating only lanes, queues and banks leaves about 2,100 flip-flops a
+       slice clocked, 27% idle power.
+     - serious
+     - A clock gate at each slice root woken a cycle ahead by ``wake``, and
+       valid-gated port and top buffers.
+     - idle-power script
+   * - BU-5
+     - The north pair's pins face the PLL keep-out.
+     - minor
+     - Slice pins on the southern part of the edge.
+     - floorplan check
+   * - BU-6
+     - The IR split leaves out the drop along slice M6 between the top's M7
+       straps, about 0.57%.
+     - minor
+     - The slice's check is fed where the M7 straps cross its M6 straps.
+     - slice and top IR checks
+
+Later review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R2-1
+     - The ACK, append and loss ports have no core-rate clock at the
+       boundary. The only clock output is ``clk_axil``, and an outside register
+       cannot be clocked in phase with the core.
+     - serious
+     - Open. The port budgets are stated against the core clock's mean
+       arrival and the port list is fixed, and a forwarded core clock would
+       change both. The integration notes require the neighbours to be
+       clocked from the same core clock tree.
+     - flat timing (port budgets), listed in the integration notes
+   * - R2-2
+     - After a path outage of more than 2^28 ticks (8.6 s) with records
+       outstanding, a stale RACK time makes fresh retransmissions look older
+       and in-flight records are declared lost.
+     - serious
+     - Open. The block has no time base. A sweep with a tick count is the
+       candidate fix, and the weakness is listed.
+     - dsack run (stated behaviour against the model)
+   * - R2-3
+     - An append overtakes an accepted ACK of its connection that waits in
+       the top's ACK intake for slice credit, finds the ring full and is
+       dropped.
+     - serious
+     - Fixed. The top's append intake holds an append while an
+       earlier-accepted ACK of its connection is still in the ACK intake, and
+       ACKs and appends take equal spine stages.
+     - hazards run
+   * - R2-4
+     - RFC 8985 section 6.2 step 2 needs the ACK's time or an echoed timestamp
+       to judge a delivered retransmission, and the block has neither.
+     - minor
+     - Settled in the specification, where a delivered retransmission never
+       advances the RACK time. Losses shown only by retransmissions are found
+       later, by the next original's delivery or the retransmit timer, and
+       this is listed.
+     - rewrite run
+   * - R2-5
+     - A loss found while the report queue is full is never reported if no
+       later ACK of that connection comes.
+     - serious
+     - Fixed by the per-connection rescan-pending bit and the rescan
+       operation.
+     - backpressure run

@@ -1,0 +1,146 @@
+=================================
+Nailsea-RACK integration notes
+=================================
+
+Nailsea-RACK sits between the ACK parser, the transmit engine and the
+retransmit scheduler of one 200 GbE port, with its own PLL at the north end of
+its spine. It is delivered as one hard block of about 375 x 515 um that
+contains eight copies of the hardened slice. Its ports, registers and timing
+are given in the Nailsea-RACK interface document.
+
+Clocks
+======
+
+The block makes its own 900 MHz core clock from ``ref_clk``, which must be a
+100 MHz clock with at most 30 ps transition at the PLL's ``REF`` pin. It
+enters on the north edge, just above the PLL.
+
+The ACK, append and loss ports have no core clock at the boundary. Their
+budgets are stated against the mean arrival of the block's core clock. The
+parser, the transmit engine and the retransmit scheduler must be clocked from
+the same core clock tree, with their launch and capture registers balanced to
+it. This is an open limitation (see below).
+
+The AXI4-Lite master must be clocked by ``clk_axil``, the forwarded 450 MHz
+register clock, or by a copy in phase with it at the pin. Its ports are timed
+against ``clk_axil`` at the pin. ``clk_axil`` keeps running through a core
+reset and stops while the PLL is out of lock.
+
+``test_mode`` and ``scan_en`` must be held low in func mode. In shift,
+``test_mode`` and ``scan_en`` are high and ``ref_clk`` runs at 100 MHz as the
+shift clock, with the PLL bypassed.
+
+What the neighbours provide
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Neighbour
+     - Must provide
+   * - ACK parser
+     - ACK descriptors on the core clock within the ACK input delay, from
+       logic that abuts the south edge
+   * - transmit engine
+     - appends and rewrites within the append input delay, records appended
+       in sequence order, and a rewrite only for a slot that it appended
+   * - retransmit scheduler
+     - ``loss_ready`` and the capture of ``loss_report`` within the loss
+       port budgets. It must ignore reports for connections that it has closed,
+       because reports already queued are still sent
+   * - register master
+     - AXI4-Lite on ``clk_axil`` within the register port budgets. Software
+       stops a
+       connection's traffic before closing or reopening it, and reopens every
+       connection after a core reset
+   * - reset controller
+     - ``rst_n`` and ``rst_axil_n``, asserted at any time and released at any
+       time, since both are synchronized inside
+
+Supplies and bumps
+==================
+
+``VDD`` and ``VSS`` come from bumps over the block, each on a 40 um pitch,
+landing on the block's M7 straps. ``VDDPLL`` and ``VSSPLL`` come from two
+dedicated bumps beside the PLL at core voltage. The PLL draws 4 mA from them,
+and the chip must keep them apart from the core grid up to the bumps. The
+block's 2% static drop limit is measured from the bumps, and the block uses
+all of it (0.8% inside a slice and 1.2% at the top level). The chip must
+therefore deliver the nominal voltage at the bumps.
+
+PLL keep-out
+============
+
+The PLL is a 40 x 30 um black box with a 6 um ring around it at the north end
+of the spine. No cell may be placed in the ring and no signal other than the
+PLL's own may be routed over the PLL or the ring, on any layer. That also holds
+for chip-level routing on the layers above M7. The PLL's pins leave through
+openings in the ring, the reference to the north and the clock and supplies to
+the south.
+
+Pins
+====
+
+``ref_clk`` is on the north edge. Every other port is on the south edge,
+toward the packet engines. The pins are on M5 and M7, at the positions given
+in the block's LEF. The block routes up to M7.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Contents
+   * - GDS
+     - the block with its slices merged, the PLL left as a reference to
+       ``rack_pll`` for the chip to fill with the analog team's layout
+   * - LEF
+     - the block's abstract with pins, the PLL keep-out and routing
+       blockages, and the PLL's own LEF
+   * - Liberty
+     - one file per corner, slow (SS, 0.63 V, 100 C) and fast (FF), and the
+       PLL's slow, typical and fast files
+   * - netlist
+     - the flat Verilog netlist of the block with its slices
+   * - SPEF
+     - extracted parasitics per corner, for the top and the slice
+   * - SDC
+     - one file per mode, func and shift
+   * - budgets
+     - the slice port budgets, in the Nailsea-RACK interface document
+
+The Makefile builds all of them from a clean checkout.
+
+Known limitations
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limitation
+     - Effect
+   * - no core clock at the boundary
+     - An outside register on the ACK, append or loss ports can only be
+       clocked in phase if the chip takes its clock from the block's core
+       tree. The port list and the budgets are fixed, and a forwarded core
+       clock would change both. This stays open.
+   * - stale RACK time after a long outage
+     - After a path outage of more than 2^28 ticks (8.6 s) with records
+       outstanding, fresh retransmissions look older than the stored RACK
+       time and in-flight records can be declared lost. The block has no time
+       base. A sweep with a tick count is the candidate fix.
+   * - delivered retransmissions
+     - They never advance the RACK time, because the block has neither the
+       ACK's time nor an echoed timestamp (RFC 8985 section 6.2 step 2).
+       Losses that only retransmissions would reveal are found later, by the
+       next delivered original or by the retransmit timer.
+   * - core reset
+     - Every queued ACK, append and loss report is dropped and every
+       connection is closed.
+   * - loss of lock
+     - Both domains are reset and ``clk_axil`` stops until lock returns.

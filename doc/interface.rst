@@ -1,0 +1,669 @@
+======================
+Nailsea-RACK interface
+======================
+
+This document gives what is seen at the ports and registers of ``rack_top``
+and at the ports of ``rack_slice``. The walk rules behind the outcomes are in
+the Nailsea-RACK specification.
+
+Ports of rack_top
+=================
+
+Every port is on the south edge except ``ref_clk``, which is on the north
+edge. The supplies ``VDD``, ``VSS``, ``VDDPLL`` and ``VSSPLL`` are physical
+only and are not RTL ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 8 13 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ref_clk``
+     - in
+     - 1
+     -
+     - 100 MHz PLL reference, and the shift clock in ``test_mode``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_axil_n``
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - ``ack_valid``
+     - in
+     - 1
+     - core
+     - an ACK descriptor is offered
+   * - ``ack_ready``
+     - out
+     - 1
+     - core
+     - the ACK intake takes it
+   * - ``ack_desc``
+     - in
+     - 320
+     - core
+     - ACK descriptor
+   * - ``app_valid``
+     - in
+     - 1
+     - core
+     - an append or rewrite is offered
+   * - ``app_ready``
+     - out
+     - 1
+     - core
+     - the append intake takes it
+   * - ``app_conn``
+     - in
+     - 8
+     - core
+     - connection
+   * - ``app_kind``
+     - in
+     - 1
+     - core
+     - 0 appends at the tail, 1 rewrites ``app_slot`` after a retransmission
+   * - ``app_slot``
+     - in
+     - 6
+     - core
+     - slot to rewrite, not read for an append
+   * - ``app_record``
+     - in
+     - 64
+     - core
+     - record
+   * - ``loss_valid``
+     - out
+     - 1
+     - core
+     - a loss report is offered
+   * - ``loss_ready``
+     - in
+     - 1
+     - core
+     - the retransmit scheduler takes it
+   * - ``loss_report``
+     - out
+     - 96
+     - core
+     - loss report
+   * - ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[15:0]``
+     - in, out, in
+     -
+     - AXI
+     - write address channel
+   * - ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``,
+       ``axil_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - AXI
+     - write data channel
+   * - ``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``
+     - out, in, out
+     -
+     - AXI
+     - write response channel
+   * - ``axil_arvalid``, ``axil_arready``, ``axil_araddr[15:0]``
+     - in, out, in
+     -
+     - AXI
+     - read address channel
+   * - ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]``,
+       ``axil_rresp[1:0]``
+     - out, in, out, out
+     -
+     - AXI
+     - read data channel
+   * - ``clk_axil``
+     - out
+     - 1
+     -
+     - forwarded AXI clock, 450 MHz, the clock of every ``axil_*`` port
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 bypasses the PLL, the divider and the reset synchronizers, and
+       forces every clock gate on
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - ``ref_clk``
+     - scan chains, one a slice
+
+The core clock is not a port. In func mode every edge of ``clk_axil``, rising
+or falling, follows a rising edge of the core clock. A testbench can therefore
+drive and sample the core-clock ports on both edges of ``clk_axil``.
+
+Port timing
+-----------
+
+These budgets are stated against the mean arrival of the core clock at the
+port registers, and for the AXI4-Lite port against ``clk_axil`` at its pin.
+Minimum delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - Ports
+     - Reference
+     - Input delay
+     - Output delay
+   * - ``ack_*``
+     - core clock
+     - 0.445 ns
+     - 0.445 ns
+   * - ``app_*``
+     - core clock
+     - 0.610 ns
+     - 0.610 ns
+   * - ``loss_*``
+     - core clock
+     - 0.500 ns
+     - 0.500 ns
+   * - ``axil_*``
+     - ``clk_axil``
+     - 1.000 ns
+     - 1.000 ns
+
+Handshakes
+==========
+
+The ACK, append and loss ports are valid/ready links. A transfer takes place
+on a rising core clock edge at which valid and ready are both high. Once a
+sender raises valid, it keeps valid high and the payload stable until the
+transfer. The block follows this on ``loss_valid`` and ``loss_report``.
+``ack_ready`` and ``app_ready`` never depend on
+``ack_valid`` or ``app_valid`` in the same cycle. They may fall at any time,
+for example when a slice has no credit left or while an append is held behind
+an ACK of its connection. The ACK intake is in order, and an ACK waiting for
+its slice's credit holds the ACKs behind it.
+
+The register port is an AXI4-Lite slave with these choices:
+
+* The port handles one access at a time. It takes a new address only after
+  the previous access's response has been transferred.
+* A write is taken when both ``axil_awvalid`` and ``axil_wvalid`` are high, and
+  ``axil_awready`` and ``axil_wready`` are raised together. A master may
+  present the address and the data in either order.
+* ``axil_awready`` and ``axil_arready`` may depend on the valid and the address
+  in the same cycle.
+* When a read and a write wait together, the order in which they are served is
+  free. A master that needs an order waits for the first response.
+* Address bits [1:0] are ignored.
+
+Formats
+=======
+
+Record
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - ``end_seq``
+     - sequence number after the last byte of the segment
+   * - [60:32]
+     - ``send_time``
+     - send time in 32 ns ticks, modulo 2^29
+   * - [61]
+     - ``retx``
+     - the segment has been retransmitted
+   * - [62]
+     - ``lost``
+     - declared lost
+   * - [63]
+     - ``sacked``
+     - delivered by a SACK block
+
+An append stores the record as given. A rewrite takes ``end_seq`` for its
+match and applies ``send_time``, ``retx`` and ``lost``, and its ``sacked``
+bit is not read.
+
+ACK descriptor
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - ``conn``
+     - connection 0 to 255, slice ``conn[2:0]``, local connection
+       ``conn[7:3]``
+   * - [39:8]
+     - ``cum_ack``
+     - cumulative ACK
+   * - [42:40]
+     - ``sack_count``
+     - blocks with an index below it are used, 5 to 7 use all four
+   * - [43+64i +: 32]
+     - ``left_i``
+     - left edge of SACK block ``i`` (0 to 3)
+   * - [75+64i +: 32]
+     - ``right_i``
+     - right edge of SACK block ``i``
+   * - [299]
+     - ``dsack``
+     - block 0 reports a duplicate
+   * - [319:300]
+     - reserved
+     - zero, not read by the block
+
+A SACK block covers the sequence range [``left_i``, ``right_i``).
+
+Loss report
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - ``conn``
+     - connection
+   * - [13:8]
+     - ``head``
+     - head slot after the walk's retirement
+   * - [77:14]
+     - ``mask``
+     - newly lost slots, bit 14+s for slot s
+   * - [84:78]
+     - ``count``
+     - number of newly lost records, the popcount of the mask, 1 to 64
+   * - [95:85]
+     - reserved
+     - driven 0
+
+Reports of one connection leave in the order of its walks. Reports of
+different connections may leave in any order.
+
+Registers
+=========
+
+The register port decodes a 16-bit byte address with 32-bit data. Global
+registers are answered by the top. Slice and connection registers are sent to
+their slice, one request at a time for all slices together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 16 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5241_434B
+     - constant
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 PLL lock, bit 1 core domain in reset
+   * - 0x0008
+     - ``SCRATCH``
+     - RW
+     - 0
+     - 32-bit scratch, cleared by the AXI reset, byte enables apply
+   * - 0x0100 + 16*s
+     - ``MALFORMED``
+     - RO
+     - 0
+     - bits [15:0] count the malformed inputs of slice ``s`` (0 to 7),
+       saturating at 0xFFFF, cleared by the core reset
+
+Connection ``c`` (0 to 255) has four registers at 0x1000 + 16*c, served by
+slice ``c mod 8`` in order with the connection's walks. All of them read 0 at
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 38 40
+
+   * - Offset
+     - Name
+     - Read
+     - Write
+   * - 0x0
+     - ``RING``
+     - ``open`` [31], ``count`` [22:16], ``head`` [5:0]
+     - any value closes the connection (``open``, ``count``, ``head`` and the
+       rescan-pending bit cleared)
+   * - 0x4
+     - ``REORDER``
+     - ``reo_persist`` [28:24], ``reo_mult`` [23:20], ``reo_base`` [19:0]
+     - ``reo_base`` := wdata[19:0], the rest kept, ignored on a closed
+       connection
+   * - 0x8
+     - ``SND_UNA``
+     - ``snd_una``
+     - opens the connection (see below)
+   * - 0xC
+     - ``RACK``
+     - ``rack_valid`` [31], ``round_armed`` [30], ``loss_count`` [7:0]
+     - ignored
+
+A write of ``SND_UNA`` opens the connection, whether it was open or not. The
+state word becomes ``snd_una`` = wdata, ``rack_valid`` 0, ``reo_base`` 0,
+``reo_mult`` 1, ``reo_persist`` 0, ``round_armed`` 0, ``loss_count`` 0 and
+every other field 0. ``open`` is set, ``head`` and ``count`` become 0 and the
+rescan-pending bit is cleared. ``REORDER`` then reads 0x0010_0000.
+
+Bits not listed read 0. ``REORDER``, ``SND_UNA`` and ``RACK`` read 0 while the
+connection is closed, because the state macros are not reset and would
+otherwise read as unknown after power-up. Connection and slice registers ignore ``axil_wstrb`` and
+take every write as a full word, even with no strobe set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Access
+     - Response
+     - Effect
+   * - mapped register
+     - OKAY (2'b00)
+     - as listed
+   * - write to a read-only register
+     - OKAY
+     - none
+   * - any other address, including offsets 0x4 to 0xC of a slice block
+     - DECERR (2'b11)
+     - none, read data 0
+   * - slice or connection access cut off by a core reset
+     - SLVERR (2'b10)
+     - read data 0
+
+A global register answers within a few ``clk_axil`` cycles. A slice or
+connection access has no fixed latency, because it crosses the spine and
+waits for the connection's operation in flight.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Behaviour
+   * - core reset asserted (``rst_n`` low or lock lost)
+     - ``ack_ready``, ``app_ready`` and ``loss_valid`` fall at once and stay
+       low. Everything in flight in the top and the slices is dropped, and a
+       loss report offered but not yet taken is lost. ``axil_awready`` and
+       ``axil_arready`` stay low for slice and connection addresses, global
+       registers still answer and ``STATUS`` bit 1 reads 1.
+   * - core reset ends
+     - Connections are all closed and ``MALFORMED`` reads 0. ``ack_ready``
+       and ``app_ready`` rise at most 8 core cycles after ``rst_n`` rises
+       with the PLL locked. A transfer in the first cycle with ready high is
+       taken and handled like any other. An ACK or append there finds its
+       connection closed and is malformed.
+   * - AXI reset asserted (``rst_axil_n`` low or lock lost)
+     - All ``axil_*`` ready and valid outputs are low. An access in progress is
+       abandoned without a response. Traffic on the other ports goes on.
+   * - AXI reset ends
+     - ``SCRATCH`` reads 0. The port takes an access at most 8 ``clk_axil``
+       cycles after ``rst_axil_n`` rises, and an access in the first cycle it
+       is ready is served normally.
+   * - lock lost
+     - Both resets are asserted and the core clock and ``clk_axil`` stop until
+       the PLL locks again. The resets then end as above, counted from the
+       lock.
+
+In ``test_mode`` the reset synchronizers are bypassed and each domain follows
+its reset port directly.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - append and ACK of one connection, in the same or nearby cycles
+     - The order is free. The ACK sees the record exactly when the append
+       completed before the ACK's state read. If it does not see it and its
+       ``cum_ack`` reaches into that record, the ACK is malformed as beyond
+       the last record.
+   * - append accepted after an ACK of the same connection
+     - The append reaches the slice no earlier than the ACK. An append that
+       finds the ring full therefore still sees that ACK and waits for it.
+   * - two appends of one connection
+     - Applied in the order accepted, into consecutive slots.
+   * - rewrite and walk of one connection
+     - Each is applied whole, one after the other, in sequencer order. Which
+       goes first is free when they arrive close together. A rewrite never
+       clears ``sacked``.
+   * - two ACKs of one connection back to back
+     - Walked in the order accepted. The second starts after the first's
+       record and state writes have landed and sees all of them. ACKs of other
+       connections may be walked in between.
+   * - configuration access and ACK of one connection
+     - Each is applied whole and the order is free. A read returns the state
+       between two operations of the connection. A master that needs an ACK
+       applied first must wait for its effect (for example ``RING``).
+   * - opening or closing a connection under traffic
+     - Nothing is flushed. Traffic that reaches the slice after a close is
+       malformed, and after an open it applies to the newly opened
+       connection. Loss reports already queued are still sent. Appends wait
+       while the configuration operation is in flight.
+   * - register access across a core reset
+     - A slice or connection access cut off by the reset ends with SLVERR. One
+       presented during the reset waits and is served after it. Global
+       registers are not affected.
+   * - register access across an AXI reset
+     - The access gets no response. A slice write already sent to the slice is
+       applied, one not yet sent is not. The late response of a request sent
+       before the reset is dropped, and a slice access after the reset waits
+       until it has come back. It always receives its own data.
+   * - first cycle after each reset
+     - See the table above. No port takes a transfer while the logic behind
+       it is in reset.
+   * - append that finds its ring full
+     - It waits at the head of its slice's append queue while an ACK of that
+       connection is in the slice's ACK port register, ACK queue or walking.
+       Once none is, it is malformed and dropped. Appends behind it wait, so
+       ``app_ready`` may fall.
+   * - ``loss_ready`` held low
+     - ``loss_valid`` stays high with the same report. ACKs and appends go on.
+       Once the buffers are full, walks declare nothing lost and mark their
+       connections for a rescan. After ``loss_ready`` rises, every lost record
+       is reported exactly once.
+   * - ACKs, appends or accesses of different connections
+     - Independent. Their order is free.
+
+Ports of rack_slice
+===================
+
+Every slice input and output is registered at the slice edge. All pins are on
+the spine-facing edge, on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 8 63
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous core reset, already synchronized in the top
+   * - ``test_mode``
+     - in
+     - 1
+     - forces the clock gates on in shift
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains, outputs tied 0 in the RTL and stitched after synthesis
+   * - ``wake``
+     - in
+     - 1
+     - high in the cycle before ``ack_valid``, ``app_valid`` or ``cfg_valid``
+       is high at the slice pins, and may be high at other times
+   * - ``ack_valid``
+     - in
+     - 1
+     - an ACK for this slice
+   * - ``ack_desc``
+     - in
+     - 297
+     - ACK descriptor without the slice bits and the reserved bits
+   * - ``ack_credit``
+     - out
+     - 1
+     - one pulse for each ACK queue entry freed
+   * - ``app_valid``
+     - in
+     - 1
+     - an append or rewrite for this slice
+   * - ``app_conn``
+     - in
+     - 5
+     - local connection
+   * - ``app_kind``, ``app_slot``, ``app_record``
+     - in
+     - 1, 6, 64
+     - as at the top
+   * - ``app_credit``
+     - out
+     - 1
+     - one pulse for each append queue entry freed
+   * - ``loss_valid``
+     - out
+     - 1
+     - a loss report, sent only with a loss credit in hand
+   * - ``loss_report``
+     - out
+     - 82
+     - loss report without the slice bits
+   * - ``loss_credit``
+     - in
+     - 1
+     - one pulse for each top receive-buffer entry freed
+   * - ``cfg_valid``
+     - in
+     - 1
+     - a configuration request, one cycle
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_slice_reg``
+     - in
+     - 1
+     - 1 for the slice register (``MALFORMED``), 0 for a connection register
+   * - ``cfg_conn``
+     - in
+     - 5
+     - local connection
+   * - ``cfg_reg``
+     - in
+     - 2
+     - register index, the offset divided by 4
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_resp_valid``
+     - out
+     - 1
+     - one pulse for each request, read or write
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data with the response, 0 for a write
+
+The slice's ``ack_desc`` is packed from bit 0 in this order: local connection
+[4:0], ``cum_ack`` [36:5], ``sack_count`` [39:37], ``left_i``
+[40+64i +: 32], ``right_i`` [72+64i +: 32] and ``dsack`` [296]. Its
+``loss_report`` is packed the same way: local connection [4:0], ``head``
+[10:5], ``mask`` [74:11] and ``count`` [81:75]. The top adds the slice number
+as ``conn[2:0]`` on the way out.
+
+Slice port budgets
+------------------
+
+Each hop between a spine register and a slice port register is one
+register-to-register cycle of 1.111 ns. The budgets below split that cycle
+between the two levels, against the mean arrival of the clock at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside the slice
+   * - every data input, ``wake`` and ``rst_n``
+     - 0.650 ns
+     -
+     - 0.426 ns, pin to port register
+   * - every data output
+     -
+     - 0.650 ns
+     - 0.426 ns, port register to pin
+   * - ``test_mode``
+     - static
+     -
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in shift
+     - 4.000 ns
+     - 4.000 ns
+     - 5.965 ns of the 10 ns shift period
+
+The top's side of a hop needs about 280 ps: the spine register's clock to
+output (60 ps), some 30 um of spine wire forking to both slices of the row
+(120 ps) and up to 100 ps of skew between the top's and the slice's
+registers. The slice's side needs about 100 ps for a few um of wire from the
+pin to the register placed at it, its setup time and any hold buffers. Giving
+the outside 0.650 ns of the period leaves each side roughly 350 ps to spare,
+and the slice keeps 1.111 - 0.650 - 0.035 = 0.426 ns after the setup
+uncertainty. For hold, both levels take a minimum delay of 0 ns and mend their
+own side.

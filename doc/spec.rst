@@ -1,0 +1,953 @@
+==========================
+Nailsea-RACK specification
+==========================
+
+Design
+======
+
+Nailsea-RACK keeps the SACK scoreboard of 256 TCP connections and runs RACK
+loss detection (RFC 8985) on every ACK the NIC receives. The transmit engine
+appends a 64-bit record for each segment it sends to that connection's ring of
+64 records. The parser hands us an ACK descriptor, which walks the
+connection's outstanding records twice. The first pass marks what the ACK
+delivered and finds the newest delivered send time. The second pass declares
+lost every unsacked record sent more than a reordering window before that time.
+The newly lost records of a walk leave as one 96-bit loss report toward the
+retransmit scheduler.
+
+The block is built in ASAP7 for a 900 MHz core clock from its own PLL, in two
+levels. The slice is hardened once and placed eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 18 42
+
+   * - Level
+     - Instances
+     - Estimate
+     - Contents
+   * - ``rack_slice``
+     - ``u_slice_0`` to ``u_slice_7``
+     - 27,000 cells, 19 macros
+     - 32 connections, their rings, state, walk sequencer, compare lanes and
+       loss-report queue
+   * - ``rack_top``
+     - one
+     - 14,000 cells, the PLL
+     - ACK and append intake, spine, loss merge, register port, clocking and
+       resets
+
+Connection ``c`` lives in slice ``c mod 8`` as local connection ``c div 8``.
+In bits, ``conn[2:0]`` selects the slice and ``conn[7:3]`` the local
+connection, so consecutive connection numbers land in different slices.
+
+The port formats (record, ACK descriptor, append and loss report) and the
+register map are given in the Nailsea-RACK interface document. This document
+refers to their fields by name.
+
+Records and rings
+=================
+
+Sequence numbers are 32 bits and send times are 29-bit counts of 32 ns ticks.
+Both are compared in serial-number arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Function
+     - Definition
+   * - ``seq_lt(a, b)``
+     - ``(a - b) mod 2^32``, read as a signed 32-bit number, is below zero
+   * - ``seq_leq(a, b)``
+     - the same number is at most zero
+   * - ``ts_diff(a, b)``
+     - ``(a - b) mod 2^29``, read as a signed 29-bit number
+
+Every connection has a ring of 64 slots. Three fields kept in flip-flops
+describe it: ``head`` (6 bits, the oldest outstanding slot), ``count`` (7 bits,
+0 to 64 outstanding records) and ``open``. Reset clears all three. Slot ``s``
+is outstanding when ``(s - head) mod 64 < count``, and the next append goes to
+the tail slot ``(head + count) mod 64``. A record covers the sequence range
+from its start to its own ``end_seq``, where the start of the head record is
+``snd_una`` and the start of every other record is the end of the record in
+the slot before it.
+
+Slot ``r`` of local connection ``c`` is stored in record bank ``r mod 16`` at
+address ``4*c + r div 16``. The sixteen banks are ``fakeregfile_128x64``
+two-port macros behind the ``rack_record_bank`` wrapper.
+
+The rest of a connection's state is a 138-bit word in three
+``fakeregfile_32x46`` macros (``rack_state_ram``), addressed by the local
+connection. Macro ``k`` holds bits ``[46k+45:46k]``. The macros have no reset,
+so opening a connection writes the whole word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - ``snd_una``
+     - oldest unacknowledged sequence number
+   * - [60:32]
+     - ``rack_ts``
+     - send time of the newest delivered record (RACK time)
+   * - [61]
+     - ``rack_valid``
+     - ``rack_ts`` and ``rack_end`` hold a delivered record
+   * - [93:62]
+     - ``rack_end``
+     - end sequence of that record
+   * - [113:94]
+     - ``reo_base``
+     - reordering window base in ticks, set over the register port
+   * - [117:114]
+     - ``reo_mult``
+     - window multiplier, 1 to 15
+   * - [122:118]
+     - ``reo_persist``
+     - reports left before the multiplier falls back to 1, 0 to 16
+   * - [128:123]
+     - ``round_slot``
+     - slot that ends the current DSACK round
+   * - [129]
+     - ``round_armed``
+     - a DSACK round is running
+   * - [137:130]
+     - ``loss_count``
+     - records declared lost, modulo 256
+
+Each connection also has a rescan-pending bit in flip-flops, cleared by reset
+and by opening or closing the connection. Its use is described under
+`Report reservation and rescan`_.
+
+Walking an ACK
+==============
+
+The slice's sequencer runs one operation at a time for each connection (an ACK
+walk, a rewrite, a rescan or a configuration access), while operations of
+different connections overlap in its pipeline. A walk reads the connection's
+head, count and state word, then reads the outstanding records twice.
+
+The compare lanes do the work. ``LANES`` (``L`` below) is a parameter of
+``rack_slice``, 8 by default. Lane ``l`` serves every slot congruent to ``l``
+modulo ``L``. At 8 lanes it reads only banks ``l`` and ``l+8`` and is wired
+to those two alone. A pass visits the aligned groups of ``L`` slots in ring
+order, one group a cycle, starting with the group that holds ``head``. We call
+one group a step. With ``hm = head mod L``, in step ``k`` lane ``l`` handles
+window position ``q = k*L + l - hm`` (slot ``(head - hm + k*L + l) mod 64``)
+when ``0 <= q < count``. A lane whose position lies outside the window does
+not read its bank in that step. An append may write the tail slot in the same
+cycle, and such a read would meet that write at the same address.
+
+Each record needs its start, which is the previous record's end. The start
+chain therefore enters at lane ``hm`` with ``snd_una`` and runs up the lanes.
+From the top lane it wraps to lane 0 of the next step. When the window
+reaches back into the head's group (``hm + n > 64``, as for a full window that
+does not start on a group boundary), that group is visited again in the last
+step. There the lanes below ``hm`` compare the records just before the head,
+and lane 0 takes as its start the end of the record in slot 63, carried from
+the previous step.
+
+Pass 1 compares each record against the cumulative ACK and the SACK blocks,
+sets a 64-bit sacked-now vector indexed by slot and feeds the delivered
+records into a max tree, which finds the newest of them in RACK order. Between
+the passes the connection's RACK time, ``snd_una`` and reordering window are
+brought up to date. Pass 2 reads the records again, merges the sacked-now
+vector, applies the final RACK time and reordering window, and writes each
+record whose flags changed, once. Retired records are not written. They leave
+the ring when ``head`` moves.
+
+Example
+-------
+
+Connection 9 lives in slice 1 as local connection 1. Its ``snd_una`` is 1000,
+``head`` is 5 and ``count`` is 10, which makes slots 5 to 14 outstanding. Every
+record holds 100 bytes and was sent one tick after the one before. No record
+is sacked, lost or retransmitted yet, ``rack_valid`` is 0, ``reo_base`` is 5
+ticks and ``reo_mult`` is 1. The ACK carries ``cum_ack`` = 1200, ``dsack`` = 0
+and two SACK blocks, [1400, 1600) and [1700, 1900).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 10 30 32
+
+   * - Slot
+     - Start
+     - End
+     - Sent
+     - Pass 1
+     - Pass 2
+   * - 5
+     - 1000
+     - 1100
+     - 100
+     - cumulatively acknowledged
+     - retired
+   * - 6
+     - 1100
+     - 1200
+     - 101
+     - cumulatively acknowledged
+     - retired
+   * - 7
+     - 1200
+     - 1300
+     - 102
+     - not delivered
+     - ``ts_diff`` 6 > 5, lost
+   * - 8
+     - 1300
+     - 1400
+     - 103
+     - not delivered
+     - ``ts_diff`` 5, kept
+   * - 9
+     - 1400
+     - 1500
+     - 104
+     - block 0, sacked now
+     - written sacked
+   * - 10
+     - 1500
+     - 1600
+     - 105
+     - block 0, sacked now
+     - written sacked
+   * - 11
+     - 1600
+     - 1700
+     - 106
+     - not delivered
+     - ``ts_diff`` 2, kept
+   * - 12
+     - 1700
+     - 1800
+     - 107
+     - block 1, sacked now
+     - written sacked
+   * - 13
+     - 1800
+     - 1900
+     - 108
+     - block 1, sacked now, newest delivered
+     - written sacked
+   * - 14
+     - 1900
+     - 2000
+     - 109
+     - not delivered
+     - ``ts_diff`` -1, kept
+
+Between the passes the RACK time becomes (108, 1900) and ``rack_valid`` is
+set. Two records retire, ``head`` becomes 7, ``count`` 8 and ``snd_una``
+1200. The reordering window is 5 ticks. Pass 2 declares slot 7 lost and
+writes five records (slots 7, 9, 10, 12 and 13). The loss report names
+connection 9, head 7, mask ``0x80`` and count 1, which on the top's port is
+``loss_report = 96'h0000_4000_0000_0000_0020_0709``. The connection's
+``loss_count`` goes up by one.
+
+At 8 lanes, ``hm`` is 5 and each pass takes two steps. In step 0, lanes 5 to 7
+take slots 5 to 7 and the chain starts at lane 5 with 1000. In step 1, lanes 0
+to 6 take slots 8 to 14, lane 0 starting from slot 7's end (1300), and lane 7
+(slot 15, the tail) stays idle. The walk therefore reads the banks for four
+cycles.
+
+For a full window with ``head`` = 5, each pass takes nine steps. Steps 0 to 7
+cover slots 5 to 63 as positions 0 to 58. Step 8 reads slots 0 to 7 again, and
+lanes 0 to 4 compare slots 0 to 4 (positions 59 to 63), lane 0 starting from
+the end of slot 63's record. Lanes 5 to 7 are idle in that step.
+
+Walk rules
+==========
+
+These rules define a walk exactly. The reference model and the RTL follow them
+in the order given. ``h`` and ``n`` are the connection's ``head`` and
+``count`` when the walk reads its state, and ``S`` is the state word it reads.
+Position ``q`` (0 to ``n-1``) is slot ``(h+q) mod 64``, holding record
+``rec(q)`` with end ``end(q)``. Its start is ``start(0) = S.snd_una`` and
+``start(q) = end(q-1)``.
+
+Start
+-----
+
+1. The sequencer takes the oldest queued ACK whose connection has no operation
+   in flight.
+2. If the connection is not open, the ACK is malformed.
+3. If ``seq_lt(cum_ack, S.snd_una)``, the ACK is malformed ("below
+   snd_una").
+4. The walk reserves a loss-report entry if one is free, that is if the
+   entries reserved and the entries occupied in the slice's loss-report queue
+   number fewer than 4. A walk never waits for an entry.
+
+Pass 1
+------
+
+For every position ``q``:
+
+* ``cumacked = seq_leq(end(q), cum_ack)``.
+* The used blocks are those with index below ``sack_count`` (values 5 to 7 use
+  all four), except block 0 when ``dsack`` is 1. ``sack_hit`` is true when, for
+  some used block ``i``, ``seq_leq(left_i, start(q))`` and
+  ``seq_leq(end(q), right_i)``.
+* ``delivered = cumacked or sack_hit``, and ``newly = delivered and not
+  rec(q).sacked``.
+* The sacked-now bit of the slot is ``sack_hit and not cumacked``.
+* A record with ``newly`` set and ``retx`` clear is a RACK candidate.
+
+The newest candidate is found in RACK order. Record (``t1``, ``e1``) is newer
+than (``t2``, ``e2``) when ``ts_diff(t1, t2) > 0``, or when ``t1 = t2`` and
+``seq_lt(e2, e1)``. A delivered retransmission never advances the RACK time.
+This is how we apply RFC 8985 section 6.2 step 2, because the block has
+neither the ACK's arrival time nor an echoed timestamp with which to tell a
+delivered retransmission from a delivered original.
+
+The ACK is malformed ("beyond the last record") when ``n = 0`` and
+``seq_lt(S.snd_una, cum_ack)``, or when ``n > 0`` and
+``seq_lt(end(n-1), cum_ack)``. The whole walk is then discarded. No record or
+state is written, ``head`` and ``count`` stay, and the reservation is
+released.
+
+``retired`` is the number of cumulatively acknowledged records, which form a
+prefix of the window when the transmit engine appends records in sequence
+order. Appends are not checked for that order. If it is broken the walk still
+applies these rules as written, but which records retire is not specified and
+the testbench does not rely on it.
+
+Between the passes
+------------------
+
+These updates are made in this order, and each sees the ones before it.
+
+1. ``snd_una`` becomes ``cum_ack`` if ``seq_lt(S.snd_una, cum_ack)``, and
+   stays otherwise.
+2. The new head is ``(h + retired) mod 64``, and ``count`` will be lowered by
+   ``retired``. The count is lowered as a difference at the end of the walk,
+   because appends may have raised it in the meantime. ``n - retired`` below
+   ignores those appends.
+3. If there is a candidate, the RACK time becomes the newer of the stored one
+   (only if ``rack_valid``) and the newest candidate, and ``rack_valid`` is
+   set. If ``n - retired`` is 0, ``rack_valid`` is cleared.
+4. If ``round_armed`` is set and ``round_slot`` is no longer outstanding
+   against the new head and ``n - retired``, ``round_armed`` is cleared.
+5. If ``dsack`` is 1, ``sack_count`` is at least 1 and ``round_armed`` is
+   clear, then ``reo_mult`` becomes ``min(reo_mult + 1, 15)`` and
+   ``reo_persist`` becomes 16. If also ``n - retired > 0``, ``round_armed`` is
+   set and ``round_slot`` becomes ``(h + n - 1) mod 64``, the newest record
+   the walk saw.
+6. The reordering window is ``reo_wnd = reo_base * reo_mult``, a 24-bit count
+   of ticks.
+
+Steps 4 and 5 raise the multiplier at most once a round trip, as RFC 8985
+section 6.2 step 4 asks. A DSACK block marks nothing.
+
+Pass 2
+------
+
+Pass 2 visits the same positions and skips the cumulatively acknowledged
+records. For each other record:
+
+* ``sacked_final = rec.sacked or sacked_now[slot]``.
+* ``lose = not sacked_final and not rec.lost and rack_valid and
+  ts_diff(rack_ts, rec.send_time) > reo_wnd``. The compare is signed, and a
+  record sent after the RACK time is never lost.
+* If the walk holds a reservation, a record that meets ``lose`` is written
+  with ``lost`` set and its slot is set in the mask. Without a reservation
+  nothing is declared lost and no lost bit is written. If any record met
+  ``lose``, the connection's rescan-pending bit is set.
+* A record whose sacked or lost bit changes is written exactly once, with its
+  other fields kept. A lost bit is cleared only by a rewrite.
+
+After pass 2
+------------
+
+If the mask is not empty, one loss report (connection, new head, mask and the
+mask's popcount) enters the reserved entry and ``loss_count`` goes up by the
+popcount, modulo 256. Then, if ``reo_persist`` is above 0 it goes down by one,
+and if that makes it 0, ``reo_mult`` returns to 1 (RFC 8985 section 6.2
+step 4). If the mask is empty, the reservation is released. The state word is
+written once, and ``head`` and ``count`` are updated, at the end of the walk.
+
+Appends, rewrites and configuration
+===================================
+
+An append (``app_kind`` = 0) is applied by the slice's append unit, not by the
+sequencer. If the connection is not open, the append is malformed. If
+``count`` is below 64, the record is written as given into the tail slot and
+``count`` goes up by one. The count is raised no earlier than the cycle in
+which the record is written. A walk that reads the new count therefore also
+reads the record. Appends check ``open`` and ring room in flip-flops only. A
+plain append yields the bank write port to walk write-back and rewrites. Full
+rings are handled under `Special cases`_.
+
+A rewrite (``app_kind`` = 1) records a retransmission. It is a sequencer
+operation, taken in order with the connection's walks, that reads the record
+in ``app_slot``. It is applied when the connection is open, the slot is
+outstanding and the stored ``end_seq`` equals ``app_record.end_seq``. It then
+writes ``send_time``, ``retx`` and ``lost`` from ``app_record`` and keeps the
+stored ``sacked`` and ``end_seq``. Otherwise it is malformed.
+
+Configuration accesses to connection registers also run through the
+sequencer, in order with the connection's walks. A read sees the state
+between two operations and never inside a walk. Opening a connection (a write
+of ``SND_UNA``) writes the whole state word, as listed for that register in the
+interface document, and sets ``open``, ``head`` = 0, ``count`` = 0 and clears
+the rescan-pending bit. Closing it (a write of ``RING``) clears ``open``,
+``head``, ``count`` and the pending bit, and leaves the state word as it is.
+
+When several operations could start in one cycle, the sequencer starts them in
+this priority: the configuration request, then the rewrite at the head of the
+append queue, then a rescan, then the oldest queued ACK whose connection is
+idle. Every candidate must still pass the connection interlock. Among pending
+rescans the lowest local connection goes first.
+
+Cycle counts and throughput
+===========================
+
+A pass takes ``steps = max(1, ceil((hm + n) / L))`` cycles of bank reads.
+Pass 2 reads follow pass 1 reads with no bubble, and the next walk's pass 1
+reads follow pass 2 reads with no bubble when the interlock and the sacked-now
+vectors allow it. The pass 2 compare sits as many stages behind its bank read
+as the max tree is deep, and the final RACK time is ready when pass 2 needs it.
+The table gives the steps of a pass and the bank-read cycles of a whole walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Window
+     - ``L`` = 8
+     - ``L`` = 16
+   * - full, ``head mod L`` = 0
+     - 8 steps a pass, 16 cycles
+     - 4 steps a pass, 8 cycles
+   * - full, ``head mod L`` not 0
+     - 9 steps a pass, 18 cycles
+     - 5 steps a pass, 10 cycles
+   * - ``hm + n <= L``
+     - 1 step a pass, 2 cycles
+     - 1 step a pass, 2 cycles
+
+A 200 GbE port carries at most 298 million minimum-size frames a second. At 8
+lanes one slice finishes an aligned full-window ACK every 16 cycles, so the
+eight slices take one every 2 cycles, 450 million a second at 900 MHz when ACKs
+spread evenly over the slices. With every head unaligned the figure is 400
+million. Real traffic is not evenly spread at every moment, which the 8-entry
+ACK queue with its out-of-order start absorbs. The workload run measures the
+sustained rate, which must be at least 298 million a second.
+
+Spine, queues and credits
+=========================
+
+The top's intake register sends a transfer north on the spine in cycle 0.
+Each slice row has one spine register. Row ``r`` (0 at the south) holds the
+transfer in cycle ``r+1`` and the slices of that row latch it in their port
+registers in cycle ``r+2``. The north pair latches it in cycle 5. ACKs,
+appends and configuration requests all take these stages, and loss reports,
+configuration responses and credits come south through the same number.
+Each hop is one register-to-register cycle. The ACK bus is broadcast with a
+one-hot slice valid, and every spine register feeds both slices of its row
+and the next row's register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Queue
+     - Entries
+     - Notes
+   * - top ACK intake
+     - 2
+     - skid buffer on the 320-bit port, then one credit counter a slice
+   * - top append intake
+     - 2
+     - skid buffer, one credit counter a slice
+   * - slice ACK queue
+     - 8
+     - the sequencer starts the oldest ACK whose connection is idle
+   * - slice append queue
+     - 4
+     - in order, appends and rewrites
+   * - slice loss-report queue
+     - 4
+     - entries are reserved by walks
+   * - top loss receive buffer
+     - 4 a slice
+     - round-robin merge into a 2-entry output skid buffer
+   * - sacked-now vectors
+     - 2
+     - alternate between walks
+   * - configuration requests
+     - 1
+     - one outstanding to all slices together
+
+Links to the slices are credit-based. The top spends an ACK or append credit
+for a slice when it sends, and the slice returns one credit pulse for each
+queue entry it frees. The slice spends a loss credit for each report it sends,
+and the top returns one for each receive-buffer entry it frees. A credit spent
+in cycle 0 comes back to the north pair's counter in cycle 12 at the earliest
+(5 stages up, a cycle into the queue, a cycle for the freed entry's credit
+register, 5 stages down) and to the south pair's in cycle 6.
+
+A slice can start a walk at most every 2 cycles. Over a 12-cycle round
+trip at most 6 ACKs to one slice are in use. The other 2 of its 8 ACK credits
+let the queue hold ACKs of busy connections while the sequencer still finds
+an idle one. Four append credits over 12 cycles carry one append every 3
+cycles to a single slice, 300 million a second, which is line rate even when
+every append goes to one connection. A slice sends at most one loss report a
+walk, and the merge passes at most one a cycle for all eight slices, about one
+every 8 cycles for each under even spread. Four loss credits carry one report
+every 3 cycles from a slice, and a longer burst backs up into the slice's own
+queue and then into the reservation rule.
+
+Ordering and hazards
+====================
+
+* The next operation of a connection issues its first read (state or record)
+  only in a cycle after the previous operation's record and state writes have
+  landed. Operations of different connections overlap.
+* A state-macro address is never read and written in the same cycle. The
+  macro model returns unknown data if it is.
+* Two sacked-now vectors alternate between walks. A walk starts only when its
+  vector has been released by the last pass 2 compare of the walk that used
+  it before.
+* An ACK sees exactly the records whose append completed before its state
+  read. The order between an append and an ACK that arrive on different ports
+  is free.
+* A rewrite is a read-modify-write in the sequencer and keeps the ``sacked``
+  bit. A SACK walked before the rewrite is never lost.
+* An append waits while a configuration operation of its connection is in
+  flight.
+* The top holds an append in its append intake while an earlier-accepted ACK
+  of the same connection is still in the ACK intake, not yet sent up the
+  spine. ACKs and appends take the same number of spine stages, and the ACK
+  reaches the slice no later than the append.
+
+Special cases
+=============
+
+Malformed inputs
+----------------
+
+A malformed input is dropped with no effect beyond one count in its slice's
+``MALFORMED`` counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Detected
+   * - ACK to a closed connection
+     - at walk start
+   * - ACK below ``snd_una``
+     - at walk start, nothing changes
+   * - ACK beyond the last record
+     - after pass 1, the walk is discarded
+   * - append to a closed connection
+     - by the append unit
+   * - append to a full ring
+     - by the append unit, after waiting as below
+   * - rewrite to a closed connection, a slot that is not outstanding or an
+       ``end_seq`` that differs
+     - by the sequencer, after reading the slot
+
+SACK blocks are not checked. An empty or inverted block simply matches no
+record under the pass 1 rule.
+
+Full ring
+---------
+
+An append that finds ``count`` = 64 waits at the head of the append queue
+while an ACK of that connection is in the slice's ACK port register, in the
+ACK queue or walking, because that ACK may free a slot. Once none is, the
+append is malformed and dropped. Appends behind it wait too.
+
+Report reservation and rescan
+-----------------------------
+
+A walk reserves its loss-report entry when it starts and never waits for
+``loss_ready``. Without an entry it still runs but declares nothing lost, and
+sets the connection's rescan-pending bit if a record met ``lose``. When a
+report entry is free and a pending connection has no operation in flight, the
+sequencer runs a rescan before the next queued ACK. A rescan is a walk of the
+synthetic ACK ``cum_ack = snd_una``, ``sack_count = 0``, ``dsack = 0``. It
+delivers nothing and declares the losses that the earlier walk could not. It
+clears the pending bit when it starts. With these rules every record that
+meets the loss rule is reported exactly once, unless an ACK delivers it first,
+however long ``loss_ready`` stays low.
+
+Time wrap and stale RACK time
+-----------------------------
+
+Send times wrap every 2^29 ticks (17.2 s), and ``ts_diff`` is correct for
+times less than 2^28 ticks (8.6 s) apart. The RACK time is cleared when its
+connection is opened and when the last outstanding record retires. An idle
+connection therefore never compares a new send time with an old RACK time. A
+connection whose path stays down for more than 2^28 ticks with records outstanding keeps
+its stale RACK time. Fresh retransmissions then look older than it and
+in-flight records can be declared lost. The block has no time base with which
+to age the RACK time. This is a known weakness.
+
+Because a delivered retransmission never advances the RACK time, losses that
+only retransmissions would reveal are found later, by the next delivered
+original or by the retransmit timer outside the block.
+
+Closing and opening under traffic
+---------------------------------
+
+The block does not flush a connection's traffic when it is closed or opened.
+An ACK, append or rewrite that reaches the sequencer or append unit after a
+close is malformed, and one that arrives after a reopen applies to the new
+connection. Loss reports already queued are still delivered. Software should
+stop a connection's traffic before it closes or reopens it.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 14 36
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``ref_clk``
+     - port ``ref_clk``, north edge
+     - 10 ns
+     - PLL reference, and the shift clock with the PLL bypassed
+   * - ``core_clk``
+     - PLL output ``u_pll/CLK``
+     - 1.111 ns
+     - slices, spine and top
+   * - ``axil_clk``
+     - divide-by-2 of the core root
+     - 2.222 ns
+     - register port, timed synchronously with ``core_clk``
+   * - ``axil_fwd_clk``
+     - port ``clk_axil``
+     - 2.222 ns
+     - forwarded ``axil_clk``, the reference of the AXI4-Lite port timing
+
+The PLL (``u_pll``, ``rack_pll``) runs at nine times ``REF`` once ``LOCK`` is
+high, with ``EN`` tied high. Its output goes through a glitch-free clock gate
+(``rack_clock_gate``) whose enable is ``LOCK`` synchronized on the PLL's own
+output. No fast or partial pulse reaches the core before lock. A clock mux
+(``rack_clock_mux``) selected by ``test_mode`` then picks ``ref_clk`` or the
+gated PLL clock as the core root. ``rack_clock_div`` divides the core root by
+two for ``axil_clk``. It is reset by loss of lock alone, and ``clk_axil`` keeps
+running through a core reset, and in ``test_mode`` it passes the core root
+through. The core domain exchanges data with the AXI domain only on core edges
+that coincide with a rising ``axil_clk`` edge, which the divider register
+marks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - PLL at 900 MHz, AXI at 450 MHz
+   * - shift
+     - 1
+     - 1
+     - ``ref_clk`` at 100 MHz reaches every flip-flop through the bypass mux
+       and the divider bypass, and every clock gate is forced on
+
+Capture cycles use the shift clocking with ``scan_en`` low. Their paths are
+the functional ones, timed at 1.111 ns in func. They are not a mode of
+their own.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously by a
+``rack_sync`` reset synchronizer in their own domain. All other flip-flops use
+synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset.
+In ``test_mode`` the synchronizers are bypassed and each domain takes its raw
+reset port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Domain
+     - In reset while
+     - Effect
+   * - core
+     - ``rst_n`` is low or ``LOCK`` is low
+     - Every ACK, append, rewrite, configuration request and loss report in
+       the top and the slices is dropped. Connections close, counters and
+       credits return to their reset values, and ``ack_ready``,
+       ``app_ready`` and ``loss_valid`` are held low from the moment the reset
+       is asserted. The state and record macros keep their contents, which
+       are unreachable until a connection is opened.
+   * - AXI
+     - ``rst_axil_n`` is low or ``LOCK`` is low
+     - The register port returns to idle and ``SCRATCH`` clears. The core
+       domain and its traffic are not affected. A request already sent to a
+       slice completes there and its response is dropped.
+
+A core reset alone leaves the AXI domain running. Global registers still
+answer, ``STATUS`` shows the core in reset, accesses to slice addresses wait,
+and an access cut off by the reset ends with SLVERR. An AXI reset alone leaves
+the traffic untouched. Loss of lock puts both domains in reset and stops both
+clocks at the lock gate until the PLL locks again. The interface document
+gives the cycle-level behaviour at the ports.
+
+Floorplan
+=========
+
+Slice
+-----
+
+A slice holds 4,802 um2 of macros (sixteen 8.36 x 33.6 um banks of 281 um2 and
+three 6.08 x 16.8 um state macros of 102 um2). Its cells come to about 4,300
+um2 once about 6,000 scan flip-flops at 0.36 um2, hold buffers on the macro
+inputs and the clock tree are in. At 53% utilization the core is about 17,200
+um2, which at 1.4:1 gives 155 x 111 um, long side east-west. The outline is
+set again from the placed cell area at RTL freeze.
+
+The slice is drawn as it is placed east of the spine, with every pin on its
+west edge. West slices are mirrored about the vertical axis. The banks stand
+in two rows of eight along the north and south edges, at the east end away
+from the pins, as facing pairs (bank ``b`` north and bank ``b+8`` south, pins
+toward each other) around the channel that holds lane ``b``. The two rows take
+67 um of the 111 um height, and the middle band carries the SACK broadcast
+(registered copies for each group of lanes), the max tree and the sacked-now
+vectors. The west end holds the port registers, queues, sequencer and the
+three state macros.
+
+The slice edge has 549 signal pins (427 inputs and 122 outputs), on M4 and M6,
+the horizontal layers that reach a west edge. At a 0.192 um pin pitch on each
+layer (every fourth M4 track and every third M6 track) they take about 53 um.
+They are placed on the southern 60 um of the edge, which keeps the north
+pair's pins clear of the PLL keep-out. Slice routing uses M1 to M6.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Size
+   * - slice
+     - 155 x 111 um
+   * - spine
+     - 55 um wide, between the west and east slices
+   * - rows
+     - four, row 0 at the south, with channels of at most 12 um between them
+   * - PLL with ring
+     - 40 x 30 um body and a 6 um ring, 52 x 42 um at the spine's north end
+   * - south band
+     - about 30 um below row 0 for the port-side logic
+   * - die
+     - about 375 x 515 um (2 x 155 + 55 plus margins, by 4 x 111 + 3 x 12
+       plus the south band and margins), near 1:1.4
+
+Row ``r`` holds ``u_slice_{2r}`` on the west, mirrored, and
+``u_slice_{2r+1}`` on the east. The spine holds the top's cells and the
+vertical buses, about 1,200 signals at its south end, on M5 and M7. The PLL
+body blocks M1 to M7. Its 6 um ring is a placement blockage and a routing
+blockage for every net but the PLL's own, which leave through openings at its
+pins (clock and supplies to the south, reference to the north). All ports are
+on the south edge except ``ref_clk``, which enters on the north edge above
+the PLL. The top routes to M7.
+
+Clock tree and idle power
+=========================
+
+The PLL output drives only the lock gate placed beside it, about 4 fF against
+the 12 fF that ``CLK`` may carry. The core trunk runs down the spine from the
+bypass mux with matched taps to each row's pair. All eight slices see the
+same insertion delay and cross-slice skew stays within 100 ps. The slice's
+Liberty carries its clock insertion delay. The top's slice-facing registers
+are balanced to the arrival at the slices' port registers, not at their clock
+pins, to avoid thousands of hold buffers on spine paths.
+
+Each slice has a clock gate at its root. It is open while any queue, walk,
+rescan-pending bit, loss report, credit to return or configuration access is
+pending, and it is woken by ``wake`` a cycle before a transfer reaches the
+port registers. Clock gates below it cut the lanes, queues and bank inputs.
+Only the credit counters, the wake and credit-return port registers, the
+divider and the synchronizers run free. The intake, skid and merge buffers of
+the top capture only on a valid transfer. With this, standard-cell power 1,000
+cycles after traffic stops must be at most 15% of full load.
+
+SLVT cells are held to 25% of all cells.
+
+Scan
+----
+
+Chains are stitched after synthesis. The slice has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``), tied off in its RTL. Top chain ``k``
+enters at ``scan_in[k]``, runs through a share of the top's flip-flops and
+then through slice ``k``'s chains 0 to 3, and leaves at ``scan_out[k]``. In
+shift both domains are clocked by ``ref_clk`` through the bypasses, and a chain
+may pass from one domain to the other without a lockup latch. The
+synchronizers' flip-flops (the reset synchronizers, which have an asynchronous
+clear, and the lock synchronizer on the PLL output) stay out of the chains.
+
+Power and IR drop
+=================
+
+The core grid is fed from bumps over the subsystem, VDD and VSS each on a
+40 um pitch, landing on M7 straps that run north-south. The slice's grid ends
+in M6 straps, and the top's M7 straps cross them and feed the slice there. The
+PLL's ``VDDPLL`` and ``VSSPLL`` come from two dedicated bumps beside it and
+never join the core grid.
+
+The requirement allows a 2% static drop per rail. Because the levels' drops
+add, it is shared out as 0.8% inside a slice and 1.2% at the top. At the
+nominal 0.70 V these are 5.6 mV and 8.4 mV. The slice's own check is fed at
+the points where the top's M7 straps cross its M6 straps. Its share therefore
+includes the drop along slice M6 between them. The PLL pair is checked at the
+top. With 4 mA each of its rails may have at most 2.1 ohm from bump to pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Load
+     - Each
+     - Subsystem
+   * - record bank
+     - 0.8 mW
+     - 102.4 mW (128)
+   * - state macro
+     - 0.3 mW
+     - 7.2 mW (24)
+   * - PLL on ``VDDPLL``
+     - 4 mA
+     - 2.8 mW
+
+The macro figures are assumptions rather than characterized power. IR
+results that rest on them are estimates.
+
+Cell budgets
+============
+
+The plan allows 27,000 cells a slice and 14,000 in the top. ``LANES`` is
+accepted from 6 to 16, but we build only the values that divide the sixteen
+banks, 8 and 16. Any other would need a bank-to-lane crossbar of several
+thousand cells that rotates with ``head``, and 6 or 7 lanes would miss 298
+million ACKs a second under uniform traffic. The first synthesis decides
+between 8 and 16, choosing whichever comes nearer 27,000 cells a slice, and
+the top instantiates the slice with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Plan
+     - ``LANES`` = 8
+     - ``LANES`` = 16
+   * - ``rack_slice`` cells
+     - 27,000
+     - not yet synthesized
+     - not yet synthesized
+   * - ``rack_top`` cells
+     - 14,000
+     - not yet synthesized
+     - not yet synthesized
+
+Verification
+============
+
+The testbench is self-checking against the reference model and tests the
+slices where they stand, inside ``rack_top``. Each run is selected with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - every ring kept full, a full-window ACK offered every cycle,
+       connections uniform over all 256 with one ACK in four repeating the
+       previous connection. It prints ``FIGURE ack_rate_mpps`` (ACKs accepted
+       per core cycle times 900) and gives the activity for power
+   * - ``consecutive``
+     - ACKs to consecutive connection numbers, and trains to one slice
+   * - ``walks``
+     - walks from every head value 0 to 63, full windows that wrap into the
+       head's group, back-to-back short walks of different connections in one
+       slice with different SACK patterns, alternating lost and sacked slots
+       over a full window
+   * - ``rewrite``
+     - rewrites after SACK, late rewrites after slot reuse, a SACKed original
+       after a rewrite
+   * - ``malformed``
+     - every malformed input, and ACKs and appends to unopened connections
+   * - ``backpressure``
+     - ``loss_ready`` held low for thousands of cycles under losses, each lost
+       record reported exactly once after release, rescans
+   * - ``dsack``
+     - several DSACKs within one round, persistence, send times jumping by
+       more than 2^28 ticks and across the 2^29 wrap
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic with a register read outstanding, then
+       traffic and an access in the first cycle after the reset ends
+   * - ``axil_reset``
+     - ``rst_axil_n`` alone in mid-traffic with a read outstanding, then an
+       access in the first cycle after the reset ends
+   * - ``pll``
+     - the PLL model drops ``LOCK`` in mid-traffic and locks again
+   * - ``hazards``
+     - appends and ACKs of one connection in the same cycle, an append behind
+       an ACK waiting for credit, configuration accesses and opening and
+       closing under traffic
+
+Two Murphi models, run by ``make model``, check the ring and ACK message rules
+and the slice pipeline's state read and write-back, cycle by cycle.
+
+Besides the sign-off command, the project's own scripts check what it does not
+measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Script
+     - Checks
+   * - flat timing
+     - setup and hold across both levels with extracted parasitics, every
+       mode, slow and fast corners
+   * - scan shift simulation
+     - a pattern shifted through every chain of the netlist in shift mode
+   * - four-state simulation
+     - a short run in which no control output is unknown after reset
+   * - skew
+     - at most 100 ps between the slices' port registers
+   * - SLVT share
+     - at most 25% of cells
+   * - idle power
+     - standard-cell power 1,000 cycles after the workload stops, at most 15%
+       of full load
+   * - PLL ring and pin load
+     - no cell in the ring, no foreign routing over the ring or body, at most
+       12 fF on ``CLK`` and 30 ps transition on ``REF``
+   * - channels
+     - at most 12 um between slice rows
+   * - outlines
+     - slice 1.4:1 with the long side east-west, subsystem near 1:1.4
+   * - floorplan check
+     - in CI, utilization, keep-outs, pin sides, macro orientation, chains
+       and routing layers of the placed design and the flow's settings
+
+The register files come with a typical timing view only. Timing through them
+carries a 10% derate, and the figures that rest on them are estimates.
