@@ -1,0 +1,97 @@
+# rack_pll abstract: 40 x 30 um, clock, lock, enable and supplies on the south edge, reference on the north edge
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO rack_pll
+  CLASS BLOCK ;
+  FOREIGN rack_pll 0 0 ;
+  ORIGIN 0 0 ;
+  SIZE 40.000 BY 30.000 ;
+  SYMMETRY X Y ;
+
+  PIN REF
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M5 ;
+        RECT 20.004 29.760 20.028 30.000 ;
+    END
+  END REF
+
+  PIN EN
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 17.988 0.000 18.012 0.240 ;
+    END
+  END EN
+
+  PIN CLK
+    DIRECTION OUTPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M5 ;
+        RECT 20.004 0.000 20.028 0.240 ;
+    END
+  END CLK
+
+  PIN LOCK
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.972 0.000 21.996 0.240 ;
+    END
+  END LOCK
+
+  PIN VDDPLL
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M7 ;
+        RECT 7.728 0.000 8.272 1.000 ;
+    END
+  END VDDPLL
+
+  PIN VSSPLL
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M7 ;
+        RECT 31.728 0.000 32.272 1.000 ;
+    END
+  END VSSPLL
+
+  # Every routing layer up to M7 is blocked over the body. M5 and M7 leave
+  # 0.1 um of clearance around each pin so that a wire can reach it from the
+  # nearest edge.
+  OBS
+    LAYER M1 ;
+      RECT 0.000 0.000 40.000 30.000 ;
+    LAYER M2 ;
+      RECT 0.000 0.000 40.000 30.000 ;
+    LAYER M3 ;
+      RECT 0.000 0.000 40.000 30.000 ;
+    LAYER M4 ;
+      RECT 0.000 0.000 40.000 30.000 ;
+    LAYER M5 ;
+      RECT 0.000 0.000 17.888 0.340 ;
+      RECT 18.112 0.000 19.904 0.340 ;
+      RECT 20.128 0.000 21.872 0.340 ;
+      RECT 22.096 0.000 40.000 0.340 ;
+      RECT 0.000 0.340 40.000 29.660 ;
+      RECT 0.000 29.660 19.904 30.000 ;
+      RECT 20.128 29.660 40.000 30.000 ;
+    LAYER M6 ;
+      RECT 0.000 0.000 40.000 30.000 ;
+    LAYER M7 ;
+      RECT 0.000 0.000 7.628 1.100 ;
+      RECT 8.372 0.000 31.628 1.100 ;
+      RECT 32.372 0.000 40.000 1.100 ;
+      RECT 0.000 1.100 40.000 30.000 ;
+  END
+END rack_pll
+
+END LIBRARY
