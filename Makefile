@@ -1,0 +1,180 @@
+# Nailsea-RACK: synthesis, layout stages, checks and CI
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+RTL := rtl/rack_pkg.sv $(filter-out rtl/rack_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
+STD_LIBS_SS := $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
+  $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE synth-slice floorplan-slice place-slice picture-slice equiv-slice early-slice \
+  synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top model test ci clean
+
+all: place-slice synth-top
+
+# Stage stamps: a stage is redone when the content of its inputs changes. The
+# stamp holds a hash of the inputs and is rewritten only when that hash moves,
+# so new file dates alone (a fresh checkout) redo nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,log,command): run a step into its log, with its time
+define run
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(basename $(1))): running"; start=$$(date +%s); \
+	if $(2) > $(1) 2>&1; then \
+	  echo "$(notdir $(basename $(1))): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(1); echo "$(notdir $(basename $(1))): FAILED after $$(( $$(date +%s) - start )) s, see $(1)"; exit 1; \
+	fi
+endef
+
+FORCE:
+
+# slice
+
+SLICE := $(BUILD)/rack_slice
+SLICE_SDC := constraints/rack_slice.func.sdc
+SLICE_FLOW := flow/common.tcl flow/slice_settings.tcl flow/scan.tcl $(TOOL_FILES)
+SLICE_ENV := FLOW_DESIGN=rack_slice FLOW_BUILD=$(SLICE) FLOW_SETTINGS=flow/slice_settings.tcl \
+  FLOW_SDC=$(SLICE)/synth/rack_slice.sdc
+
+synth-slice: $(SLICE)/synth/rack_slice.v
+floorplan-slice: $(SLICE)/1_floorplan.odb
+place-slice: $(SLICE)/2_place.odb
+picture-slice: $(SLICE)/reports/2_place.png
+equiv-slice: $(SLICE)/equiv/passed
+
+$(SLICE)/stamps/synth.sha256: $(RTL) $(SLICE_SDC) $(MACRO_LIBS) tools/synth.tcl $(TOOL_FILES) FORCE
+	$(stamp)
+
+$(SLICE)/synth/rack_slice.v: $(SLICE)/stamps/synth.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(SLICE_SDC) $(@D)/rack_slice.sdc
+	$(call run,$(SLICE)/logs/0_synth.log,SYNTH_TOP=rack_slice SYNTH_RTL="$(RTL)" SYNTH_SDC=$(@D)/rack_slice.sdc \
+	  SYNTH_OUT=$(@D) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_THREADS=$(THREADS) $(SYNTH_RUN))
+
+$(SLICE)/stamps/floorplan.sha256: $(SLICE)/synth/rack_slice.v flow/floorplan.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/1_floorplan.odb: $(SLICE)/stamps/floorplan.sha256
+	mkdir -p $(SLICE)/reports
+	$(call run,$(SLICE)/logs/1_floorplan.log,$(SLICE_ENV) FLOW_NETLIST=$(SLICE)/synth/rack_slice.v \
+	  $(PNR_RUN) flow/floorplan.tcl)
+
+$(SLICE)/stamps/place.sha256: $(SLICE)/1_floorplan.odb flow/place.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/2_place.odb: $(SLICE)/stamps/place.sha256
+	mkdir -p $(SLICE)/reports
+	$(call run,$(SLICE)/logs/2_place.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/1_floorplan.odb $(PNR_RUN) flow/place.tcl)
+
+$(SLICE)/2_place.def $(SLICE)/2_place.v: $(SLICE)/2_place.odb ;
+
+$(SLICE)/stamps/picture.sha256: $(SLICE)/2_place.def flow/picture.tcl FORCE
+	$(stamp)
+
+$(SLICE)/reports/2_place.png: $(SLICE)/stamps/picture.sha256
+	$(call run,$(SLICE)/logs/2_place_picture.log,PICTURE_DEF=$(SLICE)/2_place.def PICTURE_PNG=$@ \
+	  $(OPENROAD_RUN) flow/picture.tcl)
+
+# equivalence of the placed netlist, scan held off, with the RTL
+$(SLICE)/stamps/equiv.sha256: $(SLICE)/2_place.v $(RTL) tools/equiv.sh $(TOOL_FILES) FORCE
+	$(stamp)
+
+$(SLICE)/equiv/passed: $(SLICE)/stamps/equiv.sha256
+	rm -f $@
+	$(call run,$(SLICE)/logs/3_equiv.log,EQUIV_LIBS="$(STD_LIBS_SS)" EQUIV_MACRO_LIBS="$(MACRO_LIBS)" \
+	  EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out THREADS=$(THREADS) \
+	  $(EQUIV_RUN) rack_slice $(SLICE)/2_place.v $(SLICE)/synth/stages $(SLICE)/equiv $(RTL))
+	touch $@
+
+early-slice: $(SLICE)/2_place.def
+	signoff run signoff/rack_slice.toml --early $(SLICE)/2_place.def --out $(BUILD)/ci/slice-early -j $(THREADS)
+
+# top
+
+TOP := $(BUILD)/rack_top
+TOP_SDC := constraints/rack_top.func.sdc
+PLL_LIB := ip/rack_pll/rack_pll_ss.lib
+SLICE_VIEW_LIB := $(SLICE)/views/rack_slice_ss.lib
+
+# The top takes the slice's own Liberty once it is written, else a black box.
+TOP_MACRO_LIBS := $(MACRO_LIBS) $(PLL_LIB) $(wildcard $(SLICE_VIEW_LIB))
+TOP_BLACKBOXES := $(if $(wildcard $(SLICE_VIEW_LIB)),,rack_slice)
+
+synth-top: $(TOP)/synth/rack_top.v
+
+$(TOP)/stamps/synth.sha256: $(RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl $(TOOL_FILES) FORCE
+	$(stamp)
+
+$(TOP)/synth/rack_top.v: $(TOP)/stamps/synth.sha256
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(TOP_SDC) $(@D)/rack_top.sdc
+	$(call run,$(TOP)/logs/0_synth.log,SYNTH_TOP=rack_top SYNTH_RTL="$(RTL)" SYNTH_SDC=$(@D)/rack_top.sdc \
+	  SYNTH_OUT=$(@D) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	  SYNTH_THREADS=$(THREADS) $(SYNTH_RUN))
+
+early-top: $(TOP)/synth/rack_top.v
+	signoff run signoff/rack_top.toml --early $(TOP)/synth/rack_top.v --out $(BUILD)/ci/top-early -j $(THREADS)
+
+# layout stages of the top
+-include flow/top.mk
+
+# checks
+
+check-floorplan: $(SLICE)/2_place.def
+	python3 scripts/check_floorplan.py --def $(SLICE)/2_place.def --settings flow/slice_settings.tcl
+
+# The check must catch a pin on the wrong edge: this target passes only when
+# the check fails on that case, and for that reason.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/ci
+	@if python3 scripts/check_floorplan.py --def tests/cases/slice_pin_east.def \
+	    --settings flow/slice_settings.tcl --only pins > $(BUILD)/ci/check_floorplan_bad.txt 2>&1; then \
+	  cat $(BUILD)/ci/check_floorplan_bad.txt; echo "the check passed a pin on the east edge"; exit 1; \
+	fi
+	@grep "^FAIL pins" $(BUILD)/ci/check_floorplan_bad.txt
+	@echo "the check caught the pin on the east edge"
+
+signoff-slice:
+	signoff run signoff/rack_slice.toml --only lock,design,bench --out $(BUILD)/ci/slice -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/rack_top.toml --only lock,design,bench --out $(BUILD)/ci/top -j $(THREADS)
+
+# CI: each check is a make target; a check whose input failed is not run and
+# counts as failed
+CHECKS := signoff-slice signoff-top place-slice equiv-slice:place-slice early-slice:place-slice \
+  check-floorplan:place-slice check-floorplan-bad synth-top early-top:synth-top
+
+test:
+	@mkdir -p $(BUILD)/ci
+	@scripts/run_checks.sh $(BUILD)/ci/logs $(CHECKS)
+
+ci:
+	.ci/run
+
+# reference models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	model/run.sh
+endif
+
+clean:
+	rm -rf $(SLICE) $(TOP) $(BUILD)/ci

@@ -1,0 +1,134 @@
+# Slice placement: scan swap, global placement, chains, repair and legal placement
+
+source $::env(FLOW_SETTINGS)
+source flow/common.tcl
+source flow/scan.tcl
+
+set block [ord::get_db_block]
+set reports $build/reports
+
+# scan flip-flops in, before the lane registers are gathered
+scan_swap
+
+# lane registers in their channels
+# Each lane's registers are held to the channel between its two banks, down
+# to a little past the middle of the slice. Their logic follows them.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set reach [expr {round($lane_reach * $dbu)}]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master && [regexp $bank_index_regexp [$inst getName] -> index]} {
+    dict set banks $index [$inst getBBox]
+  }
+}
+set groups {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set west [dict get $banks $lane]
+  set east [dict get $banks [expr {$lane + $lanes}]]
+  set x1 [expr {[$west xMax] + round($macro_halo_x * $dbu)}]
+  set x2 [expr {[$east xMin] - round($macro_halo_x * $dbu)}]
+  if {[$west yMin] > $middle} {
+    set box [list $x1 [expr {$middle - $reach}] $x2 [$core yMax]]
+  } else {
+    set box [list $x1 [$core yMin] $x2 [expr {$middle + $reach}]]
+  }
+  set region [odb::dbRegion_create $block lane_$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  dict set groups $lane [odb::dbGroup_create $region lane_$lane]
+}
+foreach inst [$block getInsts] {
+  if {[regexp $lane_index_regexp [$inst getName] -> lane]} {
+    [dict get $groups $lane] addInst $inst
+  }
+}
+
+# a first placement, then the chains stitched by location
+global_placement -timing_driven -density $place_density
+scan_stitch
+
+# repair on placement parasitics
+# Functional constraints hold scan_en at 0, and repair leaves constant nets
+# alone. The case is lifted while the design is repaired, so that the enable
+# of some 9,000 flip-flops gets its buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# checks
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    error "[$inst getName] is not placed"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# cells, area and the SLVT share
+set cells 0
+set slvt 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+if {$slvt > $max_slvt_share * $cells} {
+  error "SLVT cells make [format %.1f [expr {100.0 * $slvt / $cells}]]% of the cells"
+}
+
+check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -verbose > $reports/2_place_setup.txt
+if {[file size $reports/2_place_setup.txt] > 0} {
+  error "constraints leave gaps, see $reports/2_place_setup.txt"
+}
+
+write_db $build/2_place.odb
+write_def $build/2_place.def
+write_verilog -remove_cells [list $tap_master] $build/2_place.v
+
+# reports: timing at SS with ideal clocks
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/2_place_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/2_place_hold_paths.txt
+
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set summary [open $reports/2_place_summary.txt w]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "macro_area_um2 %.1f" $macro_area]
+puts $summary [format "core_um %.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $summary [format "slvt_pct %.2f" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "setup_worst_slack_ps %.1f" [worst_slack -max]]
+puts $summary [format "setup_wns_ps %.1f" [expr {min(0.0, [worst_slack -max])}]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "hold_worst_slack_ps %.1f" [worst_slack -min]]
+close $summary
+
+# congestion from a global route
+global_route -allow_congestion -verbose -congestion_report_file $reports/2_place_congestion.rpt

@@ -1,0 +1,85 @@
+# rack_slice layout settings, by stage
+
+# every stage
+set corners {ss}
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# floorplan: outline
+# The core is sized from the synthesized cell area, with every flip-flop
+# counted as its scan twin, and the area that placement adds on top.
+set core_utilization 0.53
+set core_aspect 1.4
+set placement_growth 0.06
+set core_margin 1.08
+set site asap7sc7p5t
+
+# floorplan: macros
+# Banks stand in two rows, north and south, as facing pairs around the
+# channel of their lane. Lanes run round the slice in ring order, so that each
+# lane sits next to the one whose end sequence it takes: north row west to
+# east, then south row east to west.
+set bank_master fakeregfile_128x64
+set state_master fakeregfile_32x46
+set bank_index_regexp {g_bank\\?\[(\d+)\\?\]}
+set lanes 8
+set north_lanes {0 1 2 3}
+set south_lanes {7 6 5 4}
+set spine_end_width 34.0
+set state_macro_gap 0.54
+
+# Rows are cut this far around each macro. Every macro has its pins on an
+# east or west edge, where the router needs room to leave them on M4, so the
+# halo is wider east and west. The backs of the banks abut, and the north and
+# south edges meet the core edge or the middle band.
+set macro_halo_x 1.62
+set macro_halo_y 0.54
+
+# floorplan: taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# floorplan: power grid
+set rail_width 0.018
+set strap_layers {M5 M6}
+set strap_widths {0.12 0.288}
+set strap_spacings {0.072 0.096}
+set strap_pitch 5.4
+set strap_offsets {0.3 0.513}
+
+# floorplan: pins
+# Every pin is on the spine-facing (west) edge, in its southern part, so that
+# the north pair keeps clear of the PLL keep-out at the top. Buses run in this
+# order from the south corner up. The span is a share of the edge.
+set pin_edge left
+set pin_layers {M4 M6}
+set pin_span {0.02 0.5}
+set pin_groups {
+  {loss_valid loss_report*}
+  {loss_credit ack_credit app_credit}
+  {cfg_resp_valid cfg_rdata*}
+  {cfg_valid cfg_write cfg_slice_reg cfg_conn* cfg_reg* cfg_wdata*}
+  {app_valid app_kind app_conn* app_slot* app_record*}
+  {clk rst_n wake test_mode}
+  {ack_valid ack_desc*}
+  {scan_en scan_in* scan_out*}
+}
+
+# placement
+set max_slvt_share 0.25
+
+# Lane registers are held to their channel, reaching this far past the middle
+# of the slice.
+set place_density 0.62
+set lane_index_regexp {^g_lane\\?\[(\d+)\\?\]\.}
+set lane_reach 5.0
+
+# scan
+set scan_chains 4
+set scan_strips 4
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flop_pattern {DFFHQN*}
+set sync_first_stage_patterns {*.meta *stage\[0\]*}
