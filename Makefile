@@ -15,7 +15,7 @@ STD_LIBS_SS := $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
   $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth-slice floorplan-slice place-slice picture-slice equiv-slice early-slice \
+.PHONY: all FORCE synth-slice floorplan-slice place-slice views-slice picture-slice equiv-slice early-slice \
   synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top model test ci clean
 
 all: place-slice synth-top
@@ -83,6 +83,21 @@ $(SLICE)/2_place.odb: $(SLICE)/stamps/place.sha256
 
 $(SLICE)/2_place.def $(SLICE)/2_place.v: $(SLICE)/2_place.odb ;
 
+# views for the top: abstract and one Liberty a corner, each corner its own run
+SLICE_VIEWS := $(SLICE)/views
+SLICE_CORNERS := ss tt ff
+
+views-slice: $(SLICE_VIEWS)/rack_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/rack_slice_$(corner).lib)
+
+$(SLICE)/stamps/views.sha256: $(SLICE)/2_place.odb flow/slice_views.tcl $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE_VIEWS)/rack_slice_%.lib: $(SLICE)/stamps/views.sha256
+	$(call run,$(SLICE)/logs/2_views_$*.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/2_place.odb VIEW_CORNER=$* \
+	  VIEW_DIR=$(SLICE_VIEWS) $(PNR_RUN) flow/slice_views.tcl)
+
+$(SLICE_VIEWS)/rack_slice.lef: $(SLICE_VIEWS)/rack_slice_ss.lib ;
+
 $(SLICE)/stamps/picture.sha256: $(SLICE)/2_place.def flow/picture.tcl FORCE
 	$(stamp)
 
@@ -109,11 +124,7 @@ early-slice: $(SLICE)/2_place.def
 TOP := $(BUILD)/rack_top
 TOP_SDC := constraints/rack_top.func.sdc
 PLL_LIB := ip/rack_pll/rack_pll_ss.lib
-SLICE_VIEW_LIB := $(SLICE)/views/rack_slice_ss.lib
-
-# The top takes the slice's own Liberty once it is written, else a black box.
-TOP_MACRO_LIBS := $(MACRO_LIBS) $(PLL_LIB) $(wildcard $(SLICE_VIEW_LIB))
-TOP_BLACKBOXES := $(if $(wildcard $(SLICE_VIEW_LIB)),,rack_slice)
+TOP_MACRO_LIBS := $(MACRO_LIBS) $(PLL_LIB) $(SLICE_VIEWS)/rack_slice_ss.lib
 
 synth-top: $(TOP)/synth/rack_top.v
 
@@ -125,8 +136,7 @@ $(TOP)/synth/rack_top.v: $(TOP)/stamps/synth.sha256
 	mkdir -p $(@D)
 	cp $(TOP_SDC) $(@D)/rack_top.sdc
 	$(call run,$(TOP)/logs/0_synth.log,SYNTH_TOP=rack_top SYNTH_RTL="$(RTL)" SYNTH_SDC=$(@D)/rack_top.sdc \
-	  SYNTH_OUT=$(@D) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
-	  SYNTH_THREADS=$(THREADS) $(SYNTH_RUN))
+	  SYNTH_OUT=$(@D) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_THREADS=$(THREADS) $(SYNTH_RUN))
 
 early-top: $(TOP)/synth/rack_top.v
 	signoff run signoff/rack_top.toml --early $(TOP)/synth/rack_top.v --out $(BUILD)/ci/top-early -j $(THREADS)

@@ -1,0 +1,82 @@
+# Top power grid: M1 and M2 rails, M5 to M7 straps, slices tied in from M7, PLL supplies apart
+
+set pll_pattern "^[string map {. \\. [ \\[ ] \\]} [$pll getName]]\$"
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDPLL -inst_pattern $pll_pattern -pin_pattern {^VDDPLL$} -power
+add_global_connection -net VSSPLL -inst_pattern $pll_pattern -pin_pattern {^VSSPLL$} -ground
+global_connect
+
+# PLL straps: each supply pin runs straight south through its opening in the
+# ring, and the strap's south end is the bump point.
+set pll_straps {}
+foreach iterm [$pll getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  set pin_layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+  if {$pin_layer ne $pll_strap_layer} {
+    error "PLL pin [$mterm getName] is on $pin_layer, not on $pll_strap_layer"
+  }
+  lassign [box_microns [$iterm getBBox]] px0 py0 px1 py1
+  lappend pll_straps [list [$iterm getNet] [$mterm getName] \
+    [list $px0 [expr {$ry0 - $pll_strap_reach}] $px1 $py1]]
+}
+
+# The core grid is kept off the ring, the edge north of it and the PLL straps
+# by obstructions that are removed again once it is built.
+set keepouts [list [list $pll_blocked_layers [list $rx0 $ry0 $rx1 $die_uy]]]
+foreach strap $pll_straps {
+  lassign [lindex $strap 2] sx0 sy0 sx1 sy1
+  lappend keepouts [list [list $pll_strap_layer] [list [expr {$sx0 - $pll_grid_keepout}] \
+    [expr {$sy0 - $pll_grid_keepout}] [expr {$sx1 + $pll_grid_keepout}] $ry0]]
+}
+set temporary {}
+foreach keepout $keepouts {
+  lassign $keepout layers box
+  foreach layer_name $layers {
+    lappend temporary [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      {*}[lmap v $box {to_dbu $v}]]
+  }
+}
+
+# core grid
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_straps
+add_pdn_stripe -grid core -layer M6 {*}$m6_straps
+add_pdn_stripe -grid core -layer M7 {*}$m7_straps
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# Slices are fed where the M7 straps cross their M6 straps.
+define_pdn_grid -macro -cells $slice_master -name slices -voltage_domains CORE \
+  -halo [lrepeat 4 $slice_grid_halo]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+pdngen
+
+foreach obstruction $temporary {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# PLL straps and their bump points, which are the nets' pins
+foreach strap $pll_straps {
+  lassign $strap net pin_name box
+  lassign $box sx0 sy0 sx1 sy1
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer $pll_strap_layer] {*}[lmap v $box {to_dbu $v}] STRIPE
+  set bterm [odb::dbBTerm_create $net $pin_name]
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  set bump_box [list $sx0 $sy0 $sx1 [expr {$sy0 + $pll_bump_length}]]
+  odb::dbBox_create $bpin [$tech findLayer $pll_strap_layer] {*}[lmap v $bump_box {to_dbu $v}]
+  $bpin setPlacementStatus FIRM
+  puts [format "power: %s strap on %s from %.3f to %.3f um at x %.3f, bump point at y %.3f" \
+    $pin_name $pll_strap_layer $sy0 $sy1 [expr {($sx0 + $sx1) / 2}] [expr {$sy0 + $pll_bump_length / 2}]]
+}

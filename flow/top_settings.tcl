@@ -1,0 +1,101 @@
+# rack_top layout settings, by stage (lengths in um)
+
+# every stage
+set corners {ss}
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# floorplan: outline
+# The die is built around the slice outline read from its LEF, with four rows
+# of mirrored pairs either side of the spine, a channel along the south edge
+# for the intakes and the merge, and a margin at the other edges. The row gap
+# is an upper bound, taken down to the macro grid. The placed slice of
+# 169.9 x 122.0 um gives 2 * 169.9 + 55 + 2 * 5 = 405 um by
+# 30 + 4 * 122.0 + 3 * 12 + 5 = 559 um, and snapping to the grids gives a die
+# of 405.5 x 559.3 um.
+set slice_master rack_slice
+set pll_master rack_pll
+set slice_rows 4
+set spine_width 55.0
+set row_gap 12.0
+set south_channel 30.0
+set edge_margin 5.0
+set north_margin 5.0
+set core_margin 1.08
+set site asap7sc7p5t
+
+# Slice origins sit on a common multiple of the track pitches (M3 to M7), so
+# that the slices' tracks and pins line up with the top's.
+set macro_grid_x 0.576
+set macro_grid_y 0.192
+
+# floorplan: rows and taps
+# Rows are cut far enough round the slices to leave none in the gaps between
+# the rows of slices, and none in the slivers beside the PLL.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo_x 1.0
+set row_halo_y 6.6
+set row_min_width 10.0
+
+# floorplan: PLL keep-out
+set pll_ring 6.0
+set pll_opening_margin 1.0
+set pll_blocked_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# floorplan: power grid
+set rail_width 0.018
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504}
+set m7_straps {-width 0.544 -pitch 10.24 -offset 2.0}
+set slice_grid_halo 1.0
+
+# Cuts between M6 and M7 are spread to 0.08 um, because the default via arrays
+# break the V6 spacing rule of the sign-off deck.
+set v6_cut_pitch 0.08
+
+# The PLL supplies run on M7 straps of their own from the PLL pins through the
+# ring to the two PLL bumps just south of it. The core grid keeps this far off
+# them.
+set pll_strap_layer M7
+set pll_strap_reach 6.0
+set pll_bump_length 2.0
+set pll_grid_keepout 2.0
+
+# floorplan: ports
+# South ports go in this order from west to east, alternating between M5 and
+# M7, centred on the spine. ref_clk comes in from the north, straight above
+# the PLL's REF pin.
+set port_layers {M5 M7}
+set port_step 0.096
+set port_depth 0.3
+set port_groups {
+  ack_valid ack_ready ack_desc
+  app_valid app_ready app_conn app_kind app_slot app_record
+  loss_valid loss_ready loss_report
+  axil_awvalid axil_awready axil_awaddr axil_wvalid axil_wready axil_wdata axil_wstrb
+  axil_bvalid axil_bready axil_bresp
+  axil_arvalid axil_arready axil_araddr axil_rvalid axil_rready axil_rdata axil_rresp
+  clk_axil rst_n rst_axil_n test_mode scan_en scan_in scan_out
+}
+set north_ports {ref_clk}
+
+# placement
+set place_density 0.55
+
+# Cells on the PLL's clock output, and the cells that drive them or that they
+# drive, are held in a strip this deep along the south edge of the ring. The
+# clock output may carry 12 fF, and the lock synchronizer's clear must reach
+# it within the 1 ns bound from LOCK.
+set pll_side_depth 8.0
+
+# scan
+# Chain k starts at scan_in[k], runs through a share of the top's flip-flops
+# and then through slice k's own four chains, which the RTL already links.
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_flop_pattern {DFFHQN*}
+set slice_scan_in_pin {scan_in[0]}
