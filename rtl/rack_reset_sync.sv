@@ -18,7 +18,21 @@ module rack_reset_sync #(
     end
   end
 
-  // scan bypass
-  assign rst_n = test_mode ? arst_n : stage[STAGES-1];
+  // Scan bypass, built from cells so that synthesis adds no consensus term: with one, the raw
+  // reset would reach the output in functional mode and look like an unsynchronized crossing.
+  logic test_mode_n;
+
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1(arst_n),
+    .A2(test_mode),
+    .B1(stage[STAGES-1]),
+    .B2(test_mode_n),
+    .Y(rst_n)
+  );
 
 endmodule

@@ -48,6 +48,17 @@ module rack_slice
   assign scan_out = 4'b0;
 
   // ---------------------------------------------------------------------------------------
+  // Reset port register
+
+  // The reset is registered at the edge like every other input, so its spine hop is an
+  // ordinary register-to-register path and the fan-out tree starts inside the slice.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------------------
   // Root clock gate
 
   logic root_clk;
@@ -63,9 +74,13 @@ module rack_slice
   logic loss_busy;
   logic config_busy;
   logic config_request;
+  logic rescan_waiting;
 
-  assign root_enable = !rst_n || wake_q || loss_credit_q || ports_busy || ack_queue_busy || append_queue_busy
-                    || append_busy || op_valid || walk_busy || loss_busy || config_busy || config_request;
+  // A rescan-pending bit keeps the clock running: the walk that sets it may commit after the
+  // report queue has drained, and no later transfer need come to wake the slice.
+  assign root_enable = !rst_n_q || wake_q || loss_credit_q || ports_busy || ack_queue_busy || append_queue_busy
+                    || append_busy || op_valid || walk_busy || loss_busy || config_busy || config_request
+                    || rescan_waiting;
 
   rack_clock_gate u_root_gate (
     .clk(clk),
@@ -100,7 +115,7 @@ module rack_slice
   rack_slice_ports u_ports (
     .clk(root_clk),
     .free_clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .test_mode(test_mode),
     .wake(wake),
     .ack_valid(ack_valid),
@@ -158,7 +173,7 @@ module rack_slice
 
   rack_ack_queue u_ack_queue (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .test_mode(test_mode),
     .push_valid(ack_valid_q),
     .push_desc(ack_desc_q),
@@ -180,7 +195,7 @@ module rack_slice
 
   rack_append_queue u_append_queue (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .test_mode(test_mode),
     .push_valid(app_valid_q),
     .push_conn(app_conn_q),
@@ -204,6 +219,9 @@ module rack_slice
   logic [COUNT_W-1:0] ring_count [LOCAL_CONNS];
   logic [LOCAL_CONNS-1:0] ring_open;
   logic [LOCAL_CONNS-1:0] ring_pending;
+
+  assign rescan_waiting = (ring_pending != '0);
+
   logic append_write;
   logic [3:0] append_bank;
   logic [BANK_ADDR_W-1:0] append_address;
@@ -222,7 +240,7 @@ module rack_slice
 
   rack_ring_pointers u_ring_pointers (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .append_valid(append_write),
     .append_conn(append_conn),
     .retire_valid(retire_valid),
@@ -256,7 +274,7 @@ module rack_slice
 
   rack_append_unit u_append_unit (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .head_valid(app_head_valid),
     .head_conn(app_head_conn),
     .head_kind(app_head_kind),
@@ -300,7 +318,7 @@ module rack_slice
 
   rack_sequencer u_sequencer (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .test_mode(test_mode),
     .ack_offer_valid(ack_offer_valid),
     .ack_offer_desc(ack_offer_desc),
@@ -402,7 +420,7 @@ module rack_slice
     .LANES(LANES)
   ) u_walk_control (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_rescan(op_rescan),
@@ -512,7 +530,7 @@ module rack_slice
     .LANES(LANES)
   ) u_records (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .test_mode(test_mode),
     .read_address(bank_read_address),
     .read_enable(bank_read_enable),
@@ -551,7 +569,7 @@ module rack_slice
       .TREE_DEPTH(LANE_W)
     ) u_lane (
       .clk(root_clk),
-      .rst_n(rst_n),
+      .rst_n(rst_n_q),
       .test_mode(test_mode),
       .active(lanes_active),
       .bank_data(lane_banks),
@@ -591,7 +609,7 @@ module rack_slice
     .LANES(LANES)
   ) u_max_tree (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .test_mode(test_mode),
     .active(lanes_active),
     .in_valid(lane_candidate),
@@ -607,7 +625,7 @@ module rack_slice
 
   rack_loss_queue u_loss_queue (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .test_mode(test_mode),
     .reserve(loss_reserve),
     .entry_free(loss_entry_free),
@@ -622,7 +640,7 @@ module rack_slice
 
   rack_config_unit u_config_unit (
     .clk(root_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_q),
     .request_valid(cfg_valid_q),
     .request_write(cfg_write_q),
     .request_slice_reg(cfg_slice_reg_q),

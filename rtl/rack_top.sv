@@ -72,6 +72,15 @@ module rack_top
   logic axil_rise_next;
   logic axil_fall_next;
   logic pll_lock;
+  logic ack_ready_held;
+  logic app_ready_held;
+  logic loss_valid_held;
+
+  // Handshake outputs fall with the core reset itself rather than at the next edge, so that no
+  // transfer completes on the edge where the reset is first seen.
+  assign ack_ready = ack_ready_held && core_rst_n;
+  assign app_ready = app_ready_held && core_rst_n;
+  assign loss_valid = loss_valid_held && core_rst_n;
 
   // northbound stages: index r enters row r, index 4 leaves row 3
   logic [4:0][7:0]              ack_valid_n;
@@ -144,7 +153,7 @@ module rack_top
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .ack_valid(ack_valid),
-    .ack_ready(ack_ready),
+    .ack_ready(ack_ready_held),
     .ack_desc(ack_desc),
     .credit_return(ack_credit_s[0]),
     .send_valid(ack_valid_n[0]),
@@ -164,7 +173,7 @@ module rack_top
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .app_valid(app_valid),
-    .app_ready(app_ready),
+    .app_ready(app_ready_held),
     .app_conn(app_conn),
     .app_kind(app_kind),
     .app_slot(app_slot),
@@ -242,7 +251,7 @@ module rack_top
     .in_report(loss_report_s[0]),
     .credit_return(loss_credit_n[0]),
     .holds_slice(loss_holds),
-    .loss_valid(loss_valid),
+    .loss_valid(loss_valid_held),
     .loss_ready(loss_ready),
     .loss_report(loss_report)
   );
