@@ -2,9 +2,8 @@
 Nailsea-RACK design review
 ===========================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each finding below is a failing case worked through the plan, with the
-change it led to and the test or run that covers it. Bench runs are those of
+Each finding below is a failing case worked through the plan against the
+requirements, with the change it led to and the test or run that covers it. Bench runs are those of
 the Nailsea-RACK specification, section Verification.
 
 Ordinary operation
@@ -41,7 +40,8 @@ Ordinary operation
      - serious
      - Connection ``c`` goes to slice ``c mod 8``, an 8-entry ACK queue starts
        the oldest ACK whose connection is idle, and ``LANES`` is 8 or 16.
-     - workload run (``bench_ack_rate_mpps`` at least 298), consecutive run
+     - workload run (``bench_ack_rate_mpps`` at least 298, and its part with
+       consecutive connection numbers)
    * - OP-4
      - With lanes indexed by window position, a head of 3 needs lane 0 to
        read bank 3, which it is not wired to. Seven head values in eight read
@@ -160,14 +160,16 @@ Budgets
      - serious
      - 155 x 111 um a slice and about 375 x 515 um for the block, set again
        from the placed area at RTL freeze.
-     - slice placement run, floorplan check
+     - slice placement run (core 167.7 x 119.9 um, outline
+       169.9 x 122.0 um), top placement run (die 405.5 x 559.3 um),
+       floorplan check
    * - BU-2
      - Slice clock pins matched to the top leave about 3,600 spine-to-slice
        bits about 67 ps short of hold at FF, about 7,200 buffers.
      - serious
      - The top's slice-facing registers are balanced to the slices' port
        register arrival taken from the slice Liberty.
-     - flat timing at FF
+     - flat timing at FF, top routing run (hold-buffer count)
    * - BU-3
      - Routing blockages on M1 to M7 over the whole PLL ring cut off the
        PLL's own clock, reference and supplies.
@@ -181,7 +183,7 @@ Budgets
      - serious
      - A clock gate at each slice root woken a cycle ahead by ``wake``, and
        valid-gated port and top buffers.
-     - idle-power script
+     - idle-power script on the workload run
    * - BU-5
      - The north pair's pins face the PLL keep-out.
      - minor
@@ -215,7 +217,8 @@ Later review
        arrival and the port list is fixed, and a forwarded core clock would
        change both. The integration notes require the neighbours to be
        clocked from the same core clock tree.
-     - flat timing (port budgets), listed in the integration notes
+     - flat timing (port budgets), top placement run (port delays), listed
+       in the integration notes
    * - R2-2
      - After a path outage of more than 2^28 ticks (8.6 s) with records
        outstanding, a stale RACK time makes fresh retransmissions look older

@@ -4,9 +4,11 @@ Nailsea-RACK integration notes
 
 Nailsea-RACK sits between the ACK parser, the transmit engine and the
 retransmit scheduler of one 200 GbE port, with its own PLL at the north end of
-its spine. It is delivered as one hard block of about 375 x 515 um that
-contains eight copies of the hardened slice. Its ports, registers and timing
-are given in the Nailsea-RACK interface document.
+its spine. It is delivered as one hard block that contains eight copies of
+the hardened slice. Its outline is set from the placed cell area at RTL
+freeze and is given in the floorplan section of the Nailsea-RACK
+specification and in the block's LEF. Its ports, registers and timing are
+given in the Nailsea-RACK interface document.
 
 Clocks
 ======
@@ -63,8 +65,9 @@ Supplies and bumps
 
 ``VDD`` and ``VSS`` come from bumps over the block, each on a 40 um pitch,
 landing on the block's M7 straps. ``VDDPLL`` and ``VSSPLL`` come from two
-dedicated bumps beside the PLL at core voltage. The PLL draws 4 mA from them,
-and the chip must keep them apart from the core grid up to the bumps. The
+dedicated bumps just south of the PLL at core voltage. The PLL draws 4 mA
+from them, and the chip must keep them apart from the core grid up to the
+bumps. The
 block's 2% static drop limit is measured from the bumps, and the block uses
 all of it (0.8% inside a slice and 1.2% at the top level). The chip must
 therefore deliver the nominal voltage at the bumps.
@@ -78,6 +81,33 @@ PLL's own may be routed over the PLL or the ring, on any layer. That also holds
 for chip-level routing on the layers above M7. The PLL's pins leave through
 openings in the ring, the reference to the north and the clock and supplies to
 the south.
+
+PLL views
+=========
+
+We write the PLL's views ourselves from the figures in the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - LEF
+     - 40 x 30 um body with M1 to M7 blocked except at the pins. ``CLK``,
+       ``LOCK`` and ``EN`` are on M5 at the south edge, ``REF`` on M5 at the
+       north edge, and ``VDDPLL`` and ``VSSPLL`` 0.544 um wide on M7 at the
+       south edge
+   * - Liberty
+     - slow, typical and fast corners, at most 12 fF on ``CLK``
+       (``max_capacitance``) and 30 ps on ``REF`` (``max_transition``). No
+       input pin capacitance is given, because the requirements give no
+       figure. The 4 mA draw appears as leakage, 4 mA times the corner's
+       voltage
+   * - simulation model
+     - ``CLK`` at nine times ``REF``. ``LOCK`` rises after 8 ``REF`` periods
+       that match, and falls when the period changes by more than 1%, when
+       ``EN`` is low, or when the testbench asks for it
 
 Pins
 ====

@@ -197,15 +197,17 @@ its slice's credit holds the ACKs behind it.
 
 The register port is an AXI4-Lite slave with these choices:
 
-* The port handles one access at a time. It takes a new address only after
-  the previous access's response has been transferred.
-* A write is taken when both ``axil_awvalid`` and ``axil_wvalid`` are high, and
-  ``axil_awready`` and ``axil_wready`` are raised together. A master may
-  present the address and the data in either order.
-* ``axil_awready`` and ``axil_arready`` may depend on the valid and the address
-  in the same cycle.
-* When a read and a write wait together, the order in which they are served is
-  free. A master that needs an order waits for the first response.
+* ``axil_awready`` and ``axil_arready`` rise two ``clk_axil`` cycles after the
+  valid, once the registered address has been decoded. For a slice or
+  connection address they stay low while the core domain is in reset.
+* ``axil_wready`` is high while the port holds no write data, so the data may
+  come before, with or after the address.
+* The port holds at most one write and one read. It takes the next write
+  address and data only after the write response has been transferred, and
+  the next read address only after the read data has been transferred.
+* The held accesses are served one at a time. When a read and a write both
+  wait, they alternate: the kind not served last goes first, and after an AXI
+  reset the write goes first.
 * Address bits [1:0] are ignored.
 
 Formats
@@ -330,7 +332,8 @@ their slice, one request at a time for all slices together.
      - ``STATUS``
      - RO
      -
-     - bit 0 PLL lock, bit 1 core domain in reset
+     - bit 0 PLL lock, synchronized to ``clk_axil``, bit 1 core domain in
+       reset, as the register port sees it
    * - 0x0008
      - ``SCRATCH``
      - RW
@@ -340,8 +343,9 @@ their slice, one request at a time for all slices together.
      - ``MALFORMED``
      - RO
      - 0
-     - bits [15:0] count the malformed inputs of slice ``s`` (0 to 7),
-       saturating at 0xFFFF, cleared by the core reset
+     - bits [15:0] count the malformed inputs of slice ``s`` (0 to 7), up
+       to three found in one cycle, saturating at 0xFFFF, cleared by the core
+       reset
 
 Connection ``c`` (0 to 255) has four registers at 0x1000 + 16*c, served by
 slice ``c mod 8`` in order with the connection's walks. All of them read 0 at
@@ -382,8 +386,8 @@ rescan-pending bit is cleared. ``REORDER`` then reads 0x0010_0000.
 
 Bits not listed read 0. ``REORDER``, ``SND_UNA`` and ``RACK`` read 0 while the
 connection is closed, because the state macros are not reset and would
-otherwise read as unknown after power-up. Connection and slice registers ignore ``axil_wstrb`` and
-take every write as a full word, even with no strobe set.
+otherwise read as unknown after power-up. Connection and slice registers ignore
+``axil_wstrb`` and take every write as a full word, even with no strobe set.
 
 .. list-table::
    :header-rows: 1
@@ -395,15 +399,23 @@ take every write as a full word, even with no strobe set.
    * - mapped register
      - OKAY (2'b00)
      - as listed
-   * - write to a read-only register
+   * - write to ``ID`` or ``STATUS``
      - OKAY
      - none
+   * - write to ``MALFORMED`` or ``RACK``
+     - OKAY
+     - sent to the slice like any slice access and ignored there
    * - any other address, including offsets 0x4 to 0xC of a slice block
      - DECERR (2'b11)
      - none, read data 0
-   * - slice or connection access cut off by a core reset
+   * - slice or connection access whose address was taken before a core
+       reset and that starts during it
      - SLVERR (2'b10)
-     - read data 0
+     - never reaches a slice, read data 0
+   * - slice or connection access cut off by a core reset after it reached
+       the slice
+     - SLVERR
+     - may already have taken effect, read data 0
 
 A global register answers within a few ``clk_axil`` cycles. A slice or
 connection access has no fixed latency, because it crosses the spine and
@@ -454,14 +466,17 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - append and ACK of one connection, in the same or nearby cycles
+   * - append and ACK of one connection, accepted in the same cycle, or the
+       append first
      - The order is free. The ACK sees the record exactly when the append
        completed before the ACK's state read. If it does not see it and its
        ``cum_ack`` reaches into that record, the ACK is malformed as beyond
        the last record.
-   * - append accepted after an ACK of the same connection
-     - The append reaches the slice no earlier than the ACK. An append that
-       finds the ring full therefore still sees that ACK and waits for it.
+   * - append accepted in a later cycle than an ACK of the same connection
+     - The append is held in the top until the ACK has left the ACK intake,
+       and the appends behind it wait too, so ``app_ready`` may fall. The
+       append reaches the slice no earlier than the ACK. An append that finds
+       the ring full therefore still sees that ACK and waits for it.
    * - two appends of one connection
      - Applied in the order accepted, into consecutive slots.
    * - rewrite and walk of one connection
@@ -470,8 +485,14 @@ Requests that meet
        clears ``sacked``.
    * - two ACKs of one connection back to back
      - Walked in the order accepted. The second starts after the first's
-       record and state writes have landed and sees all of them. ACKs of other
+       record and state writes have landed and sees all of them, at the
+       earliest as the specification's walk pipeline gives. ACKs of other
        connections may be walked in between.
+   * - malformed ACK and later traffic of its connection
+     - An ACK to a closed connection is dropped as soon as the slice selects
+       it and returns its credit. An ACK below ``snd_una`` or beyond the last
+       record still runs every read of its walk and holds its connection as
+       long as a normal walk would, then writes nothing.
    * - configuration access and ACK of one connection
      - Each is applied whole and the order is free. A read returns the state
        between two operations of the connection. A master that needs an ACK
@@ -480,11 +501,16 @@ Requests that meet
      - Nothing is flushed. Traffic that reaches the slice after a close is
        malformed, and after an open it applies to the newly opened
        connection. Loss reports already queued are still sent. Appends wait
-       while the configuration operation is in flight.
+       while the configuration operation is in flight, and the configuration
+       operation waits for an append of its connection that the slice has
+       already begun.
    * - register access across a core reset
-     - A slice or connection access cut off by the reset ends with SLVERR. One
-       presented during the reset waits and is served after it. Global
-       registers are not affected.
+     - A slice or connection access ends with SLVERR if the reset cuts it off
+       after it reached the slice, and it may then already have taken effect.
+       It also ends with SLVERR, without reaching a slice, if its address was
+       taken before the reset and it starts during it. One presented during
+       the reset is not taken until the reset ends and is then served
+       normally. Global registers are not affected.
    * - register access across an AXI reset
      - The access gets no response. A slice write already sent to the slice is
        applied, one not yet sent is not. The late response of a request sent
@@ -509,8 +535,10 @@ Requests that meet
 Ports of rack_slice
 ===================
 
-Every slice input and output is registered at the slice edge. All pins are on
-the spine-facing edge, on M4 and M6.
+Every slice input and output is registered at the slice edge. The port
+registers of ``wake``, ``loss_credit`` and ``rst_n`` run on the free core
+clock, and every other one on the clock behind the slice's root gate. All
+pins are on the spine-facing edge, on M4 and M6.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +555,8 @@ the spine-facing edge, on M4 and M6.
    * - ``rst_n``
      - in
      - 1
-     - synchronous core reset, already synchronized in the top
+     - synchronous core reset, synchronized in the top and registered at the
+       slice edge, so the slice acts on it one cycle later
    * - ``test_mode``
      - in
      - 1
@@ -543,8 +572,9 @@ the spine-facing edge, on M4 and M6.
    * - ``wake``
      - in
      - 1
-     - high in the cycle before ``ack_valid``, ``app_valid`` or ``cfg_valid``
-       is high at the slice pins, and may be high at other times
+     - must be high in the cycle before ``ack_valid``, ``app_valid`` or
+       ``cfg_valid`` is high at the slice pins, and may be high at other
+       times
    * - ``ack_valid``
      - in
      - 1
@@ -584,7 +614,8 @@ the spine-facing edge, on M4 and M6.
    * - ``loss_credit``
      - in
      - 1
-     - one pulse for each top receive-buffer entry freed
+     - one pulse for each top receive-buffer entry freed, which also opens
+       the root clock gate
    * - ``cfg_valid``
      - in
      - 1
@@ -647,8 +678,8 @@ registers.
      - 0.426 ns, pin to port register
    * - every data output
      -
-     - 0.650 ns
-     - 0.426 ns, port register to pin
+     - 0.600 ns
+     - 0.476 ns, port register to pin
    * - ``test_mode``
      - static
      -
@@ -658,12 +689,14 @@ registers.
      - 4.000 ns
      - 5.965 ns of the 10 ns shift period
 
-The top's side of a hop needs about 280 ps: the spine register's clock to
-output (60 ps), some 30 um of spine wire forking to both slices of the row
-(120 ps) and up to 100 ps of skew between the top's and the slice's
-registers. The slice's side needs about 100 ps for a few um of wire from the
-pin to the register placed at it, its setup time and any hold buffers. Giving
-the outside 0.650 ns of the period leaves each side roughly 350 ps to spare,
-and the slice keeps 1.111 - 0.650 - 0.035 = 0.426 ns after the setup
-uncertainty. For hold, both levels take a minimum delay of 0 ns and mend their
-own side.
+Northbound, the top's side of a hop needs about 290 ps: the spine register's
+clock to output (90 ps), some 30 um of spine wire forking to both slices of
+the row (100 ps) and up to 100 ps of skew, which the top carries because its
+registers are balanced to the slices' port registers. The slice's side needs
+about 100 ps for its setup and any hold buffers in front of the port
+register. Southbound the slice needs about 110 ps from its port register to
+the pin, and the top about 250 ps for the wire, the merge logic or clock gate
+ahead of its row register, and the skew. Sharing the spare time about evenly
+in round figures gives the outside the input and output delays above, and the
+slice keeps the rest of the period after the 35 ps setup uncertainty. For
+hold, both levels take a minimum delay of 0 ns and mend their own side.

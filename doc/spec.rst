@@ -24,16 +24,16 @@ levels. The slice is hardened once and placed eight times.
 
    * - Level
      - Instances
-     - Estimate
+     - Macros
      - Contents
    * - ``rack_slice``
      - ``u_slice_0`` to ``u_slice_7``
-     - 27,000 cells, 19 macros
+     - 16 record banks, 3 state macros
      - 32 connections, their rings, state, walk sequencer, compare lanes and
        loss-report queue
    * - ``rack_top``
      - one
-     - 14,000 cells, the PLL
+     - the PLL and the eight slices
      - ACK and append intake, spine, loss merge, register port, clocking and
        resets
 
@@ -266,17 +266,22 @@ Walk rules
 
 These rules define a walk exactly. The reference model and the RTL follow them
 in the order given. ``h`` and ``n`` are the connection's ``head`` and
-``count`` when the walk reads its state, and ``S`` is the state word it reads.
-Position ``q`` (0 to ``n-1``) is slot ``(h+q) mod 64``, holding record
-``rec(q)`` with end ``end(q)``. Its start is ``start(0) = S.snd_una`` and
-``start(q) = end(q-1)``.
+``count`` as held at the clock edge where the walk leaves the operation
+register for its first read, which is also its state read, and ``S`` is the
+state word it reads. The head cannot move at that edge, because the interlock
+holds back every other operation of the connection. The count may have been
+raised by appends. Position ``q`` (0 to ``n-1``) is slot ``(h+q) mod 64``,
+holding record ``rec(q)`` with end ``end(q)``. Its start is
+``start(0) = S.snd_una`` and ``start(q) = end(q-1)``.
 
 Start
 -----
 
-1. The sequencer takes the oldest queued ACK whose connection has no operation
-   in flight.
-2. If the connection is not open, the ACK is malformed.
+1. The sequencer selects the oldest queued ACK whose connection has no
+   operation in flight.
+2. If the connection is closed, the ACK is dropped at selection. It is counted
+   as malformed, reads nothing, and its queue entry is freed, so its credit
+   returns to the top.
 3. If ``seq_lt(cum_ack, S.snd_una)``, the ACK is malformed ("below
    snd_una").
 4. The walk reserves a loss-report entry if one is free, that is if the
@@ -307,9 +312,13 @@ delivered retransmission from a delivered original.
 
 The ACK is malformed ("beyond the last record") when ``n = 0`` and
 ``seq_lt(S.snd_una, cum_ack)``, or when ``n > 0`` and
-``seq_lt(end(n-1), cum_ack)``. The whole walk is then discarded. No record or
-state is written, ``head`` and ``count`` stay, and the reservation is
-released.
+``seq_lt(end(n-1), cum_ack)``.
+
+A walk found malformed below ``snd_una`` or beyond the last record is
+discarded. It still issues every read of both passes, so it costs the cycles
+of a normal walk of that window and holds its connection as long. The discard
+only suppresses its writes: no record or state is written, no rescan-pending
+bit is set, ``head`` and ``count`` stay, and the reservation is released.
 
 ``retired`` is the number of cumulatively acknowledged records, which form a
 prefix of the window when the transmit engine appends records in sequence
@@ -358,8 +367,9 @@ records. For each other record:
   with ``lost`` set and its slot is set in the mask. Without a reservation
   nothing is declared lost and no lost bit is written. If any record met
   ``lose``, the connection's rescan-pending bit is set.
-* A record whose sacked or lost bit changes is written exactly once, with its
-  other fields kept. A lost bit is cleared only by a rewrite.
+* A record whose sacked or lost bit changes is written exactly once. The
+  write is masked to bits 63:62 (``sacked`` and ``lost``), so the other fields
+  are never written by a walk. A lost bit is cleared only by a rewrite.
 
 After pass 2
 ------------
@@ -368,27 +378,35 @@ If the mask is not empty, one loss report (connection, new head, mask and the
 mask's popcount) enters the reserved entry and ``loss_count`` goes up by the
 popcount, modulo 256. Then, if ``reo_persist`` is above 0 it goes down by one,
 and if that makes it 0, ``reo_mult`` returns to 1 (RFC 8985 section 6.2
-step 4). If the mask is empty, the reservation is released. The state word is
-written once, and ``head`` and ``count`` are updated, at the end of the walk.
+step 4). This applies to the value left by step 5 between the passes, so a
+DSACK walk that sets ``reo_persist`` to 16 and also declares losses leaves it
+at 15. If the mask is empty, the reservation is released. The state word is
+written once, and ``head`` and ``count`` are updated, when the walk commits.
 
 Appends, rewrites and configuration
 ===================================
 
 An append (``app_kind`` = 0) is applied by the slice's append unit, not by the
-sequencer. If the connection is not open, the append is malformed. If
-``count`` is below 64, the record is written as given into the tail slot and
-``count`` goes up by one. The count is raised no earlier than the cycle in
-which the record is written. A walk that reads the new count therefore also
-reads the record. Appends check ``open`` and ring room in flip-flops only. A
-plain append yields the bank write port to walk write-back and rewrites. Full
-rings are handled under `Special cases`_.
+sequencer. It takes two cycles at the head of the append queue. In the first
+the unit decides, from ``open`` and the ring room held in flip-flops. If the
+connection is not open, the append is malformed. If ``count`` is below 64, the
+record is written as given into the tail slot in the second cycle, and
+``count`` goes up by one in the same cycle. A walk that reads the new count
+therefore also reads the record. Appends and rewrites write the banks through
+one shared, registered write path, and walk write-back comes straight from the
+lanes. An append yields: its write waits while a pass 2 step or a rewrite
+holds the tail slot's bank, or a rewrite holds the shared path. Full rings are
+handled under `Special cases`_.
 
-A rewrite (``app_kind`` = 1) records a retransmission. It is a sequencer
-operation, taken in order with the connection's walks, that reads the record
-in ``app_slot``. It is applied when the connection is open, the slot is
-outstanding and the stored ``end_seq`` equals ``app_record.end_seq``. It then
-writes ``send_time``, ``retx`` and ``lost`` from ``app_record`` and keeps the
-stored ``sacked`` and ``end_seq``. Otherwise it is malformed.
+A rewrite (``app_kind`` = 1) records a retransmission. A rewrite to a closed
+connection is dropped by the append unit as malformed. Any other rewrite is
+handed to the sequencer and runs in order with the connection's walks. When
+it issues, the sequencer checks that ``app_slot`` is outstanding. If it is
+not, the rewrite is malformed and reads nothing. Otherwise the slot is read
+and its stored ``end_seq`` compared with ``app_record.end_seq``. If they
+differ, the rewrite is malformed. If they match, it writes ``send_time``,
+``retx`` and ``lost`` from ``app_record``. The write is masked to bits 61:32,
+so the stored ``sacked`` and ``end_seq`` are never written.
 
 Configuration accesses to connection registers also run through the
 sequencer, in order with the connection's walks. A read sees the state
@@ -398,21 +416,71 @@ interface document, and sets ``open``, ``head`` = 0, ``count`` = 0 and clears
 the rescan-pending bit. Closing it (a write of ``RING``) clears ``open``,
 ``head``, ``count`` and the pending bit, and leaves the state word as it is.
 
-When several operations could start in one cycle, the sequencer starts them in
-this priority: the configuration request, then the rewrite at the head of the
-append queue, then a rescan, then the oldest queued ACK whose connection is
+When several operations could start in one cycle, the sequencer selects them
+in this priority: the configuration request, then the rewrite at the head of
+the append queue, then a rescan, then the oldest queued ACK whose connection is
 idle. Every candidate must still pass the connection interlock. Among pending
-rescans the lowest local connection goes first.
+rescans the lowest local connection goes first. A configuration request is
+also not selected while an append of its connection is between its two
+cycles.
 
 Cycle counts and throughput
 ===========================
 
+Walk pipeline
+-------------
+
+Every read step of an operation passes down a fixed pipeline, one stage a
+cycle, so that each stage knows which walk, lanes and group it serves. The
+stages at 8 lanes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - S0
+     - issue: bank read address and enables, and on an operation's first step
+       also the state read
+   * - S1
+     - the macro data is registered in the lanes
+   * - S2
+     - pass 1 compare
+   * - S3 to S5
+     - max tree, three levels
+   * - S6
+     - the newest RACK time is accumulated, and pass 2 subtracts the record's
+       send time from it
+   * - S7
+     - pass 2 loss decision
+   * - S8
+     - the record write lands
+   * - S9
+     - commit: state write, ring pointers, loss report, release of the
+       sacked-now vector and of the connection interlock
+
+The state macros are written straight from the commit stage. Pass 2 data
+waits in a delay line of three registers in each lane, as deep as the max
+tree, so the first pass 2 step, which is read right after the last pass 1
+step, meets the final RACK time in S6. At 16 lanes the tree has four levels
+and the delay line four registers, and S6 to S9 each move one cycle later. At
+8 lanes:
+
+* An ACK issues its first read 2 cycles after it is latched in the slice's
+  ACK port register, when nothing holds it back.
+* A walk commits 9 cycles after its last read.
+* The next operation of the same connection issues its first read 11 cycles
+  after that last read.
+* The walk's loss report is on the slice's ``loss_valid`` pin 2 cycles after
+  the commit, when the report queue is empty and a loss credit is in hand.
+
+Issue rate
+----------
+
 A pass takes ``steps = max(1, ceil((hm + n) / L))`` cycles of bank reads.
-Pass 2 reads follow pass 1 reads with no bubble, and the next walk's pass 1
-reads follow pass 2 reads with no bubble when the interlock and the sacked-now
-vectors allow it. The pass 2 compare sits as many stages behind its bank read
-as the max tree is deep, and the final RACK time is ready when pass 2 needs it.
-The table gives the steps of a pass and the bank-read cycles of a whole walk.
+Pass 2 reads follow pass 1 reads with no bubble. The table gives the steps of
+a pass and the bank-read cycles of a whole walk.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +499,27 @@ The table gives the steps of a pass and the bank-read cycles of a whole walk.
      - 1 step a pass, 2 cycles
      - 1 step a pass, 2 cycles
 
+The next walk's reads follow with no bubble only when two rules allow it.
+The operation register holds a walk until its last pass 1 compare (S2), so a
+walk of 1 or 2 steps a pass leaves up to 2 idle issue cycles behind it, and a
+longer walk leaves none. A walk also needs its sacked-now vector, which is
+released at the commit of the walk that used it before. A third walk
+therefore waits for the first one's commit. Back to back, walks of different
+connections in one slice start at these rates:
+
+* At 8 lanes full windows follow each other every 16 read cycles, or 18 when
+  the head is not on a group boundary, and the vector release costs nothing.
+* At 16 lanes full windows run about one every 9 cycles instead of 8.
+* Short walks run about one every 5.5 cycles at 8 lanes.
+
 A 200 GbE port carries at most 298 million minimum-size frames a second. At 8
 lanes one slice finishes an aligned full-window ACK every 16 cycles, so the
 eight slices take one every 2 cycles, 450 million a second at 900 MHz when ACKs
 spread evenly over the slices. With every head unaligned the figure is 400
 million. Real traffic is not evenly spread at every moment, which the 8-entry
-ACK queue with its out-of-order start absorbs. The workload run measures the
-sustained rate, which must be at least 298 million a second.
+ACK queue with its out-of-order start absorbs. The sustained rate must reach
+the line rate. The workload run measures 329.7 million a second under its
+uniform traffic and 386.1 million with consecutive connection numbers.
 
 Spine, queues and credits
 =========================
@@ -492,39 +574,46 @@ in cycle 0 comes back to the north pair's counter in cycle 12 at the earliest
 (5 stages up, a cycle into the queue, a cycle for the freed entry's credit
 register, 5 stages down) and to the south pair's in cycle 6.
 
-A slice can start a walk at most every 2 cycles. Over a 12-cycle round
-trip at most 6 ACKs to one slice are in use. The other 2 of its 8 ACK credits
-let the queue hold ACKs of busy connections while the sequencer still finds
-an idle one. Four append credits over 12 cycles carry one append every 3
-cycles to a single slice, 300 million a second, which is line rate even when
-every append goes to one connection. A slice sends at most one loss report a
-walk, and the merge passes at most one a cycle for all eight slices, about one
-every 8 cycles for each under even spread. Four loss credits carry one report
-every 3 cycles from a slice, and a longer burst backs up into the slice's own
-queue and then into the reservation rule.
+At the short-walk rate given above, a 12-cycle credit round trip ties up only
+about 3 of a slice's 8 ACK credits. The others let the queue hold ACKs of busy
+connections while the sequencer still finds an idle one. Four append credits
+over 12 cycles carry one append every 3 cycles to a single slice, 300 million a
+second, which is line rate even when every append goes to one connection. A
+slice sends at most one loss report a walk, and the merge passes at most one a
+cycle for all eight slices, about one every 8 cycles for each under even
+spread. Four loss credits carry one report every 3 cycles from a slice, and a
+longer burst backs up into the slice's own queue and then into the reservation
+rule.
 
 Ordering and hazards
 ====================
 
-* The next operation of a connection issues its first read (state or record)
-  only in a cycle after the previous operation's record and state writes have
-  landed. Operations of different connections overlap.
+* The interlock of a connection is released on the edge where its
+  operation's state write lands (S9), after the record writes (S8). The next
+  operation of the connection is selected after that edge, so its first read
+  (state or record) comes in a later cycle. Operations of different
+  connections overlap.
 * A state-macro address is never read and written in the same cycle. The
   macro model returns unknown data if it is.
 * Two sacked-now vectors alternate between walks. A walk starts only when its
-  vector has been released by the last pass 2 compare of the walk that used
-  it before.
+  vector has been released by the commit (S9) of the walk that used it
+  before.
 * An ACK sees exactly the records whose append completed before its state
-  read. The order between an append and an ACK that arrive on different ports
-  is free.
-* A rewrite is a read-modify-write in the sequencer and keeps the ``sacked``
-  bit. A SACK walked before the rewrite is never lost.
+  read. An append whose record and count land on the edge where the ACK
+  leaves the operation register, or later, is not seen. The order between an
+  append and an ACK that arrive on different ports is free.
+* A rewrite reads the slot only to compare ``end_seq`` and writes under a
+  mask, so it keeps the ``sacked`` bit. A SACK walked before the rewrite is
+  never lost.
 * An append waits while a configuration operation of its connection is in
-  flight.
-* The top holds an append in its append intake while an earlier-accepted ACK
-  of the same connection is still in the ACK intake, not yet sent up the
-  spine. ACKs and appends take the same number of spine stages, and the ACK
-  reaches the slice no later than the append.
+  flight, and a configuration request waits while an append of its connection
+  is between its decide and write cycles.
+* The top holds an append in its append intake while an ACK of the same
+  connection accepted in an earlier cycle is still in the ACK intake, not yet
+  sent up the spine. A held append also holds the appends behind it. ACKs and
+  appends take the same number of spine stages, and the ACK reaches the slice
+  no later than the append. An ACK and an append accepted in the same cycle
+  are not ordered.
 
 Special cases
 =============
@@ -533,7 +622,8 @@ Malformed inputs
 ----------------
 
 A malformed input is dropped with no effect beyond one count in its slice's
-``MALFORMED`` counter.
+``MALFORMED`` counter. The append unit, the sequencer's selection and the
+commit of a walk or rewrite can each count one in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -542,17 +632,20 @@ A malformed input is dropped with no effect beyond one count in its slice's
    * - Input
      - Detected
    * - ACK to a closed connection
-     - at walk start
+     - at selection, before any read
    * - ACK below ``snd_una``
-     - at walk start, nothing changes
+     - after the state read, the walk is discarded
    * - ACK beyond the last record
      - after pass 1, the walk is discarded
    * - append to a closed connection
      - by the append unit
    * - append to a full ring
      - by the append unit, after waiting as below
-   * - rewrite to a closed connection, a slot that is not outstanding or an
-       ``end_seq`` that differs
+   * - rewrite to a closed connection
+     - by the append unit
+   * - rewrite of a slot that is not outstanding
+     - by the sequencer when it issues, without a bank read
+   * - rewrite whose ``end_seq`` differs
      - by the sequencer, after reading the slot
 
 SACK blocks are not checked. An empty or inverted block simply matches no
@@ -583,14 +676,14 @@ however long ``loss_ready`` stays low.
 Time wrap and stale RACK time
 -----------------------------
 
-Send times wrap every 2^29 ticks (17.2 s), and ``ts_diff`` is correct for
-times less than 2^28 ticks (8.6 s) apart. The RACK time is cleared when its
+Send times wrap every 2^29 ticks (17.2 s), and ``ts_diff`` is correct for times
+less than 2^28 ticks (8.6 s) apart. The RACK time is cleared when its
 connection is opened and when the last outstanding record retires. An idle
 connection therefore never compares a new send time with an old RACK time. A
-connection whose path stays down for more than 2^28 ticks with records outstanding keeps
-its stale RACK time. Fresh retransmissions then look older than it and
-in-flight records can be declared lost. The block has no time base with which
-to age the RACK time. This is a known weakness.
+connection whose path stays down for more than 2^28 ticks with records
+outstanding keeps its stale RACK time. Fresh retransmissions then look older
+than it and in-flight records can be declared lost. The block has no time base
+with which to age the RACK time. This is a known weakness.
 
 Because a delivered retransmission never advances the RACK time, losses that
 only retransmissions would reveal are found later, by the next delivered
@@ -635,15 +728,21 @@ Clocks, modes and resets
 
 The PLL (``u_pll``, ``rack_pll``) runs at nine times ``REF`` once ``LOCK`` is
 high, with ``EN`` tied high. Its output goes through a glitch-free clock gate
-(``rack_clock_gate``) whose enable is ``LOCK`` synchronized on the PLL's own
-output. No fast or partial pulse reaches the core before lock. A clock mux
-(``rack_clock_mux``) selected by ``test_mode`` then picks ``ref_clk`` or the
-gated PLL clock as the core root. ``rack_clock_div`` divides the core root by
-two for ``axil_clk``. It is reset by loss of lock alone, and ``clk_axil`` keeps
-running through a core reset, and in ``test_mode`` it passes the core root
-through. The core domain exchanges data with the AXI domain only on core edges
-that coincide with a rising ``axil_clk`` edge, which the divider register
-marks.
+(``rack_clock_gate``) whose enable is ``LOCK`` synchronized by two flip-flops
+on the raw PLL clock. The gate opens two PLL cycles after ``LOCK`` rises and
+closes as soon as it falls, so no fast or partial pulse reaches the core
+before lock. A clock mux (``rack_clock_mux``) selected by ``test_mode`` then
+picks ``ref_clk`` or the gated PLL clock as the core root. ``rack_clock_div``
+divides the core root by two for ``axil_clk``. It is reset by loss of lock
+alone, so ``clk_axil`` keeps running through a core reset, and in
+``test_mode`` it passes the core root through.
+
+The divider register marks which core edges coincide with a rising
+``axil_clk`` edge. The core side takes what the AXI side sends on those shared
+edges, and writes what the AXI side reads on the core edge between two rising
+``axil_clk`` edges. No register is therefore sampled on the edge at which it
+changes. Both directions are timed as single-cycle core paths, with no
+multicycle exception.
 
 .. list-table::
    :header-rows: 1
@@ -671,10 +770,13 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously by a
-``rack_sync`` reset synchronizer in their own domain. All other flip-flops use
-synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset.
-In ``test_mode`` the synchronizers are bypassed and each domain takes its raw
-reset port.
+``rack_reset_sync`` synchronizer in their own domain. The AXI one has two
+stages. The core one has three, so that even the shortest core reset lasts over
+a rising ``axil_clk`` edge and the register port sees it. Each slice registers
+the core reset once more at its edge, like every other input. Outside the
+synchronizers every flip-flop uses synchronous reset, because ASAP7 scan
+flip-flops have no asynchronous reset. In ``test_mode`` the synchronizers are
+bypassed and each domain takes its raw reset port.
 
 .. list-table::
    :header-rows: 1
@@ -710,67 +812,105 @@ Floorplan
 Slice
 -----
 
-A slice holds 4,802 um2 of macros (sixteen 8.36 x 33.6 um banks of 281 um2 and
-three 6.08 x 16.8 um state macros of 102 um2). Its cells come to about 4,300
-um2 once about 6,000 scan flip-flops at 0.36 um2, hold buffers on the macro
-inputs and the clock tree are in. At 53% utilization the core is about 17,200
-um2, which at 1.4:1 gives 155 x 111 um, long side east-west. The outline is
-set again from the placed cell area at RTL freeze.
+A slice holds 4,801 um2 of macros: sixteen 8.36 x 33.6 um banks and three
+6.08 x 16.8 um state macros. The plan put its cells at about 4,300 um2 once
+about 6,000 scan flip-flops at 0.36 um2, hold buffers on the macro inputs and
+the clock tree were in. At 53% utilization that gave a core of about 17,200
+um2, 155 x 111 um at 1.4:1 with the long side east-west.
+
+The outline is set from the cell area at RTL freeze. The floorplan takes the
+synthesized cell area with every flip-flop counted as its scan twin (5,515 um2
+for the first netlist), adds 6% for the buffers that placement adds and then
+the macros, and divides by that utilization. At 1.4:1, rounded up to the
+site width and to pairs of rows, this gives a core of 167.7 x 119.9 um, and
+with a 1.08 um margin on every side an outline of 169.9 x 122.0 um. The
+outline grew over the plan because the RTL has about 20% more cells than the
+estimate. Most of them are flip-flops that the plan itself fixes (the 8-deep
+queue of 297-bit ACK descriptors, the pipeline and the delay lines), and an
+inverter for each flip-flop, because the ASAP7 scan flip-flops have only an
+inverted output. At placement the cells came to 5,802 um2. The other placed
+figures are given under `Cell budgets`_.
 
 The slice is drawn as it is placed east of the spine, with every pin on its
-west edge. West slices are mirrored about the vertical axis. The banks stand
-in two rows of eight along the north and south edges, at the east end away
-from the pins, as facing pairs (bank ``b`` north and bank ``b+8`` south, pins
-toward each other) around the channel that holds lane ``b``. The two rows take
-67 um of the 111 um height, and the middle band carries the SACK broadcast
-(registered copies for each group of lanes), the max tree and the sacked-now
-vectors. The west end holds the port registers, queues, sequencer and the
-three state macros.
+west edge. West slices are mirrored about the vertical axis. A 34 um band at
+the west end holds the port registers, queues, sequencer and walk control,
+with the three state macros stacked in its north corner above the pins, their
+pins facing east. East of that band the banks stand in two rows along the
+north and south edges, four pairs to a row. Bank ``b`` stands west and bank
+``b+8`` east of a 16.7 um channel that holds lane ``b``, both with their pins
+facing into it, and neighbouring pairs stand back to back. The north row holds
+lanes 0 to 3 from west to east and the south row lanes 4 to 7 from east to
+west. The lanes therefore run round the slice in ring order, and each lane
+sits next to the one whose end sequence it takes. Each lane's registers are
+held to its channel, reaching 5 um past the middle of the slice. The two rows
+take 67 um of the core height, and the rest of the logic is placed freely in
+the middle and west bands.
 
 The slice edge has 549 signal pins (427 inputs and 122 outputs), on M4 and M6,
-the horizontal layers that reach a west edge. At a 0.192 um pin pitch on each
-layer (every fourth M4 track and every third M6 track) they take about 53 um.
-They are placed on the southern 60 um of the edge, which keeps the north
-pair's pins clear of the PLL keep-out. Slice routing uses M1 to M6.
+the horizontal layers that reach a west edge. They alternate between the two
+layers in bus order and are spread evenly from 2% to 50% of the core height,
+about 0.21 um apart on each layer, where every fourth M4 track and every third
+M6 track would allow 0.192 um. Keeping them in the southern half keeps the
+north pair's pins clear of the PLL keep-out. Slice routing uses M1 to M6.
 
 Top
 ---
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 20 32 48
 
    * - Item
-     - Size
+     - Plan
+     - At placement
    * - slice
-     - 155 x 111 um
+     - as derived above
+     - the outline derived above, placed as its abstract
    * - spine
-     - 55 um wide, between the west and east slices
+     - 55 um wide
+     - 55.3 um wide, between the west and east slices
    * - rows
-     - four, row 0 at the south, with channels of at most 12 um between them
+     - four, channels of at most 12 um
+     - four, row 0 at the south, one every 134.0 um, so the channels are
+       11.98 um
    * - PLL with ring
-     - 40 x 30 um body and a 6 um ring, 52 x 42 um at the spine's north end
+     - 40 x 30 um body and a 6 um ring, 52 x 42 um
+     - as planned, at the spine's north end beside row 3, the ring flush with
+       the row's north edge
    * - south band
-     - about 30 um below row 0 for the port-side logic
+     - about 30 um
+     - 30 um below row 0 for the intakes and the merge
+   * - margins
+     -
+     - 5 um at the west, east and north edges
    * - die
-     - about 375 x 515 um (2 x 155 + 55 plus margins, by 4 x 111 + 3 x 12
-       plus the south band and margins), near 1:1.4
+     - about 375 x 515 um
+     - 405.5 x 559.3 um
 
-Row ``r`` holds ``u_slice_{2r}`` on the west, mirrored, and
-``u_slice_{2r+1}`` on the east. The spine holds the top's cells and the
-vertical buses, about 1,200 signals at its south end, on M5 and M7. The PLL
-body blocks M1 to M7. Its 6 um ring is a placement blockage and a routing
-blockage for every net but the PLL's own, which leave through openings at its
-pins (clock and supplies to the south, reference to the north). All ports are
-on the south edge except ``ref_clk``, which enters on the north edge above
-the PLL. The top routes to M7.
+The die is built around the slice outline: 2 x 169.9 + 55 + 2 x 5 = 405 um
+wide and 30 + 4 x 122.0 + 3 x 12 + 5 = 559 um high, snapped to the track
+grids, which is near 1:1.4. The plan's die is the same sum with its own slice
+outline.
+
+Slice ``s`` sits in row ``s div 2``, row 0 nearest the intakes, so
+``u_slice_6`` and ``u_slice_7`` sit beside the PLL. Even slices are placed on
+the west, mirrored, and odd slices on the east. The spine holds the top's
+cells and the vertical buses, about 1,200 signals at its south end, on M5 and
+M7. The PLL body blocks M1 to M7. Its 6 um ring is a placement blockage and a
+routing blockage for every net but the PLL's own, which leave through
+openings at its pins (clock and supplies to the south, reference to the
+north). The 636 south ports are spread over 62.5 um centred on the spine,
+alternating between M5 and M7, and ``ref_clk`` enters on the north edge
+straight above the PLL's ``REF`` pin. The top routes to M7.
 
 Clock tree and idle power
 =========================
 
-The PLL output drives only the lock gate placed beside it, about 4 fF against
-the 12 fF that ``CLK`` may carry. The core trunk runs down the spine from the
-bypass mux with matched taps to each row's pair. All eight slices see the
+The PLL output drives only the lock gate and the two flip-flops that
+synchronize its enable. They are held in a strip 8 um deep along the south
+side of the PLL ring, which keeps the load on ``CLK`` to a few fF against the
+12 fF it may carry. The core trunk runs down the spine from the bypass mux
+with matched taps to each row's pair. All eight slices see the
 same insertion delay and cross-slice skew stays within 100 ps. The slice's
 Liberty carries its clock insertion delay. The top's slice-facing registers
 are balanced to the arrival at the slices' port registers, not at their clock
@@ -778,26 +918,41 @@ pins, to avoid thousands of hold buffers on spine paths.
 
 Each slice has a clock gate at its root. It is open while any queue, walk,
 rescan-pending bit, loss report, credit to return or configuration access is
-pending, and it is woken by ``wake`` a cycle before a transfer reaches the
-port registers. Clock gates below it cut the lanes, queues and bank inputs.
-Only the credit counters, the wake and credit-return port registers, the
-divider and the synchronizers run free. The intake, skid and merge buffers of
-the top capture only on a valid transfer. With this, standard-cell power 1,000
-cycles after traffic stops must be at most 15% of full load.
+pending, and through a core reset. It is woken by ``wake`` a cycle before a
+transfer reaches the port registers, and by a loss credit. Every register of
+the slice, the macros included, runs on the gated clock, except the port
+registers of ``wake``, ``loss_credit`` and ``rst_n``, which run on the free
+clock. Clock gates below the root gate cut the lanes, queues and bank inputs.
+
+The top drives ``wake`` from its spine. For slices 2 to 7 it is the row
+stage's valid or loss credit for that slice, exactly one cycle ahead. The
+south pair's transfers are decided in the cycle before they leave, so their
+``wake`` is high whenever the intakes, the merge or the configuration register
+hold anything for that slice, which can be early. Every ``wake`` stays high
+through a core reset. In the top the intake, skid and merge buffers capture
+only on a valid transfer, and the credit counters, the divider and the
+synchronizers run free. With this, standard-cell power 1,000 cycles after
+traffic stops must be at most 15% of full load.
 
 SLVT cells are held to 25% of all cells.
 
 Scan
 ----
 
-Chains are stitched after synthesis. The slice has four chains
-(``scan_in[3:0]``, ``scan_out[3:0]``), tied off in its RTL. Top chain ``k``
-enters at ``scan_in[k]``, runs through a share of the top's flip-flops and
-then through slice ``k``'s chains 0 to 3, and leaves at ``scan_out[k]``. In
-shift both domains are clocked by ``ref_clk`` through the bypasses, and a chain
-may pass from one domain to the other without a lockup latch. The
-synchronizers' flip-flops (the reset synchronizers, which have an asynchronous
-clear, and the lock synchronizer on the PLL output) stay out of the chains.
+Chains are stitched after placement, by location. The slice has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``), tied off in its RTL, of 2,124 or 2,125
+flip-flops each. Top chain ``k`` enters at ``scan_in[k]``, runs through about
+948 of the top's flip-flops and then through slice ``k``'s chains 0 to 3, and
+leaves at ``scan_out[k]``.
+
+In shift every domain is clocked by ``ref_clk`` through the bypasses, so the
+chains cross from one domain to another without lockup latches, and we do not
+keep each domain on chains of its own. The flip-flops with an asynchronous
+clear stay out of the chains: the reset synchronizers of the core domain, the
+AXI domain and the divider, and the synchronizer of the lock-gate enable, whose
+two flip-flops run on the raw PLL clock. The two-flop synchronizer that brings
+``LOCK`` to ``STATUS`` is on a chain like any other flip-flop. Hold in shift
+after the clock tree is built has not been checked yet and stays open.
 
 Power and IR drop
 =================
@@ -805,8 +960,8 @@ Power and IR drop
 The core grid is fed from bumps over the subsystem, VDD and VSS each on a
 40 um pitch, landing on M7 straps that run north-south. The slice's grid ends
 in M6 straps, and the top's M7 straps cross them and feed the slice there. The
-PLL's ``VDDPLL`` and ``VSSPLL`` come from two dedicated bumps beside it and
-never join the core grid.
+PLL's ``VDDPLL`` and ``VSSPLL`` run on M7 straps of their own to two dedicated
+bumps just south of it and never join the core grid.
 
 The requirement allows a 2% static drop per rail. Because the levels' drops
 add, it is shared out as 0.8% inside a slice and 1.2% at the top. At the
@@ -838,30 +993,53 @@ results that rest on them are estimates.
 Cell budgets
 ============
 
-The plan allows 27,000 cells a slice and 14,000 in the top. ``LANES`` is
-accepted from 6 to 16, but we build only the values that divide the sixteen
-banks, 8 and 16. Any other would need a bank-to-lane crossbar of several
-thousand cells that rotates with ``head``, and 6 or 7 lanes would miss 298
-million ACKs a second under uniform traffic. The first synthesis decides
-between 8 and 16, choosing whichever comes nearer 27,000 cells a slice, and
-the top instantiates the slice with no parameter override.
+``LANES`` is accepted from 6 to 16, but we build only the values that divide
+the sixteen banks, 8 and 16. Any other would need a bank-to-lane crossbar of
+several thousand cells that rotates with ``head``, and 6 or 7 lanes would miss
+the line rate under uniform traffic. The first synthesis decided between 8
+and 16, choosing whichever came nearer the plan's slice estimate. At the
+1,111 ps clock the slice came to 32,494 cells at 8 lanes and 49,516 at 16, so
+``LANES`` is 8, and the top instantiates the slice with no parameter override.
+
+The table gives the plan's figures beside those of the first synthesis and
+placement in the flow. The slack figures rest on the register files' typical
+view (see `Verification`_) and, for the top, on the slices' placement-stage
+timing views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 40 25 35
 
-   * - Level
+   * - Figure
      - Plan
-     - ``LANES`` = 8
-     - ``LANES`` = 16
-   * - ``rack_slice`` cells
+     - Measured at placement
+   * - ``rack_slice`` cells after synthesis
      - 27,000
-     - not yet synthesized
-     - not yet synthesized
-   * - ``rack_top`` cells
+     - 32,397, with 8,497 flip-flops
+   * - ``rack_slice`` cells placed
+     -
+     - 35,480
+   * - ``rack_slice`` utilization
+     -
+     - 53.25%
+   * - ``rack_slice`` SLVT share
+     -
+     - 11.5% of cells
+   * - ``rack_slice`` worst setup slack
+     -
+     - +29.9 ps
+   * - ``rack_top`` cells after synthesis
      - 14,000
-     - not yet synthesized
-     - not yet synthesized
+     - 15,716
+   * - ``rack_top`` cells placed
+     -
+     - 21,648, with 7,587 scan flip-flops
+   * - ``rack_top`` cell area
+     -
+     - 3,904 um2
+   * - ``rack_top`` worst setup slack
+     -
+     - +78.7 ps
 
 Verification
 ============
@@ -880,9 +1058,9 @@ slices where they stand, inside ``rack_top``. Each run is selected with
      - every ring kept full, a full-window ACK offered every cycle,
        connections uniform over all 256 with one ACK in four repeating the
        previous connection. It prints ``FIGURE ack_rate_mpps`` (ACKs accepted
-       per core cycle times 900) and gives the activity for power
-   * - ``consecutive``
-     - ACKs to consecutive connection numbers, and trains to one slice
+       per core cycle times 900) and gives the activity for power. A second
+       part with consecutive connection numbers prints
+       ``FIGURE consecutive_ack_rate_mpps``
    * - ``walks``
      - walks from every head value 0 to 63, full windows that wrap into the
        head's group, back-to-back short walks of different connections in one
@@ -911,6 +1089,9 @@ slices where they stand, inside ``rack_top``. Each run is selected with
      - appends and ACKs of one connection in the same cycle, an append behind
        an ACK waiting for credit, configuration accesses and opening and
        closing under traffic
+   * - ``mixed``
+     - generated traffic with register accesses, reopened connections and
+       injected faults
 
 Two Murphi models, run by ``make model``, check the ring and ACK message rules
 and the slice pipeline's state read and write-back, cycle by cycle.
