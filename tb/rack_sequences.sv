@@ -1,0 +1,2053 @@
+// Testbench machinery and test sequences for rack_top
+package rack_bench_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import rack_model_pkg::*;
+  import rack_scoreboard_pkg::*;
+
+class rack_bench;
+  // An operation accepted this many core cycles ago has landed in every slice.
+  localparam int AGE = 600;
+  localparam int QUIET = 400;
+
+  virtual rack_bench_pins pins;
+  rack_scoreboard sb;
+  string test_name;
+  real period_ns;
+
+  // watchdog, in simulated time
+  real watchdog_us = 200.0;
+
+  task watchdog();
+    #1;
+    while ($realtime < watchdog_us * 1000.0) #(1000.0);
+    $display("ERROR watchdog: no verdict after %0.0f us (cycle %0d)", watchdog_us, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // random numbers (xorshift, own state so every simulator draws the same stimulus)
+  bit [31:0] random_state = 32'h1234_5678;
+
+  function bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // cycle loop state
+
+  longint cycle = 0;
+  bit axil_edge = 0;
+  bit judging = 0;
+  bit core_reset_held = 0;
+  int core_reset_edges = 0;
+  bit axil_reset_held = 0;
+  int axil_reset_edges = 0;
+  bit pll_down = 0;
+  bit relocking = 0;
+
+  // samples taken after the drive settles, valid at the next edge
+  bit        sample_ack_ready = 0;
+  bit        sample_app_ready = 0;
+  bit        sample_loss_valid = 0;
+  bit [95:0] sample_loss_report = '0;
+  bit        sample_awready = 0;
+  bit        sample_wready = 0;
+  bit        sample_bvalid = 0;
+  bit [1:0]  sample_bresp = '0;
+  bit        sample_arready = 0;
+  bit        sample_rvalid = 0;
+  bit [31:0] sample_rdata = '0;
+  bit [1:0]  sample_rresp = '0;
+  bit        held_loss_valid = 0;
+  bit [95:0] held_loss_report = '0;
+
+  // stimulus sources
+  ack_t      ack_fifo[$];
+  append_t   app_fifo[$];
+  ack_t      ack_current = '0;
+  append_t   app_current = '0;
+  int        ack_gap_percent = 0;
+  int        app_gap_percent = 0;
+
+  // loss_ready: 0 high, 1 held low, 2 random
+  int        loss_mode = 0;
+
+  // generated traffic
+  bit        traffic_acks = 0;
+  bit        traffic_appends = 0;
+  int        traffic_kind = 0;
+  int        traffic_first = 0;
+  int        traffic_count = 256;
+  int        previous_conn = 0;
+
+  // counters
+  longint    acks_accepted = 0;
+  longint    appends_accepted = 0;
+  longint    last_event_cycle = 0;
+  longint    last_report_cycle = 0;
+  longint    window_sum = 0;
+
+  // per-connection bookkeeping for the stimulus
+  longint    record_cycle[CONNECTIONS][SLOTS];
+  longint    reserved_until[CONNECTIONS][SLOTS];
+  longint    rewrite_due[CONNECTIONS][SLOTS];
+  longint    last_ack_cycle[CONNECTIONS];
+  longint    last_append_cycle[CONNECTIONS];
+  longint    hold_appends_until[CONNECTIONS];
+  bit [31:0] next_seq[CONNECTIONS];
+  bit [28:0] last_tick[CONNECTIONS];
+  int        refill[CONNECTIONS];
+  longint    refill_due[CONNECTIONS];
+  bit        paused[CONNECTIONS];
+  bit        ack_hold[CONNECTIONS];
+  bit        force_rewrites = 0;
+  longint    rewrites_accepted = 0;
+
+  // AXI4-Lite master
+
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+  } axi_request_t;
+
+  typedef enum int {AXI_IDLE, AXI_ADDRESS, AXI_RESPONSE} axi_state_t;
+
+  axi_request_t axi_queue[$];
+  axi_request_t axi_current;
+  axi_state_t   axi_state = AXI_IDLE;
+  int           axi_started = 0;
+  int           axi_finished = 0;
+  int           axi_wait_edges = 0;
+  longint       last_issue_cycle = 0;
+  bit           axi_cut = 0;
+  bit           axi_cut_may_complete = 0;
+  bit [31:0]    axi_cut_data = '0;
+  bit [31:0]    axi_data = '0;
+  bit [1:0]     axi_resp = '0;
+  bit [31:0]    scratch_model = 0;
+  bit           random_bready = 0;
+  bit           status_check = 1;
+  bit           axi_skew = 0;
+  int           axi_skew_edges = 0;
+  bit           axi_skew_data = 0;
+
+  function bit [1:0] expected_resp(bit [15:0] address);
+    address_t target = decode(address);
+    return (target.kind == ADDRESS_UNMAPPED) ? RESP_DECERR : RESP_OKAY;
+  endfunction
+
+  function bit slice_address(bit [15:0] address);
+    address_t target = decode(address);
+    return target.kind == ADDRESS_MALFORMED || target.kind == ADDRESS_CONNECTION;
+  endfunction
+
+  function config_t config_of(axi_request_t request);
+    config_t operation;
+    address_t target = decode(request.address);
+    operation.write = request.write;
+    operation.index = 2'(target.index);
+    operation.data = request.data;
+    return operation;
+  endfunction
+
+  function void axi_issued();
+    address_t target = decode(axi_current.address);
+    last_issue_cycle = cycle;
+    if (target.kind == ADDRESS_CONNECTION) begin
+      sb.config_issued(target.conn, config_of(axi_current));
+    end
+    if (axi_current.write && target.kind == ADDRESS_SCRATCH) begin
+      for (int b = 0; b < 4; b++) if (axi_current.strobe[b]) scratch_model[8 * b +: 8] = axi_current.data[8 * b +: 8];
+    end
+  endfunction
+
+  function void axi_completed(bit [31:0] data, bit [1:0] resp);
+    address_t target = decode(axi_current.address);
+    bit [1:0] wanted;
+    wanted = expected_resp(axi_current.address);
+    if (axi_cut && slice_address(axi_current.address)) wanted = RESP_SLVERR;
+    if (axi_cut && axi_cut_may_complete && resp == RESP_OKAY) begin
+      wanted = RESP_OKAY;
+      if (data !== axi_cut_data) sb.fail($sformatf("read of %04h across a core reset returned %08h, expected %08h or SLVERR",
+                                                   axi_current.address, data, axi_cut_data));
+    end
+    if (resp !== wanted) begin
+      sb.fail($sformatf("%s %04h: response %02b, expected %02b", axi_current.write ? "write" : "read",
+                        axi_current.address, resp, wanted));
+    end
+    if (target.kind == ADDRESS_CONNECTION) begin
+      if (axi_cut) sb.config_dropped(target.conn);
+      else sb.config_done(target.conn, data, resp == RESP_OKAY);
+    end
+    if (!axi_current.write && resp != RESP_OKAY && data !== 0)
+      sb.fail($sformatf("read of %04h with response %02b returned data %08h", axi_current.address, resp, data));
+    if (!axi_current.write && resp == RESP_OKAY && !axi_cut) begin
+      case (target.kind)
+        ADDRESS_ID:
+          if (data !== ID_VALUE) sb.fail($sformatf("ID read %08h", data));
+        ADDRESS_STATUS:
+          if (status_check && data !== {30'b0, core_reset_held, 1'b1}) sb.fail($sformatf("STATUS read %08h with core reset %0d", data, core_reset_held));
+        ADDRESS_SCRATCH:
+          if (data !== scratch_model) sb.fail($sformatf("SCRATCH read %08h, expected %08h", data, scratch_model));
+        ADDRESS_MALFORMED:
+          if (!sb.malformed_possible(target.slice, int'(data)) || data[31:16] != 0)
+            sb.fail($sformatf("slice %0d MALFORMED read %0d, expected %0d", target.slice, data, sb.malformed_expected(target.slice)));
+        default: ;
+      endcase
+    end
+    note($sformatf("AXI %04h done %02b %08h", axi_current.address, resp, data));
+    axi_data = data;
+    axi_resp = resp;
+    axi_cut = 0;
+    axi_cut_may_complete = 0;
+    axi_finished++;
+    axi_state = AXI_IDLE;
+  endfunction
+
+  // handshakes and responses at a rising edge of clk_axil
+  function void axi_observe();
+    if (axil_reset_held) return;
+    if (axi_state == AXI_RESPONSE) begin
+      if (axi_current.write && sample_bvalid && pins.axil_bready) axi_completed('0, sample_bresp);
+      else if (!axi_current.write && sample_rvalid && pins.axil_rready) axi_completed(sample_rdata, sample_rresp);
+      else axi_wait_edges++;
+      if (axi_state == AXI_RESPONSE && axi_wait_edges > 20000) begin
+        sb.fail($sformatf("no response to the access of %04h", axi_current.address));
+        axi_state = AXI_IDLE;
+        axi_finished++;
+      end
+    end else if (judging && (sample_bvalid || sample_rvalid)) begin
+      sb.fail("AXI response with no access outstanding");
+    end
+    if (axi_state == AXI_ADDRESS) begin
+      if (pins.axil_awvalid && sample_awready) pins.axil_awvalid = 1'b0;
+      if (pins.axil_wvalid && sample_wready) pins.axil_wvalid = 1'b0;
+      if (pins.axil_arvalid && sample_arready) pins.axil_arvalid = 1'b0;
+      if (!pins.axil_awvalid && !pins.axil_wvalid && !pins.axil_arvalid && axi_skew_edges == 0) begin
+        if (slice_address(axi_current.address) && core_reset_held && core_reset_edges > 6)
+          sb.fail($sformatf("slice access to %04h accepted while the core is in reset", axi_current.address));
+        axi_state = AXI_RESPONSE;
+        axi_wait_edges = 0;
+        note($sformatf("AXI %s %04h issued", axi_current.write ? "write" : "read", axi_current.address));
+        axi_issued();
+      end
+    end
+  endfunction
+
+  function void axi_drive();
+    if (axil_reset_held) return;
+    if (axi_state == AXI_ADDRESS && axi_skew_edges > 0) begin
+      axi_skew_edges--;
+      if (axi_skew_edges == 0) begin
+        if (axi_skew_data) pins.axil_wvalid = 1'b1;
+        else pins.axil_awvalid = 1'b1;
+      end
+    end
+    pins.axil_bready = random_bready ? chance(70) : 1'b1;
+    pins.axil_rready = random_bready ? chance(70) : 1'b1;
+    if (axi_state == AXI_IDLE && axi_queue.size() > 0) begin
+      axi_current = axi_queue.pop_front();
+      axi_started++;
+      axi_state = AXI_ADDRESS;
+      if (axi_current.write) begin
+        pins.axil_awvalid = 1'b1;
+        pins.axil_awaddr = axi_current.address;
+        pins.axil_wvalid = 1'b1;
+        pins.axil_wdata = axi_current.data;
+        pins.axil_wstrb = axi_current.strobe;
+        // address and data in either order
+        if (axi_skew && chance(60)) begin
+          axi_skew_data = chance(50);
+          axi_skew_edges = 1 + random_below(3);
+          if (axi_skew_data) pins.axil_wvalid = 1'b0;
+          else pins.axil_awvalid = 1'b0;
+        end
+      end else begin
+        pins.axil_arvalid = 1'b1;
+        pins.axil_araddr = axi_current.address;
+      end
+    end
+  endfunction
+
+  // stream ports
+
+  function bit [28:0] tick_now();
+    return 29'(cycle / 29);
+  endfunction
+
+  function bit record_old(int conn, bit [5:0] slot);
+    return cycle - record_cycle[conn][slot] >= AGE;
+  endfunction
+
+  function void loss_observe();
+    loss_t report;
+    if (!judging || pll_down || relocking) begin
+      held_loss_valid = 0;
+      return;
+    end
+    if (core_reset_held) begin
+      if (core_reset_edges > 2 && pins.loss_ready && sample_loss_valid) sb.fail("loss_valid while the core is in reset");
+      held_loss_valid = 0;
+      return;
+    end
+    if ($isunknown(sample_loss_valid)) sb.fail("loss_valid unknown");
+    if (held_loss_valid && !(sample_loss_valid && sample_loss_report == held_loss_report))
+      sb.fail($sformatf("loss report withdrawn or changed before loss_ready: %h", held_loss_report));
+    held_loss_valid = 0;
+    if (!sample_loss_valid) return;
+    if (!pins.loss_ready) begin
+      held_loss_valid = 1;
+      held_loss_report = sample_loss_report;
+      return;
+    end
+    report = sample_loss_report[84:0];
+    note($sformatf("loss report conn %0d head %0d mask %016h", report.conn, report.head, report.mask));
+    last_report_cycle = cycle;
+    if ($isunknown(sample_loss_report) || sample_loss_report[95:85] != 0)
+      sb.fail($sformatf("loss report with unknown or reserved bits: %h", sample_loss_report));
+    else if (report.count != 7'(popcount(report.mask)) || report.mask == 0)
+      sb.fail($sformatf("loss report conn %0d count %0d for mask %016h", report.conn, report.count, report.mask));
+    sb.report_seen(report);
+    schedule_rewrites(report);
+  endfunction
+
+  // the transmit engine retransmits what was reported lost
+  bit rewrites_on = 0;
+
+  function void schedule_rewrites(loss_t report);
+    if (!rewrites_on) return;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (report.mask[s] && chance(60)) begin
+        reserved_until[report.conn][s] = cycle + 100000;
+        rewrite_due[report.conn][s] = cycle + AGE;
+      end
+    end
+  endfunction
+
+  function void ports_observe();
+    bit ack_taken;
+    bit app_taken;
+    rack_connection state;
+    int count_before;
+    int seen;
+    bit [5:0] old_head;
+    ack_taken = pins.ack_valid && sample_ack_ready;
+    app_taken = pins.app_valid && sample_app_ready;
+    if (core_reset_held && core_reset_edges > 2 && (sample_ack_ready || sample_app_ready))
+      sb.fail("ACK or append port ready while the core is in reset");
+    if (!ack_taken && !app_taken) return;
+    if (ack_taken) note($sformatf("ACK accepted conn %0d cum %08h", ack_current.conn, ack_current.cum_ack));
+    if (app_taken) note($sformatf("append accepted conn %0d kind %0d", app_current.conn, app_current.kind));
+    last_event_cycle = cycle;
+    count_before = app_taken ? sb.view(app_current.conn).count : 0;
+    old_head = ack_taken ? sb.view(ack_current.conn).head : 0;
+    seen = ack_taken ? sb.view(ack_current.conn).count : 0;
+    sb.cycle_events(ack_taken, ack_current, app_taken, app_current);
+    if (ack_taken) begin
+      acks_accepted++;
+      last_ack_cycle[ack_current.conn] = cycle;
+      pins.ack_valid = 1'b0;
+      after_ack(ack_current, old_head, seen);
+    end
+    if (app_taken) begin
+      appends_accepted++;
+      last_append_cycle[app_current.conn] = cycle;
+      pins.app_valid = 1'b0;
+      state = sb.view(app_current.conn);
+      if (app_current.kind) begin
+        rewrites_accepted++;
+        ack_hold[app_current.conn] = 0;
+        reserved_until[app_current.conn][app_current.slot] = cycle + AGE;
+      end else if (state.count == 7'(count_before + 1) || (ack_taken && ack_current.conn == app_current.conn)) begin
+        record_cycle[app_current.conn][state.slot_of(state.count - 1)] = cycle;
+      end
+    end
+  endfunction
+
+  function void after_ack(ack_t ack, bit [5:0] old_head, int seen);
+    rack_connection state = sb.view(ack.conn);
+    window_sum += seen;
+    for (bit [5:0] slot = old_head; slot != state.head; slot++) begin
+      reserved_until[ack.conn][slot] = 0;
+      rewrite_due[ack.conn][slot] = 0;
+    end
+    if (ack.dsack) hold_appends_until[ack.conn] = cycle + AGE;
+    if (traffic_appends && state.open) begin
+      int wanted = int'(state.room()) - refill[ack.conn];
+      if (pins.app_valid && !app_current.kind && app_current.conn == ack.conn) wanted--;
+      if (wanted > 0) begin
+        refill[ack.conn] += wanted;
+        refill_due[ack.conn] = cycle + (chance(30) ? 0 : 100 + random_below(200));
+      end
+    end
+  endfunction
+
+  function void ports_drive();
+    ack_t generated;
+    append_t request;
+    if (!pins.ack_valid && !chance(ack_gap_percent)) begin
+      if (ack_fifo.size() > 0) present_ack(ack_fifo.pop_front());
+      else if (traffic_acks && generate_ack(generated)) present_ack(generated);
+    end
+    if (!pins.app_valid && !chance(app_gap_percent)) begin
+      if (app_fifo.size() > 0) present_append(app_fifo.pop_front());
+      else if (traffic_appends && generate_append(request)) present_append(request);
+    end
+    case (loss_mode)
+      0: pins.loss_ready = 1'b1;
+      1: pins.loss_ready = 1'b0;
+      default: pins.loss_ready = chance(50);
+    endcase
+  endfunction
+
+  // traffic generator
+
+  function bit [31:0] position_start(rack_connection state, int position);
+    return (position == 0) ? state.snd_una : state.ring[state.slot_of(position - 1)].end_seq;
+  endfunction
+
+  function bit [31:0] position_end(rack_connection state, int position);
+    return state.ring[state.slot_of(position)].end_seq;
+  endfunction
+
+  function ack_t ack_from(rack_connection state, int retire);
+    ack_t ack = '0;
+    ack.conn = 8'(state.conn);
+    ack.cum_ack = (retire == 0) ? state.snd_una : position_end(state, retire - 1);
+    return ack;
+  endfunction
+
+  // one more SACK block over positions first..last
+  function ack_t with_block(ack_t ack, rack_connection state, int first, int last);
+    int i = (ack.sack_count > 3) ? 3 : int'(ack.sack_count);
+    ack.left[i] = position_start(state, first);
+    ack.right[i] = position_end(state, last);
+    ack.sack_count = 3'(i + 1);
+    return ack;
+  endfunction
+
+  // positions a generated ACK may touch: old records before the first one kept back
+  function int usable_positions(rack_connection state);
+    for (int q = 0; q < state.count; q++) begin
+      bit [5:0] slot = state.slot_of(q);
+      if (!record_old(state.conn, slot) || reserved_until[state.conn][slot] > cycle) return q;
+    end
+    return state.count;
+  endfunction
+
+  function bit generate_ack(output ack_t ack);
+    int conn;
+    rack_connection state;
+    int usable;
+    int retire;
+    int blocks;
+    int cursor;
+    case (traffic_kind)
+      1: conn = traffic_first + ((previous_conn - traffic_first + 1) % traffic_count);
+      default: conn = chance(25) ? previous_conn : traffic_first + random_below(traffic_count);
+    endcase
+    previous_conn = conn;
+    state = sb.view(conn);
+    ack = '0;
+    ack.conn = 8'(conn);
+    ack.cum_ack = state.snd_una;
+    if (sb.floating(conn) || paused[conn] || ack_hold[conn]) return 0;
+    if (!state.open) return 1;
+    usable = usable_positions(state);
+
+    // retire up to three records, always leaving one outstanding
+    retire = 0;
+    if (usable > 1) begin
+      case (random_below(8))
+        0, 1: retire = 0;
+        2, 3, 4: retire = 1;
+        5, 6: retire = 2;
+        default: retire = 3;
+      endcase
+      if (retire > usable - 1) retire = usable - 1;
+    end
+    ack = ack_from(state, retire);
+
+    // a partial ACK into the next record now and then
+    if (retire < usable - 1 && chance(8)) begin
+      bit [31:0] first = position_start(state, retire);
+      bit [31:0] last = position_end(state, retire);
+      ack.cum_ack = first + (last - first) / 2;
+    end
+
+    // SACK blocks over old records, leaving holes
+    blocks = random_below(5);
+    cursor = retire + 1 + random_below(4);
+    for (int b = 0; b < blocks; b++) begin
+      int first = cursor;
+      int last = first + random_below(4);
+      if (last >= usable) break;
+      ack = with_block(ack, state, first, last);
+      if (chance(10)) begin
+        ack.right[ack.sack_count - 1] -= 1;
+      end else if (chance(50)) begin
+        // edges moved into the neighbouring records, which stay uncovered
+        if (first > 0) ack.left[ack.sack_count - 1] -= 32'(random_below(int'(position_start(state, first) - position_start(state, first - 1))));
+        if (last + 1 < usable) ack.right[ack.sack_count - 1] += 32'(random_below(int'(position_end(state, last + 1) - position_end(state, last))));
+      end
+      cursor = last + 2 + random_below(12);
+    end
+    if (ack.sack_count < 4 && chance(5)) begin
+      int i = ack.sack_count;
+      ack.left[i] = position_end(state, usable > 0 ? usable - 1 : 0);
+      ack.right[i] = ack.left[i] - 32'(random_below(2));
+      ack.sack_count += 1;
+    end
+    if (ack.sack_count == 4 && chance(30)) ack.sack_count = 3'(5 + random_below(3));
+
+    // DSACK only where no append of this connection can be in flight
+    if (chance(6) && usable == state.count && refill[conn] == 0 && cycle - last_append_cycle[conn] >= AGE
+        && !(pins.app_valid && app_current.conn == conn)) begin
+      ack.dsack = 1'b1;
+      if (ack.sack_count == 0) ack.sack_count = 1;
+      else if (ack.sack_count < 4 && ack.sack_count > 0) begin
+        for (int i = int'(ack.sack_count); i > 0; i--) begin
+          ack.left[i] = ack.left[i - 1];
+          ack.right[i] = ack.right[i - 1];
+        end
+        ack.sack_count += 1;
+      end
+      ack.left[0] = state.snd_una - 32'(100 + random_below(2000));
+      ack.right[0] = state.snd_una - 32'(random_below(100));
+    end
+    return 1;
+  endfunction
+
+  // segment sizes from 1 byte to 32 KB, so that every bit of an edge matters somewhere
+  function bit [31:0] segment_size();
+    return 32'(1 + random_below(1 << (1 + random_below(15))));
+  endfunction
+
+  function record_t new_record(int conn);
+    record_t record = '0;
+    bit [28:0] tick = tick_now() + 29'(conn);
+    next_seq[conn] += segment_size();
+    record.end_seq = next_seq[conn];
+    if (ts_diff(tick, last_tick[conn]) < 0) tick = last_tick[conn];
+    record.send_time = tick;
+    last_tick[conn] = tick;
+    return record;
+  endfunction
+
+  int refill_cursor = 0;
+
+  function bit generate_append(output append_t request);
+    request = '0;
+
+    // retransmissions first
+    for (int i = 0; i < 16; i++) begin
+      int conn = traffic_first + random_below(traffic_count);
+      rack_connection state = sb.view(conn);
+      if (paused[conn] || sb.floating(conn)) continue;
+      for (int q = 0; q < state.count; q++) begin
+        bit [5:0] slot = state.slot_of(q);
+        if (rewrite_due[conn][slot] != 0 && rewrite_due[conn][slot] <= cycle) begin
+          record_t record = state.ring[slot];
+
+          // a rewrite goes only where no ACK of its connection can still be in flight
+          if (cycle - last_ack_cycle[conn] < AGE || (pins.ack_valid && ack_current.conn == conn)) begin
+            if (force_rewrites) ack_hold[conn] = 1;
+            break;
+          end
+          rewrite_due[conn][slot] = 0;
+          record.send_time = tick_now() + 29'(conn);
+          if (ts_diff(record.send_time, last_tick[conn]) < 0) record.send_time = last_tick[conn];
+          last_tick[conn] = record.send_time;
+          record.retx = 1'b1;
+          record.lost = 1'b0;
+          record.sacked = 1'b0;
+          request.conn = 8'(conn);
+          request.kind = 1'b1;
+          request.slot = slot;
+          request.record = record;
+          return 1;
+        end
+      end
+    end
+
+    // refill rings in connection order, so consecutive appends go to different slices
+    for (int i = 0; i < traffic_count; i++) begin
+      int conn = traffic_first + ((refill_cursor + i) % traffic_count);
+      if (refill[conn] > 0 && refill_due[conn] <= cycle && hold_appends_until[conn] <= cycle && !paused[conn]) begin
+        refill[conn]--;
+        refill_cursor = (conn - traffic_first + 1) % traffic_count;
+        request.conn = 8'(conn);
+        request.kind = 1'b0;
+        request.record = new_record(conn);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the loop: one pass per core clock edge (every edge of clk_axil)
+
+  // an ACK and an append presented together once both ports are ready
+  bit      pair_waiting = 0;
+  ack_t    pair_ack;
+  append_t pair_append;
+
+  function void present_ack(ack_t ack);
+    ack_current = ack;
+    pins.ack_desc = ack_bits(ack);
+    pins.ack_valid = 1'b1;
+  endfunction
+
+  function void present_append(append_t request);
+    app_current = request;
+    pins.app_conn = request.conn;
+    pins.app_kind = request.kind;
+    pins.app_slot = request.kind ? request.slot : 6'(random_word());
+    pins.app_record = request.record;
+    pins.app_valid = 1'b1;
+  endfunction
+
+  task queue_pair(ack_t ack, append_t request);
+    flush();
+    pair_ack = ack;
+    pair_append = request;
+    pair_waiting = 1;
+    while (pair_waiting || pins.ack_valid || pins.app_valid) @(pins.clk_axil);
+  endtask
+
+  // control outputs must be known once reset has acted
+  bit unknown_reported = 0;
+
+  function void check_known();
+    if (!judging || unknown_reported || pll_down) return;
+    if ($isunknown({pins.ack_ready, pins.app_ready, pins.loss_valid, pins.axil_awready, pins.axil_wready,
+                    pins.axil_bvalid, pins.axil_arready, pins.axil_rvalid})) begin
+      unknown_reported = 1;
+      sb.fail($sformatf("control output unknown: ack_ready %b app_ready %b loss_valid %b awready %b wready %b bvalid %b arready %b rvalid %b",
+                        pins.ack_ready, pins.app_ready, pins.loss_valid, pins.axil_awready, pins.axil_wready,
+                        pins.axil_bvalid, pins.axil_arready, pins.axil_rvalid));
+    end
+  endfunction
+
+  task sample_outputs();
+    sample_ack_ready = pins.ack_ready;
+    sample_app_ready = pins.app_ready;
+    sample_loss_valid = pins.loss_valid;
+    sample_loss_report = pins.loss_report;
+    sample_awready = pins.axil_awready;
+    sample_wready = pins.axil_wready;
+    sample_bvalid = pins.axil_bvalid;
+    sample_bresp = pins.axil_bresp;
+    sample_arready = pins.axil_arready;
+    sample_rvalid = pins.axil_rvalid;
+    sample_rdata = pins.axil_rdata;
+    sample_rresp = pins.axil_rresp;
+  endtask
+
+  // Outputs that move between clock edges (a reset asserted, or lock lost
+  // with the clock stopped) are sampled again, so the next edge sees them.
+  realtime last_edge_time = 0.0;
+
+  task output_watch();
+    forever begin
+      @(pins.ack_ready or pins.app_ready or pins.loss_valid or pins.loss_report or pins.axil_awready or pins.axil_wready
+        or pins.axil_bvalid or pins.axil_bresp or pins.axil_arready or pins.axil_rvalid or pins.axil_rdata or pins.axil_rresp);
+      #0.001;
+      if ($realtime - last_edge_time > 0.15) sample_outputs();
+    end
+  endtask
+
+  task cycle_loop();
+    forever begin
+      @(pins.clk_axil);
+      last_edge_time = $realtime;
+      axil_edge = (pins.clk_axil === 1'b1);
+      cycle++;
+      if (core_reset_held) core_reset_edges++;
+      if (axil_reset_held && axil_edge) axil_reset_edges++;
+      #0.1;
+      if (axil_edge) axi_observe();
+      loss_observe();
+      ports_observe();
+      if (judging && !core_reset_held && !pll_down) ports_drive();
+      if (axil_edge) axi_drive();
+      #0.1;
+      sample_outputs();
+      check_known();
+      if (pair_waiting && !pins.ack_valid && !pins.app_valid && sample_ack_ready && sample_app_ready) begin
+        present_ack(pair_ack);
+        present_append(pair_append);
+        pair_waiting = 0;
+        #0.05;
+        sample_outputs();
+      end
+      if (axil_reset_held && axil_reset_edges > 2 && (sample_awready || sample_wready || sample_arready || sample_bvalid || sample_rvalid))
+        sb.fail("AXI port active while its reset is held");
+    end
+  endtask
+
+  // test steps
+
+  bit verbose = 0;
+
+  function void note(string text);
+    if (verbose) $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  task edges(int count);
+    repeat (count) @(pins.clk_axil);
+  endtask
+
+  function int axi_start(bit write, bit [15:0] address, bit [31:0] data = 0, bit [3:0] strobe = 4'hF);
+    axi_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    axi_queue.push_back(request);
+    return axi_started + axi_queue.size() - 1;
+  endfunction
+
+  task axi_wait(int ticket);
+    while (axi_finished <= ticket) @(pins.clk_axil);
+  endtask
+
+  task axi_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    axi_wait(axi_start(1, address, data, strobe));
+  endtask
+
+  task axi_read(bit [15:0] address, output bit [31:0] data, output bit [1:0] resp);
+    axi_wait(axi_start(0, address));
+    data = axi_data;
+    resp = axi_resp;
+  endtask
+
+  task check_read(bit [15:0] address);
+    bit [31:0] data;
+    bit [1:0] resp;
+    axi_read(address, data, resp);
+  endtask
+
+  task open_connection(int conn, bit [31:0] una, bit [19:0] base);
+    axi_write(connection_address(conn, REG_SND_UNA), una);
+    if (base != 0) axi_write(connection_address(conn, REG_REORDER), 32'(base));
+    next_seq[conn] = una;
+    last_tick[conn] = tick_now();
+    for (int s = 0; s < SLOTS; s++) begin
+      reserved_until[conn][s] = 0;
+      rewrite_due[conn][s] = 0;
+    end
+    refill[conn] = 0;
+    hold_appends_until[conn] = 0;
+  endtask
+
+  task set_base(int conn, bit [19:0] base);
+    axi_write(connection_address(conn, REG_REORDER), 32'(base));
+  endtask
+
+  // records with send times first_tick, first_tick + step, ...
+  task queue_records(int conn, int count, bit [28:0] first_tick, int step);
+    for (int i = 0; i < count; i++) begin
+      append_t request = '0;
+      next_seq[conn] += segment_size();
+      request.conn = 8'(conn);
+      request.record.end_seq = next_seq[conn];
+      request.record.send_time = first_tick + 29'(i * step);
+      app_fifo.push_back(request);
+    end
+  endtask
+
+  task queue_rewrite(int conn, int position, bit [28:0] tick, bit lost = 0, bit retx = 1);
+    rack_connection state = sb.view(conn);
+    append_t request = '0;
+    request.conn = 8'(conn);
+    request.kind = 1'b1;
+    request.slot = state.slot_of(position);
+    request.record = state.ring[request.slot];
+    request.record.send_time = tick;
+    request.record.lost = lost;
+    request.record.retx = retx;
+    request.record.sacked = 1'b0;
+    app_fifo.push_back(request);
+  endtask
+
+  task flush();
+    int guard = 0;
+    while (ack_fifo.size() > 0 || app_fifo.size() > 0 || pins.ack_valid || pins.app_valid || axi_queue.size() > 0 || axi_state != AXI_IDLE) begin
+      @(pins.clk_axil);
+      guard++;
+      if (guard > 200000) begin
+        sb.fail("stimulus not accepted");
+        ack_fifo = {};
+        app_fifo = {};
+        pins.ack_valid = 1'b0;
+        pins.app_valid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // nothing left in flight: wait, then every history must be complete
+  task settle(int idle = QUIET);
+    int saved_mode = loss_mode;
+    longint start;
+    note("settle");
+    flush();
+    loss_mode = 0;
+    start = cycle;
+    while (cycle - start < 200 || cycle - last_event_cycle < idle || cycle - last_report_cycle < 100) @(pins.clk_axil);
+    sb.quiet_all();
+    loss_mode = saved_mode;
+  endtask
+
+  task check_malformed_all();
+    for (int s = 0; s < SLICES; s++) check_read(malformed_address(s));
+  endtask
+
+  task check_connection(int conn);
+    for (int r = 0; r < 4; r++) check_read(connection_address(conn, r));
+  endtask
+
+  // wait for the design to come out of reset with the PLL locked
+  task wait_running();
+    bit [31:0] data;
+    bit [1:0] resp;
+    status_check = 0;
+    for (int i = 0; i < 200; i++) begin
+      axi_read(16'h0004, data, resp);
+      if (data == 32'h1) begin
+        status_check = 1;
+        return;
+      end
+    end
+    status_check = 1;
+    sb.fail("the core did not leave reset");
+  endtask
+
+  // power-up: hold both resets until the PLL has locked and the clocks run
+  task power_up(bit hold_traffic = 0);
+    pins.rst_n = 1'b0;
+    pins.rst_axil_n = 1'b0;
+    core_reset_held = 1;
+    axil_reset_held = 1;
+    core_reset_edges = 0;
+    axil_reset_edges = 0;
+    edges(64);
+    judging = 1;
+    edges(16);
+    if (hold_traffic) first_cycle_traffic();
+    edges(4);
+    pins.rst_axil_n = 1'b1;
+    axil_reset_held = 0;
+    edges(6);
+    pins.rst_n = 1'b1;
+    core_reset_held = 0;
+    note("reset released");
+    if (hold_traffic) wait_accepted();
+    wait_running();
+  endtask
+
+  // an ACK, an append and a slice read held valid across the release of a reset
+  int first_conn = 77;
+
+  task first_cycle_traffic();
+    ack_t ack = '0;
+    append_t request = '0;
+    ack.conn = 8'(first_conn);
+    ack.cum_ack = 32'h1000;
+    request.conn = 8'(first_conn);
+    request.record.end_seq = 32'h2000;
+    present_ack(ack);
+    present_append(request);
+  endtask
+
+  // the ports must be ready at most 8 core cycles after rst_n rises
+  task wait_accepted(bit timed = 1);
+    int guard = 0;
+    while ((pins.ack_valid || pins.app_valid) && guard < 2000) begin
+      @(pins.clk_axil);
+      guard++;
+    end
+    if (pins.ack_valid || pins.app_valid) sb.fail("ACK or append not accepted after the reset");
+    else if (timed && guard > 10) sb.fail($sformatf("ACK and append taken %0d core cycles after rst_n rose", guard));
+  endtask
+
+  // fill rings of the given connections in connection order
+  task fill_rings(int first, int count, int records, int stride = 1);
+    for (int i = 0; i < records; i++) begin
+      for (int c = 0; c < count; c++) begin
+        int conn = first + c * stride;
+        append_t request = '0;
+        request.conn = 8'(conn);
+        request.record = new_record(conn);
+        app_fifo.push_back(request);
+      end
+    end
+  endtask
+
+  task finish_test();
+    settle();
+    check_malformed_all();
+    $display("SUMMARY %s: %0d ACKs, %0d appends, %0d rewrites, %0d loss reports checked, %0d register reads checked, most histories %0d",
+             test_name, acks_accepted, appends_accepted - rewrites_accepted, rewrites_accepted, sb.reports_checked, sb.reads_checked, sb.largest);
+    if (sb.errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", sb.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // traffic setup
+
+  bit [19:0] base_choices[6] = '{20'd0, 20'd1, 20'd3, 20'd12, 20'd60, 20'd400};
+
+  // SACK blocks over the runs of set positions, at most four
+  function ack_t ack_with_runs(rack_connection state, int retire, bit [63:0] positions);
+    ack_t ack = ack_from(state, retire);
+    int q = 0;
+    while (q < state.count && ack.sack_count < 4) begin
+      if (positions[q]) begin
+        int last = q;
+        while (last + 1 < state.count && positions[last + 1]) last++;
+        ack = with_block(ack, state, q, last);
+        q = last + 1;
+      end else begin
+        q++;
+      end
+    end
+    return ack;
+  endfunction
+
+  function ack_t single_sack(int conn, int retire, int position);
+    rack_connection state = sb.view(conn);
+    return with_block(ack_from(state, retire), state, position, position);
+  endfunction
+
+  function void traffic_clear();
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      refill[c] = 0;
+      hold_appends_until[c] = 0;
+      paused[c] = 0;
+      ack_hold[c] = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        reserved_until[c][s] = 0;
+        rewrite_due[c][s] = 0;
+      end
+    end
+  endfunction
+
+  function bit rings_full(int first, int count);
+    for (int c = first; c < first + count; c++) if (sb.view(c).count != 7'(SLOTS) || refill[c] != 0) return 0;
+    return 1;
+  endfunction
+
+  // open connections, fill their rings, then offer generated ACKs
+  task start_traffic(int first, int count, int gap);
+    int guard = 0;
+    traffic_first = first;
+    traffic_count = count;
+    previous_conn = first;
+    traffic_kind = 0;
+    traffic_appends = 1;
+    rewrites_on = 1;
+    for (int c = first; c < first + count; c++) begin
+      open_connection(c, random_word(), base_choices[random_below(6)]);
+      refill[c] = SLOTS;
+      refill_due[c] = cycle;
+    end
+    while (!rings_full(first, count) && guard < 100000) begin
+      @(pins.clk_axil);
+      guard++;
+    end
+    if (!rings_full(first, count)) sb.fail("rings not filled");
+    edges(AGE);
+    ack_gap_percent = gap;
+    traffic_acks = 1;
+  endtask
+
+  task stop_traffic();
+    traffic_acks = 0;
+    traffic_appends = 0;
+    rewrites_on = 0;
+    flush();
+    ack_gap_percent = 0;
+  endtask
+
+  // workload: sustained full-window ACKs, throughput and power windows
+
+  task test_workload();
+    longint first_cycle;
+    longint first_acks;
+    longint first_sum;
+    real first_ns;
+    real rate;
+    int uniform_cycles = 10000;
+    int consecutive_cycles = 2000;
+    void'($value$plusargs("cycles=%d", uniform_cycles));
+    watchdog_us = 150.0;
+    power_up();
+    start_traffic(0, CONNECTIONS, 0);
+
+    // the sustained load is ACKs and appends alone; retransmissions are left to other runs
+    rewrites_on = 0;
+
+    // uniform over all connections, one ACK in four repeating the previous one
+    first_cycle = cycle;
+    first_acks = acks_accepted;
+    first_sum = window_sum;
+    first_ns = $realtime;
+    edges(uniform_cycles);
+    rate = real'(acks_accepted - first_acks) * 900.0 / real'(cycle - first_cycle);
+    $display("FIGURE ack_rate_mpps %0.1f", rate);
+    $display("FIGURE load_start_ns %0.1f", first_ns);
+    $display("FIGURE load_end_ns %0.1f", $realtime);
+    $display("FIGURE mean_window %0.1f", real'(window_sum - first_sum) / real'(acks_accepted - first_acks));
+    $display("FIGURE cycles %0d", cycle - first_cycle);
+
+    // consecutive connection numbers
+    traffic_kind = 1;
+    first_cycle = cycle;
+    first_acks = acks_accepted;
+    edges(consecutive_cycles);
+    rate = real'(acks_accepted - first_acks) * 900.0 / real'(cycle - first_cycle);
+    $display("FIGURE consecutive_ack_rate_mpps %0.1f", rate);
+
+    // traffic stops, then the idle window
+    stop_traffic();
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    edges(1000);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    edges(1000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    settle();
+    for (int i = 0; i < 6; i++) check_connection(random_below(CONNECTIONS));
+
+    // every ring topped up, then one append too many with no ACK to wait for
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int c = 0; c < CONNECTIONS; c++) if (int'(sb.view(c).room()) > i) queue_records(c, 1, tick_now(), 1);
+    end
+    settle();
+    for (int c = 0; c < CONNECTIONS; c++) queue_records(c, 1, tick_now(), 1);
+    settle();
+
+    // The same while every slice walks ACKs of its last eight connections.
+    // The appends find no ACK of their own and are dropped; the ACK that
+    // follows much later must not let them in.
+    for (int k = 0; k < 20; k++)
+      for (int slice = 0; slice < SLICES; slice++) ack_fifo.push_back(ack_from(sb.view(192 + slice + 8 * (k % 8)), 0));
+    edges(20);
+    for (int c = 0; c < 192; c++) queue_records(c, 1, tick_now(), 1);
+    flush();
+    edges(200);
+    for (int c = 0; c < 192; c++) ack_fifo.push_back(ack_from(sb.view(c), 1));
+    settle();
+  endtask
+
+  // walks: every head value, short walks of one slice, alternating slots
+
+  task test_walks();
+    bit [28:0] tick;
+    int short_conns[8];
+    watchdog_us = 60.0;
+    power_up();
+
+    // heads 0 to 63 on connections 0 to 63, full windows wrapping into the head's group
+    for (int c = 0; c < 64; c++) open_connection(c, random_word(), (c % 8 == 5) ? 20'd3 : 20'd0);
+    tick = tick_now();
+    for (int c = 1; c < 64; c++) queue_records(c, c, tick, 1);
+    settle();
+    for (int c = 1; c < 64; c++) ack_fifo.push_back(ack_from(sb.view(c), c));
+    settle();
+    tick = tick_now();
+    for (int i = 0; i < SLOTS; i++)
+      for (int c = 0; c < 64; c++) queue_records(c, 1, tick + 29'(i), 1);
+    settle();
+    for (int c = 0; c < 64; c++) begin
+      rack_connection state = sb.view(c);
+      bit [63:0] positions = '0;
+      case (c % 4)
+        0: positions[63] = 1'b1;
+        1: positions = 64'hF000_0000_0F00_0000;
+        2: positions = 64'hC000_3F00_0010_1C00;
+        default: positions = '0;
+      endcase
+      ack_fifo.push_back(ack_with_runs(state, (c % 4 == 1) ? 5 : ((c % 4 == 3) ? 63 : 0), positions));
+    end
+    settle();
+    for (int c = 0; c < 64; c++) begin
+      rack_connection state = sb.view(c);
+      int retire = (state.count > 8) ? 8 : 0;
+      ack_fifo.push_back(single_sack(c, retire, state.count - 1));
+    end
+    settle();
+
+    // RACK order over send times in random order, so that every node of
+    // every slice's max tree decides some walk's newest delivered record.
+    // Windows of 33 to 64 records, and each round delivers a record newer
+    // than the RACK time so far, so that the tree's choice shows in the losses.
+    for (int c = 192; c < 224; c++) open_connection(c, random_word(), 0);
+    tick = tick_now();
+    for (int c = 192; c < 224; c++) begin
+      int order[64];
+      int length = 33 + (c * 7) % 32;
+      foreach (order[q]) order[q] = q;
+      for (int q = 63; q > 0; q--) begin
+        int other = random_below(q + 1);
+        int kept = order[q];
+        order[q] = order[other];
+        order[other] = kept;
+      end
+      for (int q = 0; q < length; q++) queue_records(c, 1, tick + 29'(2 * order[q]), 0);
+    end
+    settle();
+    for (int round = 0; round < 8; round++) begin
+      for (int c = 192; c < 224; c++) begin
+        rack_connection state = sb.view(c);
+        bit [63:0] positions = '0;
+        int group = random_below((state.count + 7) / 8);
+        bit newer = 0;
+        for (int j = 0; j < 4 || (!newer && j < 24); j++) begin
+          int position = 8 * group + random_below(8);
+          if (round % 2 == 1) position = random_below(state.count);
+          if (position >= state.count) continue;
+          positions[position] = 1'b1;
+          if (!state.rack_valid || ts_diff(state.ring[state.slot_of(position)].send_time, state.rack_ts) > 0) newer = 1;
+        end
+        ack_fifo.push_back(ack_with_runs(state, 0, positions));
+      end
+      settle();
+    end
+
+    // back-to-back short walks of different connections of slice 3
+    for (int i = 0; i < 8; i++) begin
+      short_conns[i] = 67 + 8 * i;
+      open_connection(short_conns[i], random_word(), 0);
+    end
+    tick = tick_now();
+    for (int i = 0; i < 8; i++) queue_records(short_conns[i], 10 + i, tick, 1);
+    settle();
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        rack_connection state = sb.view(short_conns[i]);
+        bit [63:0] positions = 64'(random_word());
+        if (state.count == 0) continue;
+        positions &= (64'd1 << state.count) - 1;
+        positions[state.count - 1] = (round != 1);
+        ack_fifo.push_back(ack_with_runs(state, round, positions));
+      end
+      flush();
+      if (round == 1) begin
+        tick = tick_now();
+        for (int i = 0; i < 8; i++) queue_records(short_conns[i], 4, tick, 1);
+        settle();
+      end
+    end
+    settle();
+
+    // alternating lost and sacked slots over a full window, head 0 and head 37
+    open_connection(130, random_word(), 20'hFFFFF);
+    open_connection(133, random_word(), 20'hFFFFF);
+    queue_records(133, 37, tick_now(), 1);
+    settle();
+    ack_fifo.push_back(ack_from(sb.view(133), 37));
+    settle();
+    tick = tick_now();
+    queue_records(130, 64, tick, 1);
+    queue_records(133, 64, tick, 1);
+    settle();
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 130; c <= 133; c += 3) begin
+        rack_connection state = sb.view(c);
+        bit [63:0] positions = '0;
+        for (int j = 0; j < 4; j++) positions[8 * k + 2 * j + 1] = 1'b1;
+        ack_fifo.push_back(ack_with_runs(state, 0, positions));
+      end
+    end
+    settle();
+    set_base(130, 0);
+    set_base(133, 0);
+    settle();
+    ack_fifo.push_back(ack_from(sb.view(130), 0));
+    ack_fifo.push_back(ack_from(sb.view(133), 0));
+    settle();
+    check_connection(130);
+    check_connection(133);
+  endtask
+
+  // rewrite: SACK kept, stale rewrites, SACK of an original after its rewrite
+
+  task test_rewrite();
+    bit [28:0] tick;
+    record_t old_record;
+    bit [5:0] old_slot;
+    append_t request;
+    watchdog_us = 40.0;
+    power_up();
+    tick = tick_now();
+
+    // SACK then rewrite of the same slot, then RACK passes it: slot stays out of the report
+    open_connection(10, random_word(), 0);
+    queue_records(10, 10, tick, 1);
+    settle();
+    ack_fifo.push_back(single_sack(10, 0, 5));
+    settle();
+    for (int q = 0; q <= 5; q++) queue_rewrite(10, q, tick + 20);
+    settle();
+    queue_records(10, 6, tick + 30, 1);
+    settle();
+    ack_fifo.push_back(single_sack(10, 0, 15));
+    settle();
+    check_connection(10);
+
+    // late rewrite after the slot was reused, and a rewrite of a slot not outstanding
+    open_connection(20, random_word(), 20'hFFFFF);
+    queue_records(20, 64, tick, 1);
+    settle();
+    old_slot = sb.view(20).slot_of(12);
+    old_record = sb.view(20).ring[old_slot];
+    ack_fifo.push_back(ack_from(sb.view(20), 20));
+    settle();
+    queue_records(20, 20, tick + 100, 1);
+    settle();
+    request = '0;
+    request.conn = 20;
+    request.kind = 1'b1;
+    request.slot = old_slot;
+    request.record = old_record;
+    request.record.send_time = tick + 5000;
+    request.record.retx = 1'b1;
+    app_fifo.push_back(request);
+    settle();
+    ack_fifo.push_back(ack_from(sb.view(20), 5));
+    settle();
+    request.slot = sb.view(20).slot_of(sb.view(20).count);
+    request.record = sb.view(20).ring[request.slot];
+    request.record.retx = 1'b1;
+    app_fifo.push_back(request);
+    settle();
+    set_base(20, 0);
+    settle();
+    ack_fifo.push_back(single_sack(20, 0, sb.view(20).count - 1));
+    settle();
+    check_connection(20);
+
+    // the original of a retransmission is SACKed: RACK does not move to the retransmission
+    open_connection(30, random_word(), 0);
+    queue_records(30, 10, tick, 1);
+    settle();
+    ack_fifo.push_back(single_sack(30, 0, 3));
+    settle();
+    queue_rewrite(30, 1, tick + 50);
+    queue_records(30, 5, tick + 60, 1);
+    settle();
+    ack_fifo.push_back(single_sack(30, 0, 1));
+    settle();
+    ack_fifo.push_back(ack_from(sb.view(30), 0));
+    settle();
+    check_connection(30);
+
+    // rewrites that keep the lost flag, and one without the retransmitted flag
+    open_connection(41, random_word(), 0);
+    queue_records(41, 12, tick, 2);
+    settle();
+    ack_fifo.push_back(single_sack(41, 0, 4));
+    settle();
+    queue_rewrite(41, 0, tick + 40, 1, 1);
+    queue_rewrite(41, 1, tick + 40, 0, 0);
+    queue_rewrite(41, 2, tick + 40, 0, 1);
+    queue_records(41, 4, tick + 50, 1);
+    settle();
+    ack_fifo.push_back(single_sack(41, 0, 1));
+    settle();
+    ack_fifo.push_back(single_sack(41, 0, sb.view(41).count - 1));
+    settle();
+    ack_fifo.push_back(ack_from(sb.view(41), sb.view(41).count));
+    settle();
+    check_connection(41);
+  endtask
+
+  // malformed inputs and the register map
+
+  task test_malformed();
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit [15:0] unmapped[12] = '{16'h000C, 16'h0010, 16'h00FC, 16'h0104, 16'h0108, 16'h010C,
+                                16'h0180, 16'h0200, 16'h0FFC, 16'h2000, 16'h8000, 16'hFFFC};
+    rack_connection state;
+    ack_t ack;
+    append_t request;
+    watchdog_us = 40.0;
+
+    // ACK and append to an unopened connection in the first cycle after reset
+    power_up(1);
+    check_malformed_all();
+
+    // global registers
+    check_read(16'h0000);
+    check_read(16'h0004);
+    check_read(16'h0008);
+    axi_write(16'h0008, 32'hA5A5_5A5A);
+    check_read(16'h0008);
+    axi_write(16'h0008, 32'h1234_5678, 4'b0101);
+    check_read(16'h0008);
+    axi_write(16'h0000, 32'hFFFF_FFFF);
+    axi_write(16'h0004, 32'hFFFF_FFFF);
+    axi_write(malformed_address(5), 32'h0);
+    check_read(16'h0000);
+    check_read(malformed_address(5));
+    foreach (unmapped[i]) begin
+      check_read(unmapped[i]);
+      axi_write(unmapped[i], random_word());
+    end
+
+    // ACK below snd_una and beyond the last record
+    open_connection(1, 32'h7FFF_FFC0, 0);
+    open_connection(9, 32'hFFFF_FFF0, 0);
+    queue_records(1, 10, tick_now(), 1);
+    settle();
+    state = sb.view(1);
+    ack = ack_from(state, 0);
+    ack.cum_ack = state.snd_una - 1;
+    ack_fifo.push_back(ack);
+    ack = ack_from(state, 10);
+    ack.cum_ack += 1;
+    ack_fifo.push_back(ack);
+    ack = single_sack(1, 2, 5);
+    ack.cum_ack = state.snd_una - 32'h10;
+    ack_fifo.push_back(ack);
+    state = sb.view(9);
+    ack = ack_from(state, 0);
+    ack.cum_ack = state.snd_una + 5;
+    ack_fifo.push_back(ack);
+    ack_fifo.push_back(ack_from(state, 0));
+    settle();
+    check_connection(1);
+    check_connection(9);
+
+    // append to a full ring with no ACK pending
+    open_connection(2, random_word(), 0);
+    queue_records(2, 64, tick_now(), 1);
+    settle();
+    queue_records(2, 1, tick_now(), 1);
+    settle();
+    check_connection(2);
+
+    // rewrites of a slot not outstanding and with another end sequence
+    open_connection(3, random_word(), 0);
+    queue_records(3, 10, tick_now(), 1);
+    settle();
+    state = sb.view(3);
+    request = '0;
+    request.conn = 3;
+    request.kind = 1'b1;
+    request.slot = 40;
+    request.record = state.ring[2];
+    app_fifo.push_back(request);
+    request.slot = 2;
+    request.record.end_seq += 1;
+    app_fifo.push_back(request);
+    request.record.end_seq -= 1;
+    request.record.retx = 1'b1;
+    app_fifo.push_back(request);
+    settle();
+
+    // traffic to a closed connection
+    open_connection(4, random_word(), 20'd77);
+    queue_records(4, 5, tick_now(), 1);
+    settle();
+    axi_write(connection_address(4, REG_RING), 32'h0);
+    state = sb.view(4);
+    ack_fifo.push_back(ack_from(state, 0));
+    queue_records(4, 1, tick_now(), 1);
+    request = '0;
+    request.conn = 4;
+    request.kind = 1'b1;
+    request.slot = 0;
+    app_fifo.push_back(request);
+    settle();
+    axi_write(connection_address(4, REG_REORDER), 32'hFFFF_FFFF);
+    axi_write(connection_address(4, REG_RACK), 32'hFFFF_FFFF);
+    check_connection(4);
+
+    // byte strobes are ignored on connection registers
+    axi_write(connection_address(12, REG_SND_UNA), 32'hCAFE_F00D, 4'b0001);
+    axi_write(connection_address(12, REG_REORDER), 32'hFFF1_2345, 4'b0010);
+    axi_write(connection_address(12, REG_RACK), 32'hFFFF_FFFF);
+    check_connection(12);
+    settle();
+    check_malformed_all();
+    for (int c = 0; c < 16; c++) check_connection(c);
+  endtask
+
+  // backpressure: loss_ready held low, every loss reported once, rescans
+
+  // an ACK that SACKs two positions past the first record still unmarked
+  function ack_t lossy_ack(int conn, int retire);
+    rack_connection state = sb.view(conn);
+    int q = retire + 1;
+    while (q < state.count - 3 && (state.ring[state.slot_of(q)].sacked || state.ring[state.slot_of(q)].lost)) q++;
+    if (q + 2 >= state.count) q = state.count - 3;
+    return with_block(ack_from(state, retire), state, q + 2, q + 2);
+  endfunction
+
+  task test_backpressure();
+    bit [28:0] tick;
+    int slice_five[4] = '{69, 77, 85, 93};
+    watchdog_us = 60.0;
+    power_up();
+    for (int c = 0; c < 64; c++) open_connection(c, random_word(), 0);
+    foreach (slice_five[i]) open_connection(slice_five[i], random_word(), 0);
+    open_connection(101, random_word(), 0);
+    tick = tick_now();
+    for (int i = 0; i < 40; i++) begin
+      for (int c = 0; c < 64; c++) queue_records(c, 1, tick + 29'(i), 1);
+      foreach (slice_five[k]) queue_records(slice_five[k], 1, tick + 29'(i), 1);
+      queue_records(101, 1, tick + 29'(i), 1);
+    end
+    settle();
+
+    // losses with loss_ready low for thousands of cycles, three lossy walks a connection
+    loss_mode = 1;
+    for (int round = 0; round < 6; round++) begin
+      for (int c = (round % 2) * 32; c < (round % 2) * 32 + 32; c++) begin
+        ack_fifo.push_back(lossy_ack(c, round % 3 == 2));
+      end
+      flush();
+      edges(300);
+    end
+    edges(1500);
+    loss_mode = 0;
+    settle();
+
+    // every report entry of slice 5 taken, then one lossy ACK with no later ACK
+    loss_mode = 1;
+    for (int round = 0; round < 4; round++) begin
+      foreach (slice_five[i]) ack_fifo.push_back(lossy_ack(slice_five[i], 0));
+      flush();
+    end
+    edges(300);
+    ack_fifo.push_back(lossy_ack(101, 0));
+    flush();
+    edges(1000);
+    loss_mode = 0;
+    settle();
+
+    // loss_ready at random under generated traffic
+    for (int c = 0; c < 32; c++) begin
+      refill[c] = int'(sb.view(c).room());
+      refill_due[c] = cycle;
+    end
+    traffic_first = 0;
+    traffic_count = 32;
+    traffic_appends = 1;
+    edges(AGE + 200);
+    rewrites_on = 1;
+    traffic_acks = 1;
+    ack_gap_percent = 40;
+    loss_mode = 2;
+    random_bready = 1;
+    edges(2500);
+    stop_traffic();
+    random_bready = 0;
+    loss_mode = 0;
+    settle();
+  endtask
+
+  // dsack: rounds, persistence and saturation, send times far apart and wrapping
+
+  function ack_t dsack_ack(int conn, int retire, int position);
+    rack_connection state = sb.view(conn);
+    ack_t ack = ack_from(state, retire);
+    ack.dsack = 1'b1;
+    ack.left[0] = position_start(state, position);
+    ack.right[0] = position_end(state, position);
+    ack.sack_count = 1;
+    return ack;
+  endfunction
+
+  // two connections in every slice, listed so that their walks overlap in the slice
+  int dsack_conns[16] = '{48, 56, 49, 57, 50, 58, 51, 59, 52, 60, 53, 61, 54, 62, 55, 63};
+
+  task check_dsack_conns();
+    foreach (dsack_conns[i]) begin
+      check_read(connection_address(dsack_conns[i], REG_REORDER));
+      check_read(connection_address(dsack_conns[i], REG_RACK));
+    end
+  endtask
+
+  task reopen_dsack_conns(bit [19:0] base);
+    foreach (dsack_conns[i]) open_connection(dsack_conns[i], random_word(), base);
+  endtask
+
+  task test_dsack();
+    bit [28:0] tick;
+    ack_t ack;
+    watchdog_us = 80.0;
+    power_up();
+    tick = tick_now();
+
+    // several DSACKs within one round raise the multiplier once
+    reopen_dsack_conns(20'd3);
+    foreach (dsack_conns[i]) queue_records(dsack_conns[i], 30, tick, 1);
+    settle();
+    for (int k = 0; k < 4; k++) foreach (dsack_conns[i]) ack_fifo.push_back(dsack_ack(dsack_conns[i], 0, 3 + k));
+    settle();
+    check_dsack_conns();
+
+    // DSACK with a real SACK block behind it, then the round's last record retires
+    foreach (dsack_conns[i]) ack_fifo.push_back(with_block(dsack_ack(dsack_conns[i], 1, 20), sb.view(dsack_conns[i]), 20, 20));
+    settle();
+    check_dsack_conns();
+    foreach (dsack_conns[i]) ack_fifo.push_back(dsack_ack(dsack_conns[i], 29, 25));
+    settle();
+    check_dsack_conns();
+    foreach (dsack_conns[i]) ack_fifo.push_back(dsack_ack(dsack_conns[i], 0, 0));
+    settle();
+
+    // a DSACK flag with no SACK block changes nothing
+    foreach (dsack_conns[i]) begin
+      ack = dsack_ack(dsack_conns[i], 0, 0);
+      ack.sack_count = 0;
+      ack_fifo.push_back(ack);
+    end
+    settle();
+    check_dsack_conns();
+
+    // persistence: sixteen loss reports return the multiplier to one
+    reopen_dsack_conns(20'd1);
+    foreach (dsack_conns[i]) queue_records(dsack_conns[i], 60, tick, 3);
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(dsack_ack(dsack_conns[i], 0, 0));
+    settle();
+    for (int k = 0; k < 18; k++) begin
+      foreach (dsack_conns[i]) ack_fifo.push_back(lossy_ack(dsack_conns[i], 1));
+      settle(150);
+      if (k % 6 == 5) check_dsack_conns();
+    end
+    check_dsack_conns();
+
+    // the multiplier saturates at 15 on an empty ring, where no round is armed
+    reopen_dsack_conns(20'd2);
+    for (int k = 0; k < 18; k++) foreach (dsack_conns[i]) ack_fifo.push_back(dsack_ack(dsack_conns[i], 0, 0));
+    settle();
+    check_dsack_conns();
+
+    // RACK order with send times out of sequence order, and ties broken by end sequence
+    reopen_dsack_conns(20'd2);
+    foreach (dsack_conns[i]) begin
+      int conn = dsack_conns[i];
+      queue_records(conn, 4, tick + 29'd40, 0);
+      queue_records(conn, 4, tick + 29'd30, 0);
+      queue_records(conn, 4, tick + 29'd50, -5);
+      queue_records(conn, 8, tick + 29'd20, 2);
+    end
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(with_block(single_sack(dsack_conns[i], 0, 2), sb.view(dsack_conns[i]), 5, 6));
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(with_block(single_sack(dsack_conns[i], 1, 9), sb.view(dsack_conns[i]), 15, 15));
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(with_block(with_block(single_sack(dsack_conns[i], 0, 12), sb.view(dsack_conns[i]), 10, 10), sb.view(dsack_conns[i]), 17, 18));
+    settle();
+    check_dsack_conns();
+
+    // send times jump by more than 2^28 ticks after the last record retired
+    reopen_dsack_conns(20'd4);
+    foreach (dsack_conns[i]) queue_records(dsack_conns[i], 8, tick, 1);
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 0, 7));
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(ack_from(sb.view(dsack_conns[i]), 8));
+    settle();
+    check_dsack_conns();
+    foreach (dsack_conns[i]) queue_records(dsack_conns[i], 8, tick + 29'h1000_0000 + 29'd5000, 1);
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 0, 6));
+    settle();
+    check_dsack_conns();
+
+    // the same jump with a record still outstanding keeps the stale RACK time
+    reopen_dsack_conns(20'd4);
+    foreach (dsack_conns[i]) queue_records(dsack_conns[i], 6, tick, 1);
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 3, 5));
+    settle();
+    foreach (dsack_conns[i]) queue_records(dsack_conns[i], 8, tick + 29'h1000_0000 + 29'd9000, 1);
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 0, 9));
+    settle();
+    check_dsack_conns();
+
+    // send times across the 2^29 wrap
+    reopen_dsack_conns(20'd2);
+    foreach (dsack_conns[i]) begin
+      queue_records(dsack_conns[i], 20, 29'h1FFF_FFF6, 1);
+      queue_records(dsack_conns[i], 4, 29'd10, 0);
+    end
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 0, 8));
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 0, 16));
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(with_block(single_sack(dsack_conns[i], 2, 21), sb.view(dsack_conns[i]), 22, 22));
+    settle();
+    foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 0, 23));
+    settle();
+    foreach (dsack_conns[i]) check_connection(dsack_conns[i]);
+  endtask
+
+  // resets in mid-traffic
+
+  task drop_stimulus();
+    traffic_acks = 0;
+    traffic_appends = 0;
+    rewrites_on = 0;
+    pins.ack_valid = 1'b0;
+    pins.app_valid = 1'b0;
+    ack_fifo = {};
+    app_fifo = {};
+    held_loss_valid = 0;
+  endtask
+
+  // wait for a slice access to be accepted by the register port
+  task wait_issued(int ticket);
+    int guard = 0;
+    while ((axi_started <= ticket || axi_state != AXI_RESPONSE) && axi_finished <= ticket && guard < 10000) begin
+      @(pins.clk_axil);
+      guard++;
+    end
+  endtask
+
+  // A read of an idle connection's SND_UNA is cut off by rst_n after delay
+  // cycles. Only an immediate reset is sure to catch it inside the slices.
+  localparam int IDLE_CONN = 60;
+
+  task core_reset_pulse(int delay, bit full = 1);
+    int ticket;
+    int second;
+    ticket = axi_start(0, connection_address(IDLE_CONN, REG_SND_UNA));
+    wait_issued(ticket);
+    edges(delay);
+    @(pins.clk_axil);
+    #0.15;
+    drop_stimulus();
+    pins.loss_ready = 1'b0;
+    loss_mode = 1;
+    pins.rst_n = 1'b0;
+    core_reset_held = 1;
+    core_reset_edges = 0;
+    if (axi_state != AXI_IDLE) begin
+      axi_cut = 1;
+      axi_cut_may_complete = (delay > 0);
+      axi_cut_data = sb.view(IDLE_CONN).snd_una;
+    end
+    #0.02;
+    if (pins.ack_ready !== 1'b0 || pins.app_ready !== 1'b0 || pins.loss_valid !== 1'b0)
+      sb.fail($sformatf("rst_n asserted: ack_ready %b app_ready %b loss_valid %b, all must fall at once",
+                        pins.ack_ready, pins.app_ready, pins.loss_valid));
+    sb.core_reset();
+    traffic_clear();
+    axi_wait(ticket);
+    edges(8);
+    loss_mode = 0;
+    pins.loss_ready = 1'b1;
+    edges(8);
+    check_read(16'h0004);
+
+    // a slice read, an ACK and an append wait through the reset and go in its first cycle
+    second = axi_start(0, connection_address(first_conn, REG_RING));
+    if (full) first_cycle_traffic();
+    edges(full ? 40 : 4);
+    pins.rst_n = 1'b1;
+    core_reset_held = 0;
+    if (full) wait_accepted();
+    axi_wait(second);
+    wait_running();
+    if (full) begin
+      settle();
+      check_malformed_all();
+    end
+    open_connection(IDLE_CONN, random_word(), 0);
+  endtask
+
+  task test_core_reset();
+    watchdog_us = 80.0;
+    power_up();
+    open_connection(IDLE_CONN, random_word(), 0);
+    start_traffic(0, 48, 50);
+    edges(1500);
+    core_reset_pulse(0);
+    start_traffic(0, 16, 50);
+    edges(500);
+    core_reset_pulse(5);
+
+    // the reset lands at every stage of the access's round trip
+    for (int delay = 1; delay < 40; delay++) core_reset_pulse(delay, 0);
+
+    // the design runs normally again
+    start_traffic(0, 48, 50);
+    edges(1500);
+    stop_traffic();
+    settle();
+    for (int c = 0; c < 4; c++) check_connection(c);
+  endtask
+
+  longint axil_release_cycle = 0;
+
+  task axil_reset_pulse(int ticket, int hold);
+    wait_issued(ticket);
+    @(posedge pins.clk_axil);
+    #0.15;
+    pins.rst_axil_n = 1'b0;
+    axil_reset_held = 1;
+    axil_reset_edges = 0;
+    pins.axil_awvalid = 1'b0;
+    pins.axil_wvalid = 1'b0;
+    pins.axil_arvalid = 1'b0;
+    pins.axil_bready = 1'b0;
+    pins.axil_rready = 1'b0;
+    if (axi_state != AXI_IDLE) begin
+      address_t target = decode(axi_current.address);
+      if (target.kind == ADDRESS_CONNECTION) begin
+        sb.config_dropped(target.conn);
+      end
+      axi_state = AXI_IDLE;
+      axi_finished++;
+    end
+    axi_skew_edges = 0;
+    axi_queue = {};
+    scratch_model = 0;
+    repeat (hold) @(posedge pins.clk_axil);
+    #0.15;
+    pins.rst_axil_n = 1'b1;
+    axil_reset_held = 0;
+    axil_release_cycle = cycle;
+  endtask
+
+  task test_axil_reset();
+    int ticket;
+    bit [31:0] data;
+    bit [1:0] resp;
+    watchdog_us = 60.0;
+    power_up();
+    start_traffic(0, 40, 50);
+    axi_write(16'h0008, 32'hDEAD_BEEF);
+    edges(800);
+
+    // a long reset: the stale response returns while the port is in reset
+    ticket = axi_start(0, connection_address(9, REG_SND_UNA));
+    axil_reset_pulse(ticket, 40);
+    check_read(connection_address(201, REG_RING));
+    if (last_issue_cycle - axil_release_cycle > 2 * 9)
+      sb.fail($sformatf("first access taken %0d core cycles after rst_axil_n rose", last_issue_cycle - axil_release_cycle));
+    check_read(16'h0008);
+    edges(400);
+
+    // a short reset: the stale response returns after it, and the first access waits for it
+    axi_write(16'h0008, 32'h0BAD_CAFE);
+    quiet_connection(16);
+    ticket = axi_start(0, connection_address(8, REG_SND_UNA));
+    axil_reset_pulse(ticket, 3);
+    check_read(connection_address(16, REG_RING));
+    paused[16] = 0;
+    check_read(16'h0008);
+    check_read(16'h0004);
+    edges(800);
+    stop_traffic();
+    settle();
+    check_connection(8);
+    check_connection(16);
+  endtask
+
+  task test_pll();
+    watchdog_us = 80.0;
+    power_up();
+    start_traffic(0, 40, 50);
+    axi_write(16'h0008, 32'h5555_AAAA);
+    edges(1000);
+
+    // lock lost in mid-traffic: both domains reset, the clocks stop
+    @(pins.clk_axil);
+    #0.15;
+    drop_stimulus();
+    pins.loss_ready = 1'b0;
+    loss_mode = 1;
+    pll_down = 1;
+    rack_pll_control::unlock_request = 1'b1;
+    sb.core_reset();
+    traffic_clear();
+    scratch_model = 0;
+    #(4.0 * period_ns);
+    if (pins.ack_ready !== 1'b0 || pins.app_ready !== 1'b0 || pins.loss_valid !== 1'b0)
+      sb.fail($sformatf("lock lost: ack_ready %b app_ready %b loss_valid %b, all must fall at once",
+                        pins.ack_ready, pins.app_ready, pins.loss_valid));
+    #(200.0 * period_ns);
+    rack_pll_control::unlock_request = 1'b0;
+    note("lock requested");
+
+    // first cycle after relock: an ACK and an append to a connection now closed
+    first_cycle_traffic();
+    relocking = 1;
+    pll_down = 0;
+    wait_accepted(0);
+    wait_running();
+    relocking = 0;
+    loss_mode = 0;
+    check_read(16'h0008);
+    settle();
+    check_malformed_all();
+    for (int c = 0; c < 4; c++) check_connection(c);
+
+    start_traffic(0, 40, 50);
+    edges(1000);
+    stop_traffic();
+    settle();
+  endtask
+
+  // mixed: generated traffic with register accesses, reopens and faults
+
+  // keep generated traffic off a connection until nothing of it can be in flight
+  task quiet_connection(int conn);
+    paused[conn] = 1;
+    while (cycle - last_ack_cycle[conn] < AGE || cycle - last_append_cycle[conn] < AGE
+           || (pins.ack_valid && ack_current.conn == conn) || (pins.app_valid && app_current.conn == conn)) @(pins.clk_axil);
+  endtask
+
+  task test_mixed();
+    int conn;
+    int ticket;
+    rack_connection state;
+    ack_t ack;
+    int actions = 40;
+    void'($value$plusargs("actions=%d", actions));
+    watchdog_us = 100.0;
+    power_up();
+    force_rewrites = 1;
+    start_traffic(64, 64, 20);
+    app_gap_percent = 10;
+    loss_mode = 2;
+    random_bready = 1;
+    axi_skew = 1;
+    for (int action = 0; action < actions; action++) begin
+      edges(50 + random_below(150));
+      conn = 64 + random_below(64);
+      case (random_below(10))
+        0, 1, 2: begin
+          // a register read while the connection's traffic goes on
+          quiet_connection(conn);
+          ticket = axi_start(0, connection_address(conn, random_below(4)));
+          wait_issued(ticket);
+          paused[conn] = 0;
+          axi_wait(ticket);
+        end
+        3: begin
+          quiet_connection(conn);
+          ticket = axi_start(1, connection_address(conn, REG_REORDER), random_word(), 4'(random_word()));
+          wait_issued(ticket);
+          paused[conn] = 0;
+          axi_wait(ticket);
+        end
+        4: begin
+          // close and reopen with the other connections running
+          quiet_connection(conn);
+          axi_write(connection_address(conn, REG_RING), random_word());
+          edges(100);
+          check_read(connection_address(conn, REG_RING));
+          open_connection(conn, random_word(), base_choices[random_below(6)]);
+          refill[conn] = SLOTS;
+          refill_due[conn] = cycle;
+          paused[conn] = 0;
+        end
+        5: begin
+          // ACKs below snd_una and beyond the last record
+          state = sb.view(conn);
+          ack = ack_from(state, 0);
+          ack.cum_ack = state.snd_una - 32'(1 + random_below(1000));
+          ack_fifo.push_back(ack);
+          if (state.count == SLOTS && !sb.floating(conn)) begin
+            ack = ack_from(state, 0);
+            ack.cum_ack = next_seq[conn] + 32'(1 + random_below(1000));
+            ack_fifo.push_back(ack);
+          end
+        end
+        6: begin
+          check_read(16'h0000);
+          axi_write(16'h0008, random_word(), 4'(random_word()));
+          check_read(16'h0008);
+          check_read(16'h0004);
+        end
+        7: check_read(16'h0010 + 16'(random_below(200) * 4));
+        default: begin
+          // an ACK to a connection that was never opened
+          ack = '0;
+          ack.conn = 8'(128 + random_below(128));
+          ack.cum_ack = random_word();
+          ack_fifo.push_back(ack);
+        end
+      endcase
+    end
+    stop_traffic();
+    random_bready = 0;
+    axi_skew = 0;
+    loss_mode = 0;
+    settle();
+    for (int c = 64; c < 128; c += 7) check_connection(c);
+  endtask
+
+  // hazards of one connection
+
+  task test_hazards();
+    rack_connection predicted;
+    ack_t first;
+    ack_t second;
+    append_t request;
+    int ticket;
+    watchdog_us = 60.0;
+    power_up();
+    for (int c = 0; c < 16; c++) open_connection(c, random_word(), (c < 8) ? 20'd0 : 20'd2);
+    fill_rings(0, 16, SLOTS);
+    settle();
+
+    // append and ACK of one connection in the same cycle, ring full and with room
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        request = '0;
+        request.conn = 8'(c);
+        request.record = new_record(c);
+        queue_pair(single_sack(c, 2 - round, 30 + 10 * round), request);
+      end
+      settle();
+    end
+
+    // two ACKs of one connection back to back
+    for (int c = 4; c < 8; c++) begin
+      predicted = sb.view(c).copy();
+      first = with_block(ack_from(predicted, 1), predicted, 10, 12);
+      void'(predicted.walk(first, 1));
+      second = with_block(ack_from(predicted, 2), predicted, 20, 20);
+      ack_fifo.push_back(first);
+      ack_fifo.push_back(second);
+    end
+    settle();
+
+    // background traffic on slices of their own connections
+    start_traffic(128, 24, 30);
+
+    // a register access and an ACK of one connection together
+    for (int c = 8; c < 12; c++) begin
+      ticket = axi_start(0, connection_address(c, (c % 2) ? REG_RACK : REG_RING));
+      wait_issued(ticket);
+      ack_fifo.push_back(single_sack(c, 1, 30));
+      axi_wait(ticket);
+      edges(AGE);
+      ticket = axi_start(1, connection_address(c, REG_REORDER), 32'd0);
+      wait_issued(ticket);
+      ack_fifo.push_back(single_sack(c, 0, 40));
+      axi_wait(ticket);
+      edges(AGE);
+    end
+
+    // closing and reopening a connection under traffic
+    ticket = axi_start(1, connection_address(12, REG_RING), 32'h0);
+    wait_issued(ticket);
+    ack_fifo.push_back(single_sack(12, 1, 20));
+    queue_records(12, 1, tick_now(), 1);
+    ack_fifo.push_back(single_sack(12, 0, 30));
+    axi_wait(ticket);
+    edges(AGE);
+    ticket = axi_start(1, connection_address(12, REG_SND_UNA), 32'h1000);
+    wait_issued(ticket);
+    next_seq[12] = 32'h1000;
+    queue_records(12, 3, tick_now(), 1);
+    axi_wait(ticket);
+    edges(AGE);
+    stop_traffic();
+    settle();
+    check_connection(12);
+
+    // an append held behind an accepted ACK of its connection while the slice has no credit
+    for (int c = 16; c < 96; c++) open_connection(c, random_word(), 0);
+    fill_rings(16, 80, SLOTS);
+    for (int c = 0; c < 8; c++) queue_records(c, int'(sb.view(c).room()), tick_now(), 1);
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 20; k++) ack_fifo.push_back(single_sack(slice + 8 * (2 + k % 10), 0, 62));
+      ack_fifo.push_back(single_sack(slice, 3, 50));
+      while (ack_fifo.size() > 0 || pins.ack_valid) @(pins.clk_axil);
+      queue_records(slice, 3, tick_now(), 1);
+      settle();
+      check_read(connection_address(slice, REG_RING));
+    end
+    check_malformed_all();
+  endtask
+
+  function new(virtual rack_bench_pins bench_pins, real period);
+    pins = bench_pins;
+    period_ns = period;
+    sb = new();
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      last_ack_cycle[c] = -AGE;
+      last_append_cycle[c] = -AGE;
+      hold_appends_until[c] = 0;
+      next_seq[c] = 0;
+      last_tick[c] = 0;
+      refill[c] = 0;
+      refill_due[c] = 0;
+      paused[c] = 0;
+      ack_hold[c] = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        record_cycle[c][s] = 0;
+        reserved_until[c][s] = 0;
+        rewrite_due[c][s] = 0;
+      end
+    end
+  endfunction
+
+  task run();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9E37_79B9 + 32'h1234_5678;
+    $display("test %s", test_name);
+    fork
+      watchdog();
+      cycle_loop();
+      output_watch();
+    join_none
+    case (test_name)
+      "workload": test_workload();
+      "walks": test_walks();
+      "rewrite": test_rewrite();
+      "malformed": test_malformed();
+      "backpressure": test_backpressure();
+      "dsack": test_dsack();
+      "core_reset": test_core_reset();
+      "axil_reset": test_axil_reset();
+      "pll": test_pll();
+      "hazards": test_hazards();
+      "mixed": test_mixed();
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    finish_test();
+  endtask
+
+endclass
+
+endpackage
