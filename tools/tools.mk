@@ -20,5 +20,9 @@ EQUIV_RUN = tools/equiv.sh
 OPENROAD := openroad
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
+# GDS streamed from DEF, in batch mode
+KLAYOUT := klayout
+KLAYOUT_RUN = $(KLAYOUT) -zz -r
+
 # the parts of the flow that name the tools, for the stage stamps
 TOOL_FILES := tools/tools.mk
