@@ -5,20 +5,31 @@ module rack_tb;
 
   rack_bench_pins pins();
 
+  // These outputs fall with the core reset, between clock edges. They reach the interface 1 ps
+  // late, because the sign-off simulator re-triggers waits on an interface member each time
+  // logic without a delay rewrites it, and then never settles.
+  logic ack_ready;
+  logic app_ready;
+  logic loss_valid;
+
+  always @(ack_ready) pins.ack_ready <= #0.001 ack_ready;
+  always @(app_ready) pins.app_ready <= #0.001 app_ready;
+  always @(loss_valid) pins.loss_valid <= #0.001 loss_valid;
+
   rack_top dut (
     .ref_clk(pins.ref_clk),
     .rst_n(pins.rst_n),
     .rst_axil_n(pins.rst_axil_n),
     .ack_valid(pins.ack_valid),
-    .ack_ready(pins.ack_ready),
+    .ack_ready(ack_ready),
     .ack_desc(pins.ack_desc),
     .app_valid(pins.app_valid),
-    .app_ready(pins.app_ready),
+    .app_ready(app_ready),
     .app_conn(pins.app_conn),
     .app_kind(pins.app_kind),
     .app_slot(pins.app_slot),
     .app_record(pins.app_record),
-    .loss_valid(pins.loss_valid),
+    .loss_valid(loss_valid),
     .loss_ready(pins.loss_ready),
     .loss_report(pins.loss_report),
     .axil_awvalid(pins.axil_awvalid),
