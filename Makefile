@@ -15,8 +15,9 @@ STD_LIBS_SS := $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
   $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth-slice floorplan-slice place-slice views-slice picture-slice equiv-slice early-slice \
-  synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top model test ci clean
+.PHONY: all FORCE synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
+  picture-slice equiv-slice early-slice \
+  synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top signoff-levels model test ci clean
 
 all: place-slice synth-top
 
@@ -41,6 +42,9 @@ define run
 endef
 
 FORCE:
+
+# The sign-off command's own parallel jobs; its results do not depend on them.
+SIGNOFF_JOBS ?= 12
 
 # slice
 
@@ -83,20 +87,64 @@ $(SLICE)/2_place.odb: $(SLICE)/stamps/place.sha256
 
 $(SLICE)/2_place.def $(SLICE)/2_place.v: $(SLICE)/2_place.odb ;
 
-# views for the top: abstract and one Liberty a corner, each corner its own run
+# clock tree, routing and finish: both corners from the tree on
+SLICE_TIMING := flow/summary.tcl
+
+cts-slice: $(SLICE)/3_cts.odb
+route-slice: $(SLICE)/4_route.odb
+finish-slice: $(SLICE)/final/rack_slice.gds
+
+$(SLICE)/stamps/cts.sha256: $(SLICE)/2_place.odb flow/cts.tcl $(SLICE_TIMING) $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/3_cts.odb: $(SLICE)/stamps/cts.sha256
+	$(call run,$(SLICE)/logs/3_cts.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/2_place.odb $(PNR_RUN) flow/cts.tcl)
+
+$(SLICE)/stamps/route.sha256: $(SLICE)/3_cts.odb flow/route.tcl $(SLICE_TIMING) $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/4_route.odb: $(SLICE)/stamps/route.sha256
+	$(call run,$(SLICE)/logs/4_route.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/3_cts.odb $(PNR_RUN) flow/route.tcl)
+
+# finish: database, DEF, netlist and parasitics, then the GDS streamed from the DEF
+SLICE_FINAL := $(SLICE)/final
+
+$(SLICE)/stamps/finish.sha256: $(SLICE)/4_route.odb flow/finish.tcl $(SLICE_TIMING) $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/5_final.odb: $(SLICE)/stamps/finish.sha256
+	$(call run,$(SLICE)/logs/5_finish.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/4_route.odb $(PNR_RUN) flow/finish.tcl)
+
+$(SLICE_FINAL)/rack_slice.def $(SLICE_FINAL)/rack_slice.v $(SLICE_FINAL)/rack_slice.spef: $(SLICE)/5_final.odb ;
+
+$(SLICE)/stamps/stream.sha256: $(SLICE_FINAL)/rack_slice.def flow/stream.py $(TOOL_FILES) FORCE
+	$(stamp)
+
+$(SLICE_FINAL)/rack_slice.gds: $(SLICE)/stamps/stream.sha256
+	$(call run,$(SLICE)/logs/5_stream.log,STREAM_DESIGN=rack_slice STREAM_DEF=$(SLICE_FINAL)/rack_slice.def \
+	  STREAM_GDS=$@ $(KLAYOUT_RUN) flow/stream.py)
+
+# views for the top, from the final database and its parasitics: abstract,
+# GDS and one Liberty a corner, each corner its own run
 SLICE_VIEWS := $(SLICE)/views
 SLICE_CORNERS := ss tt ff
 
-views-slice: $(SLICE_VIEWS)/rack_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/rack_slice_$(corner).lib)
+views-slice: $(SLICE_VIEWS)/rack_slice.lef $(SLICE_VIEWS)/rack_slice.gds \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/rack_slice_$(corner).lib)
 
-$(SLICE)/stamps/views.sha256: $(SLICE)/2_place.odb flow/slice_views.tcl $(SLICE_FLOW) FORCE
+$(SLICE)/stamps/views.sha256: $(SLICE)/5_final.odb $(SLICE_FINAL)/rack_slice.spef flow/slice_views.tcl \
+  $(SLICE_FLOW) FORCE
 	$(stamp)
 
 $(SLICE_VIEWS)/rack_slice_%.lib: $(SLICE)/stamps/views.sha256
-	$(call run,$(SLICE)/logs/2_views_$*.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/2_place.odb VIEW_CORNER=$* \
-	  VIEW_DIR=$(SLICE_VIEWS) $(PNR_RUN) flow/slice_views.tcl)
+	$(call run,$(SLICE)/logs/6_views_$*.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/5_final.odb VIEW_CORNER=$* \
+	  VIEW_SPEF=$(SLICE_FINAL)/rack_slice.spef VIEW_DIR=$(SLICE_VIEWS) $(PNR_RUN) flow/slice_views.tcl)
 
 $(SLICE_VIEWS)/rack_slice.lef: $(SLICE_VIEWS)/rack_slice_ss.lib ;
+
+$(SLICE_VIEWS)/rack_slice.gds: $(SLICE_FINAL)/rack_slice.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 $(SLICE)/stamps/picture.sha256: $(SLICE)/2_place.def flow/picture.tcl FORCE
 	$(stamp)
@@ -161,14 +209,18 @@ check-floorplan-bad:
 	@echo "the check caught the pin on the east edge"
 
 signoff-slice:
-	signoff run signoff/rack_slice.toml --only lock,design,bench --out $(BUILD)/ci/slice -j $(THREADS)
+	signoff run signoff/rack_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/slice -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/rack_top.toml --only lock,design,bench --out $(BUILD)/ci/top -j $(THREADS)
+	signoff run signoff/rack_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top -j $(SIGNOFF_JOBS)
+
+# both levels side by side, since the mutant runs take most of CI's time
+signoff-levels:
+	$(MAKE) --no-print-directory -j2 signoff-slice signoff-top SIGNOFF_JOBS=7
 
 # CI: each check is a make target; a check whose input failed is not run and
 # counts as failed
-CHECKS := signoff-slice signoff-top place-slice equiv-slice:place-slice early-slice:place-slice \
+CHECKS := signoff-levels place-slice equiv-slice:place-slice early-slice:place-slice \
   check-floorplan:place-slice check-floorplan-bad synth-top early-top:synth-top
 
 test:

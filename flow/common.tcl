@@ -20,7 +20,7 @@ foreach corner $corners {
   set libs [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_*.lib]
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA} {
-      lappend libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
+      lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
     }
   }
   lappend libs $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_32x46.lib
@@ -61,26 +61,36 @@ if {[info exists ::env(FLOW_DB)]} {
 
 # constraints
 # Every object query of the SDC must match something: an empty answer is
-# recorded while the file is read, and the stage stops on it.
+# recorded while the file is read, and the stage stops on it. Stages after the
+# clock tree read the file again once ::clock_tree_built is set, so that the
+# port budgets count from the tree's mean arrival.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-set unmatched {}
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename $query sdc_$query
-  proc $query {args} [string map [list QUERY $query] {
-    set found [sdc_QUERY {*}$args]
-    if {[llength $found] == 0 && "-quiet" ni $args} {
-      lappend ::unmatched "QUERY $args"
-    }
-    return $found
-  }]
+proc read_constraints {} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::unmatched {}
+  foreach query $queries {
+    rename $query sdc_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [sdc_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::unmatched "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  foreach query $queries {
+    rename $query {}
+    rename sdc_$query $query
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[llength $::unmatched] > 0} {
+    error "constraints that match nothing: [join $::unmatched {; }]"
+  }
 }
-read_sdc $::env(FLOW_SDC)
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename $query {}
-  rename sdc_$query $query
-}
-if {[llength $unmatched] > 0} {
-  error "constraints that match nothing: [join $unmatched {; }]"
-}
+
+read_constraints

@@ -76,6 +76,22 @@ set bank_height [microns [$bank_master_object getHeight]]
 set row_start [expr {round(($core_lx + $spine_end_width) / $site_width) * $site_width}]
 set pair_pitch [expr {floor(($core_ux - $row_start) / [llength $north_lanes] / $site_width) * $site_width}]
 set channel_width [expr {$pair_pitch - 2 * $bank_width}]
+
+# Bank pins are M4 squares one wire wide, and the bank's M4 supply stripes
+# begin one spacing inside them. Where an M5 track crosses a pin near its
+# outer edge, the router lands a via there and cannot clear the stripes. Each
+# bank is moved by less than one M5 pitch, away from its back-to-back
+# neighbour, so that the tracks pass its pins where the router reaches them
+# cleanly.
+lassign [[$block findTrackGrid [[$db getTech] findLayer $bank_pin_track_layer]] getGridPatternX 0] \
+  track_origin track_count track_step
+proc track_phase {x} {
+  set offset [expr {round($x * $::dbu) - $::track_origin}]
+  expr {(($offset % $::track_step) + $::track_step) % $::track_step}
+}
+set east_pin_phase [expr {round($bank_pin_phase_east * $dbu)}]
+set west_pin_phase [expr {round($bank_pin_phase_west * $dbu)}]
+
 foreach row {north south} {
   if {$row eq "north"} {
     set row_lanes $north_lanes
@@ -92,6 +108,10 @@ foreach row {north south} {
   foreach lane $row_lanes {
     set west_x [expr {$row_start + $pair * $pair_pitch}]
     set east_x [expr {$west_x + $pair_pitch - $bank_width}]
+    set shift [expr {($east_pin_phase - [track_phase [expr {$west_x + $bank_width}]] + $track_step) % $track_step}]
+    set west_x [expr {$west_x + double($shift) / $dbu}]
+    set shift [expr {([track_phase $east_x] - $west_pin_phase + $track_step) % $track_step}]
+    set east_x [expr {$east_x - double($shift) / $dbu}]
     place_macro -macro_name [[dict get $banks $lane] getName] -location [list $west_x $y] \
       -orientation $west_orient -exact
     place_macro -macro_name [[dict get $banks [expr {$lane + $lanes}]] getName] -location [list $east_x $y] \

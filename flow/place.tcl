@@ -49,6 +49,44 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -density $place_density
 scan_stitch
 
+# port buffers
+# Every switching port meets one buffer and nothing else, so that the top sees
+# a single known pin behind each port. The buffers are kept from the repairs,
+# which would otherwise take some out again.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $unbuffered_ports || $net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_[llength $port_buffers]]
+  set inner [odb::dbNet_create $block port_net_[llength $port_buffers]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$buffer getName]
+}
+global_connect
+if {[llength $port_buffers] > 0} {
+  set_dont_touch [get_cells $port_buffers]
+}
+puts "place: [llength $port_buffers] ports given a buffer"
+
 # repair on placement parasitics
 # Functional constraints hold scan_en at 0, and repair leaves constant nets
 # alone. The case is lifted while the design is repaired, so that the enable

@@ -27,7 +27,18 @@ set lanes 8
 set north_lanes {0 1 2 3}
 set south_lanes {7 6 5 4}
 set spine_end_width 34.0
-set state_macro_gap 0.54
+
+# The state macros stand a whole number of M4 tracks (0.048 um) apart, or the
+# pins of all but the first lie between tracks and the router cannot reach
+# them.
+set state_macro_gap 0.576
+
+# The outer edge of each bank's pins lies this far east of an M5 track: 26 nm
+# on pins facing east and 10 nm on pins facing west, as on the banks that
+# routed clean.
+set bank_pin_track_layer M5
+set bank_pin_phase_east 0.026
+set bank_pin_phase_west 0.010
 
 # Rows are cut this far around each macro. Every macro has its pins on an
 # east or west edge, where the router needs room to leave them on M4, so the
@@ -69,6 +80,11 @@ set pin_groups {
 # placement
 set max_slvt_share 0.25
 
+# Each port gets a buffer of its own, but for the clock and the test-mode
+# inputs, which are constant in every mode.
+set port_buffer BUFx4_ASAP7_75t_R
+set unbuffered_ports {clk test_mode scan_en}
+
 # Lane registers are held to their channel, reaching this far past the middle
 # of the slice.
 set place_density 0.62
@@ -83,3 +99,41 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_pattern {DFFHQN*}
 set sync_first_stage_patterns {*.meta *stage\[0\]*}
+
+# clock tree
+# From the tree on, every stage loads both corners: setup is repaired at SS
+# and hold at FF. The register files have a typical view alone, which both
+# corners take with the constraints' 10% derate.
+set timing_corners {ss ff}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_gate_pattern ICG*
+
+# Register files are hung on the tree by a buffer of their own and moved up
+# while they come over 10 ps after the mean flip-flop, but never onto the
+# first three levels below the root gate.
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_tolerance 10
+set macro_clock_min_depth 3
+
+# Hold inside the slice reads about 5 ps better than in flat timing across
+# both levels, so the slice keeps that much in hand.
+set setup_margin 5
+set hold_margin 5
+
+# routing
+# Detailed routing starts only with no overflow in the global route and setup
+# within this much of met at SS on its parasitics.
+set route_setup_allowance 10
+set antenna_margin 10
+
+# finish
+# Rows are filled with plain fillers alone: a decap cell placed after detailed
+# routing can break spacing to the wires beside it. Each threshold voltage
+# needs its own, to continue its cells' implant.
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

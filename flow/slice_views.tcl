@@ -6,16 +6,16 @@ set corners [list $::env(VIEW_CORNER)]
 # The functional SDC is read without its port drivers, because the timing
 # model would otherwise count the clock port's driver into every arc.
 set ::env(NO_PORT_DRIVERS) 1
+set ::clock_tree_built 1
 source flow/common.tcl
 
 set views $::env(VIEW_DIR)
 file mkdir $views
 
-# These views come from the placed slice with ideal clocks and placement
-# parasitics, so their clock insertion delay is zero and no routed wire is in
-# them. They are estimates for the top's placement, and are written again
-# from the slice's clock tree and routing.
-estimate_parasitics -placement
+# The final database with its extracted parasitics, so the Liberty carries the
+# tree's insertion delay and the routed wires of every port path.
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 # Liberty of this corner
 # One corner per run: with several loaded, every view takes the slow corner's

@@ -1,0 +1,80 @@
+# Slice GDS from the final DEF, with the cells' own layouts merged in
+
+import os
+
+import klayout.db as db
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+design = os.environ["STREAM_DESIGN"]
+def_file = os.environ["STREAM_DEF"]
+gds_file = os.environ["STREAM_GDS"]
+
+# The platform's technology gives the layer map. Its LEF paths are relative to
+# the DEF's folder, so they are replaced here by absolute ones: a LEF that is
+# not found costs the routing its vias, with a warning only.
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.paths_relative_to_cwd = True
+config.read_lef_with_def = False
+config.produce_regions = False
+config.produce_placement_blockages = False
+
+# Standard cells take their layouts from the kit's GDS. The register files
+# have none, so they are drawn from their LEF views: pins and supply stripes
+# on the pin datatype, which the checks count as metal.
+macro_lefs = [os.path.join(platform, "lef", f"{name}.lef") for name in ("fakeregfile_128x64", "fakeregfile_32x46")]
+config.lef_files = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+)] + macro_lefs
+
+libraries = []
+for vt in ("R", "L", "SL"):
+    library = db.Layout()
+    library.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+    libraries.append(library)
+
+views = technology.load_layout_options
+view_config = views.lefdef_config
+view_config.paths_relative_to_cwd = True
+view_config.lef_files = config.lef_files[:1]
+view_config.macro_resolution_mode = 1
+views.lefdef_config = view_config
+for path in macro_lefs:
+    library = db.Layout()
+    library.read(path, views)
+    libraries.append(library)
+
+config.macro_resolution_mode = 0
+config.macro_layouts = libraries
+options.lefdef_config = config
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    raise RuntimeError(f"{def_file} holds no cell {design}")
+
+missing = sorted(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty())
+if missing:
+    raise RuntimeError(f"cells without a layout: {' '.join(missing[:10])}")
+
+# Pin shapes are on datatype 251 alone. They are copied to the drawn metal
+# (datatype 0) of the top cell, so that a wire of the top that ends on a pin
+# meets metal there.
+copied = 0
+for info in [layout.get_info(index) for index in layout.layer_indexes()]:
+    if info.datatype != 251:
+        continue
+    source = top.shapes(layout.layer(info))
+    target = top.shapes(layout.layer(info.layer, 0))
+    for shape in source.each(db.Shapes.SBoxes | db.Shapes.SPolygons):
+        target.insert(shape)
+        copied += 1
+
+layout.write(gds_file)
+print(f"stream: {gds_file}, {layout.cells()} cells, {copied} pin shapes copied to drawn metal")
