@@ -669,9 +669,18 @@ report entry is free and a pending connection has no operation in flight, the
 sequencer runs a rescan before the next queued ACK. A rescan is a walk of the
 synthetic ACK ``cum_ack = snd_una``, ``sack_count = 0``, ``dsack = 0``. It
 delivers nothing and declares the losses that the earlier walk could not. It
-clears the pending bit when it starts. With these rules every record that
-meets the loss rule is reported exactly once, unless an ACK delivers it first,
-however long ``loss_ready`` stays low.
+clears the pending bit when it starts.
+
+A deferred loss is judged again by the rescan, against the state at the
+rescan. A REORDER write or a DSACK that widens the window in between can
+therefore withdraw it, and an ACK can deliver the record first. Every record
+that still meets the loss rule at the rescan is reported exactly once,
+however long ``loss_ready`` stays low. The message model in the protocol
+models document found this case.
+
+Configuration accesses, a close included, are sequencer operations and wait
+for the connection's interlock like any other. A close applied at once would
+let a walk in flight commit into an empty, closed ring.
 
 Time wrap and stale RACK time
 -----------------------------
