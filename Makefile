@@ -186,7 +186,7 @@ $(TOP)/synth/rack_top.v: $(TOP)/stamps/synth.sha256
 	$(call run,$(TOP)/logs/0_synth.log,SYNTH_TOP=rack_top SYNTH_RTL="$(RTL)" SYNTH_SDC=$(@D)/rack_top.sdc \
 	  SYNTH_OUT=$(@D) SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_THREADS=$(THREADS) $(SYNTH_RUN))
 
-early-top: $(TOP)/synth/rack_top.v
+early-top: $(TOP)/synth/rack_top.v views-slice
 	signoff run signoff/rack_top.toml --early $(TOP)/synth/rack_top.v --out $(BUILD)/ci/top-early -j $(THREADS)
 
 # layout stages of the top
