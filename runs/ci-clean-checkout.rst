@@ -1,0 +1,42 @@
+CI from a clean checkout
+========================
+
+We ran ``.ci/run`` in a fresh clone of commit 3b3dda4 with an empty ``HOME``,
+as CI does. It took 26 minutes. Six checks passed and two failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - lock, design, bench and mutants, both levels side by side
+     - slice passed (mutants 26 of 30 and the control draw); top failed mutants (22 of 30)
+     - 978 s
+   * - slice through placement
+     - passed
+     - 82 s
+   * - equivalence of the placed slice with the RTL
+     - passed
+     - 24 s
+   * - early sign-off of the placed slice
+     - passed (PARTIAL, nothing failed)
+     - 271 s
+   * - floorplan check, and its bad-input case
+     - passed
+     - 3 s
+   * - top synthesis (with the slice's tree, routing and views)
+     - passed
+     - 170 s
+   * - early sign-off of the top's netlist
+     - failed: no typical-corner slice view
+     - 5 s
+
+The top's early run needs the slice's views at every corner, while top
+synthesis builds only the slow one. The early target now builds all three
+first, and passes (lock, sdc, constrained and exceptions; 2.5 minutes).
+
+The top's mutant shortfall is listed in the pending file with its survivors.
+The placed slice in this run has 36,096 cells at 53.42% utilization and a
+worst setup slack of +30.1 ps, with no global-route overflow. The lock check
+reads N/A in a clone without the lock copies beside it; CI has them.

@@ -1,0 +1,134 @@
+Runs
+====
+
+One row a run that decided something, with its record. Slack is at SS with a
+5% derate and 35 ps setup uncertainty; hold at placement is with ideal clocks
+and is not a hold result. Area is standard-cell area without macros. Runs
+before commit 43a520e were made on working trees on the way to it. The rows
+marked with a commit were made from that commit alone and are the reference
+for the figures in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - slice-synth-8
+     - slice
+     - synthesis, LANES = 8
+     - +16 (estimate)
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - 32,494
+     - not read
+     - slice-lanes.rst
+   * - slice-synth-16
+     - slice
+     - synthesis, LANES = 16
+     - +3 (estimate)
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - 49,516
+     - not read
+     - slice-lanes.rst
+   * - slice-place-free
+     - slice
+     - detailed placement
+     - +45.5
+     - 0
+     - -7.3 (ideal)
+     - none
+     - not run
+     - 34,867
+     - not read
+     - slice-place-lanes.rst
+   * - slice-place-channels
+     - slice
+     - detailed placement
+     - -8.0
+     - -10
+     - -7.1 (ideal)
+     - none
+     - not run
+     - 35,473
+     - not read
+     - slice-place-lanes.rst
+   * - slice-place-spill
+     - slice
+     - detailed placement
+     - -17.3
+     - -38
+     - -7.9 (ideal)
+     - not read
+     - not run
+     - 35,612
+     - not read
+     - slice-place-lanes.rst
+   * - slice-place-pins
+     - slice
+     - detailed placement
+     - +29.9
+     - 0
+     - -7.0 (ideal)
+     - none
+     - not run
+     - 35,480
+     - 5,802
+     - slice-place-lanes.rst
+   * - top-place-standin
+     - top
+     - detailed placement, stand-in slice view
+     - -76.6 (LOCK bound); +55 core_clk
+     - -130.2
+     - -6.2 (ideal)
+     - none
+     - not run
+     - 19,623
+     - not read
+     - top-place-pll.rst
+   * - top-place-real-views
+     - top
+     - detailed placement, slice placement views
+     - +78.7
+     - 0
+     - -6.2 (ideal)
+     - none
+     - not run
+     - 21,648
+     - 3,904
+     - top-place-pll.rst
+   * - slice-place-ci (3b3dda4)
+     - slice
+     - detailed placement, clean checkout
+     - +30.1
+     - 0
+     - +29.8 (ideal)
+     - none
+     - not run
+     - 36,096
+     - 5,836
+     - ci-clean-checkout.rst
+   * - top-place-committed (3b3dda4)
+     - top
+     - detailed placement, routed slice views
+     - +293.4
+     - 0
+     - -6.2 (ideal)
+     - none
+     - not run
+     - 21,006
+     - 3,842
+     - top-place-pll.rst
