@@ -1133,6 +1133,48 @@ class rack_bench;
       settle();
     end
 
+    // The newest delivered record sits in one lane of a pair and an older one
+    // in the other, with an unsacked record sent between them. That record is
+    // lost only if the pair's newer record sets the RACK time. Every slice
+    // sees all four pairs, in both orders over the slices.
+    for (int c = 224; c < 256; c++) open_connection(c, random_word(), 0);
+    tick = tick_now();
+    for (int c = 224; c < 256; c++) begin
+      int pair = c / 8 - 28;
+      int flip = (c % 8 + pair) % 2;
+      for (int q = 0; q < 8; q++) begin
+        bit [28:0] offset = 29'(q);
+        if (q == 2 * pair + flip) offset = 40;
+        else if (q == 2 * pair + 1 - flip) offset = 12;
+        else if (q == (2 * pair + 2) % 8) offset = 24;
+        queue_records(c, 1, tick + offset, 0);
+      end
+    end
+    settle();
+    for (int c = 224; c < 256; c++) begin
+      int pair = c / 8 - 28;
+      bit [63:0] positions = '0;
+      positions[2 * pair] = 1'b1;
+      positions[2 * pair + 1] = 1'b1;
+      ack_fifo.push_back(ack_with_runs(sb.view(c), 0, positions));
+    end
+    settle();
+    for (int c = 224; c < 256; c++) check_read(connection_address(c, REG_RACK));
+
+    // Walks that leave exactly 32 records, one with a DSACK, so that the
+    // RACK time and the round stay valid.
+    for (int c = 136; c < 144; c++) begin
+      open_connection(c, random_word(), 0);
+      queue_records(c, 40, tick_now(), 1);
+    end
+    settle();
+    for (int c = 136; c < 144; c++) ack_fifo.push_back(single_sack(c, 8, 20));
+    settle();
+    for (int c = 136; c < 144; c++) check_read(connection_address(c, REG_RACK));
+    for (int c = 136; c < 144; c++) ack_fifo.push_back(dsack_ack(c, 0, 5));
+    settle();
+    for (int c = 136; c < 144; c++) check_read(connection_address(c, REG_RACK));
+
     // back-to-back short walks of different connections of slice 3
     for (int i = 0; i < 8; i++) begin
       short_conns[i] = 67 + 8 * i;
@@ -1196,6 +1238,8 @@ class rack_bench;
     record_t old_record;
     bit [5:0] old_slot;
     append_t request;
+    bit [31:0] data;
+    bit [1:0] resp;
     watchdog_us = 40.0;
     power_up();
     tick = tick_now();
@@ -1279,6 +1323,27 @@ class rack_bench;
     ack_fifo.push_back(ack_from(sb.view(41), sb.view(41).count));
     settle();
     check_connection(41);
+
+    // Appends of connection 154 while four other connections of slice 2 walk
+    // full windows back to back. A walk step holds only the banks of its own
+    // group, so the appends land and the RING read is answered long before
+    // the queued ACKs run out.
+    for (int c = 154; c <= 186; c += 8) open_connection(c, random_word(), 0);
+    tick = tick_now();
+    for (int c = 162; c <= 186; c += 8) queue_records(c, 64, tick, 1);
+    settle();
+    for (int k = 0; k < 64; k++) ack_fifo.push_back(single_sack(162 + 8 * (k % 4), 0, 63 - k / 4));
+    edges(60);
+    queue_records(154, 8, tick_now(), 1);
+    while (app_fifo.size() > 0 || pins.app_valid) @(pins.clk_axil);
+    edges(100);
+    axi_read(connection_address(154, REG_RING), data, resp);
+    if (ack_fifo.size() == 0)
+      sb.fail("RING read of connection 154 answered only after the walks of slice 2 were all accepted");
+    else if (data[22:16] != 7'd8)
+      sb.fail($sformatf("connection 154 holds %0d records while slice 2 walks, expected 8", data[22:16]));
+    settle();
+    check_connection(154);
   endtask
 
   // malformed inputs and the register map
@@ -1288,6 +1353,7 @@ class rack_bench;
     bit [1:0] resp;
     bit [15:0] unmapped[12] = '{16'h000C, 16'h0010, 16'h00FC, 16'h0104, 16'h0108, 16'h010C,
                                 16'h0180, 16'h0200, 16'h0FFC, 16'h2000, 16'h8000, 16'hFFFC};
+    int full_conns[2] = '{2, 214};
     rack_connection state;
     ack_t ack;
     append_t request;
@@ -1339,13 +1405,38 @@ class rack_bench;
     check_connection(1);
     check_connection(9);
 
-    // append to a full ring with no ACK pending
-    open_connection(2, random_word(), 0);
-    queue_records(2, 64, tick_now(), 1);
+    // append to a full ring with no ACK pending, low and high local connections
+    foreach (full_conns[i]) begin
+      open_connection(full_conns[i], random_word(), 0);
+      queue_records(full_conns[i], 64, tick_now(), 1);
+    end
     settle();
-    queue_records(2, 1, tick_now(), 1);
+    foreach (full_conns[i]) queue_records(full_conns[i], 1, tick_now(), 1);
     settle();
-    check_connection(2);
+    foreach (full_conns[i]) check_connection(full_conns[i]);
+
+    // The same with the ACK queue of slice 6 kept full by walks of other
+    // connections. The append to 214 is dropped at once, so a RING read sent
+    // right after connection 222's appends behind it already sees them.
+    for (int c = 150; c <= 174; c += 8) begin
+      open_connection(c, random_word(), 0);
+      queue_records(c, 64, tick_now(), 1);
+    end
+    open_connection(222, random_word(), 0);
+    settle();
+    for (int k = 0; k < 64; k++) ack_fifo.push_back(single_sack(150 + 8 * (k % 4), 0, 63 - k / 4));
+    edges(60);
+    queue_records(214, 1, tick_now(), 1);
+    queue_records(222, 4, tick_now(), 1);
+    while (app_fifo.size() > 0 || pins.app_valid) @(pins.clk_axil);
+    axi_read(connection_address(222, REG_RING), data, resp);
+    if (ack_fifo.size() == 0)
+      sb.fail("RING read of connection 222 answered only after the walks of slice 6 were all accepted");
+    else if (data[22:16] != 7'd4)
+      sb.fail($sformatf("connection 222 holds %0d records behind a full-ring append, expected 4", data[22:16]));
+    settle();
+    check_connection(214);
+    check_connection(222);
 
     // rewrites of a slot not outstanding and with another end sequence
     open_connection(3, random_word(), 0);
