@@ -118,8 +118,8 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_tolerance 10
 set macro_clock_min_depth 3
 
-# Hold inside the slice reads about 5 ps better than in flat timing across
-# both levels, so the slice keeps that much in hand.
+# Repairs keep 5 ps in hand. For hold this is needed, because hold inside the
+# slice reads about 5 ps better than in flat timing across both levels.
 set setup_margin 5
 set hold_margin 5
 

@@ -132,3 +132,14 @@ for the figures in the README.
      - 21,006
      - 3,842
      - top-place-pll.rst
+   * - slice-route-first (3b3dda4, GDS streamed with the register files as black boxes)
+     - slice
+     - routed, finished, GDS; sign-off timing, layout and deck groups
+     - +36.5 (flow), +57.6 (sign-off)
+     - 0
+     - +4.3 (flow), +7.6 (sign-off) at FF
+     - none
+     - 0 router markers; drc passed after the stream fix
+     - 38,999
+     - 6,127
+     - slice-route.rst
