@@ -1,4 +1,4 @@
-# Layout stages of the top: floorplan and placement
+# Layout stages of the top
 
 TOP_FLOW := flow/common.tcl flow/top_settings.tcl flow/scan.tcl $(TOOL_FILES)
 PLL_LEF := ip/rack_pll/rack_pll.lef
@@ -38,3 +38,43 @@ $(TOP)/stamps/picture.sha256: $(TOP)/2_place.def flow/top_picture.tcl FORCE
 $(TOP)/reports/2_place.png: $(TOP)/stamps/picture.sha256
 	$(call run,$(TOP)/logs/2_place_picture.log,FLOW_VIEWS="$(TOP_VIEWS)" PICTURE_DEF=$(TOP)/2_place.def \
 	  PICTURE_PNG=$@ $(OPENROAD_RUN) flow/top_picture.tcl)
+
+# clock tree, routing and finish: both corners from the tree on, with the
+# slice's and the PLL's views of each
+TOP_BACKEND := flow/top_backend_settings.tcl flow/top_summary.tcl $(TOP_FLOW)
+TOP_CORNER_VIEWS := $(foreach view,$(TOP_VIEWS),$(basename $(view))_ss.lib $(basename $(view))_ff.lib)
+TOP_FINAL := $(TOP)/final
+
+.PHONY: cts-top route-top finish-top
+
+cts-top: $(TOP)/3_cts.odb
+route-top: $(TOP)/4_route.odb
+finish-top: $(TOP_FINAL)/rack_top.gds
+
+$(TOP)/stamps/cts.sha256: $(TOP)/2_place.odb $(TOP_CORNER_VIEWS) flow/top_cts.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+
+$(TOP)/3_cts.odb: $(TOP)/stamps/cts.sha256
+	$(call run,$(TOP)/logs/3_cts.log,$(TOP_ENV) FLOW_DB=$(TOP)/2_place.odb $(PNR_RUN) flow/top_cts.tcl)
+
+$(TOP)/stamps/route.sha256: $(TOP)/3_cts.odb flow/top_route.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+
+$(TOP)/4_route.odb: $(TOP)/stamps/route.sha256
+	$(call run,$(TOP)/logs/4_route.log,$(TOP_ENV) FLOW_DB=$(TOP)/3_cts.odb $(PNR_RUN) flow/top_route.tcl)
+
+$(TOP)/stamps/finish.sha256: $(TOP)/4_route.odb flow/top_finish.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+
+$(TOP)/5_final.odb: $(TOP)/stamps/finish.sha256
+	$(call run,$(TOP)/logs/5_finish.log,$(TOP_ENV) FLOW_DB=$(TOP)/4_route.odb $(PNR_RUN) flow/top_finish.tcl)
+
+$(TOP_FINAL)/rack_top.def $(TOP_FINAL)/rack_top.v $(TOP_FINAL)/rack_top.spef: $(TOP)/5_final.odb ;
+
+$(TOP)/stamps/stream.sha256: $(TOP_FINAL)/rack_top.def $(SLICE_VIEWS)/rack_slice.gds flow/top_stream.py \
+  $(TOOL_FILES) FORCE
+	$(stamp)
+
+$(TOP_FINAL)/rack_top.gds: $(TOP)/stamps/stream.sha256
+	$(call run,$(TOP)/logs/5_stream.log,STREAM_DEF=$(TOP_FINAL)/rack_top.def STREAM_GDS=$@ \
+	  STREAM_VIEWS="$(TOP_VIEWS)" STREAM_SLICE_GDS=$(SLICE_VIEWS)/rack_slice.gds $(KLAYOUT_RUN) flow/top_stream.py)

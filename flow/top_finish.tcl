@@ -1,0 +1,53 @@
+# Top finish: fill, final database, DEF, netlist and parasitics
+
+source $::env(FLOW_SETTINGS)
+source flow/top_backend_settings.tcl
+set corners $timing_corners
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/top_summary.tcl
+
+set block [ord::get_db_block]
+set reports $build/reports
+set final $build/final
+file mkdir $final
+set_propagated_clock [all_clocks]
+
+# PLL-side region out
+# The region only guided placement, and a fence check would read the clock
+# and repair buffers around it as foreign cells.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+foreach net {VDD VSS VDDPLL VSSPLL} {
+  check_power_grid -net $net
+}
+
+# final database, DEF and netlist
+# The DEF and the database are written before extraction, which drops the
+# router's patches.
+write_db $build/5_final.odb
+write_def $final/$design.def
+write_verilog -remove_cells [list $tap_master {*}$filler_cells] $final/$design.v
+
+# parasitics and final timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$design.spef
+foreach corner $corners {
+  read_spef -corner $corner $final/$design.spef
+}
+foreach corner $corners {
+  report_checks -corner $corner -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+    > $reports/5_final_setup_paths_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count 20 -digits 1 > $reports/5_final_hold_paths_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_final_limits.txt
+write_top_summary $reports/5_final_summary.txt
