@@ -143,3 +143,14 @@ for the figures in the README.
      - 38,999
      - 6,127
      - slice-route.rst
+   * - top-route-first (3339a92)
+     - top
+     - routed, finished, GDS; sign-off slack and electrical
+     - 0 (+32 sign-off)
+     - 0
+     - -0.5 flow, +0.3 sign-off at FF (functional); shift -14.8
+     - none
+     - 0 router markers; decks not run
+     - 32,928
+     - not read
+     - top-route-first.rst
