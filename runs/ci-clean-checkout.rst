@@ -40,3 +40,8 @@ The top's mutant shortfall is listed in the pending file with its survivors.
 The placed slice in this run has 36,096 cells at 53.42% utilization and a
 worst setup slack of +30.1 ps, with no global-route overflow. The lock check
 reads N/A in a clone without the lock copies beside it; CI has them.
+
+A second clean run, on commit e22c864 with the early target fixed and the
+directed mutant checks in, passed all eight checks in 22.5 minutes. The top's
+mutants read 25 of 30 there and stand open on their pending row, so the
+sign-off command ends that level with SIGNOFF PARTIAL and CI passes.
