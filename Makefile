@@ -1,6 +1,7 @@
 # Nailsea-RACK: synthesis, layout stages, checks and CI
 
 include tools/tools.mk
+include tools/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -17,7 +18,8 @@ STD_LIBS_SS := $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
 .DELETE_ON_ERROR:
 .PHONY: all FORCE synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   picture-slice equiv-slice early-slice \
-  synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top signoff-levels model test ci clean
+  synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top signoff-levels \
+  signoff-full-slice signoff-full-top signoff model test ci clean
 
 all: place-slice synth-top
 
@@ -192,6 +194,9 @@ early-top: $(TOP)/synth/rack_top.v views-slice
 # layout stages of the top
 -include flow/top.mk
 
+# the project's own checks
+-include $(sort $(wildcard mk/*.mk))
+
 # checks
 
 check-floorplan: $(SLICE)/2_place.def
@@ -217,6 +222,28 @@ signoff-top:
 # both levels side by side, since the mutant runs take most of CI's time
 signoff-levels:
 	$(MAKE) --no-print-directory -j2 signoff-slice signoff-top SIGNOFF_JOBS=7
+
+# Sign-off: every level rebuilt to GDS, each run whole by the sign-off
+# command, and the project's own checks. A level is signed off only on
+# SIGNOFF PASS. The slice's run stays in build/signoff/rack_slice, where the
+# top's run looks for it.
+signoff-full-slice: $(SLICE_FINAL)/rack_slice.gds views-slice
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/rack_slice.toml -j $(THREADS) > $(BUILD)/signoff/rack_slice.txt 2>&1; \
+	  tail -n 40 $(BUILD)/signoff/rack_slice.txt
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_slice.txt
+
+signoff-full-top: $(TOP_FINAL)/rack_top.gds
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/rack_top.toml -j $(THREADS) > $(BUILD)/signoff/rack_top.txt 2>&1; \
+	  tail -n 60 $(BUILD)/signoff/rack_top.txt
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_top.txt
+
+SIGNOFF_CHECKS := signoff-full-slice signoff-full-top flat-timing flat-timing-bad scan-shift scan-shift-bad \
+  reset-xcheck reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad
+
+signoff:
+	@scripts/run_checks.sh $(BUILD)/signoff/logs $(SIGNOFF_CHECKS)
 
 # CI: each check is a make target; a check whose input failed is not run and
 # counts as failed

@@ -31,6 +31,17 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# port net names
+# Port buffering leaves the old net, named like its port, on the inside of
+# the buffer. A netlist written from the DEF would join the two by name, so
+# such a net takes a suffix.
+foreach bterm [$block getBTerms] {
+  set inside [$block findNet [$bterm getName]]
+  if {$inside ne "NULL" && $inside ne [$bterm getNet]} {
+    $inside rename [$bterm getName]_core
+  }
+}
+
 # final database, DEF and netlist
 # The DEF and the database are written before extraction, which drops the
 # router's patches.

@@ -41,7 +41,7 @@ $(TOP)/reports/2_place.png: $(TOP)/stamps/picture.sha256
 
 # clock tree, routing and finish: both corners from the tree on, with the
 # slice's and the PLL's views of each
-TOP_BACKEND := flow/top_backend_settings.tcl flow/top_summary.tcl $(TOP_FLOW)
+TOP_BACKEND := flow/top_backend_settings.tcl flow/top_summary.tcl flow/top_modes.tcl constraints/rack_top.shift.sdc $(TOP_FLOW)
 TOP_CORNER_VIEWS := $(foreach view,$(TOP_VIEWS),$(basename $(view))_ss.lib $(basename $(view))_ff.lib)
 TOP_FINAL := $(TOP)/final
 

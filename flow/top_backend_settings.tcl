@@ -2,8 +2,11 @@
 
 # clock tree
 # From the tree on, every stage loads both corners: setup is repaired at SS
-# and hold at FF.
+# and hold at FF. Shift is timed beside the functional mode, so that its
+# hold and removal paths are repaired too.
 set timing_corners {ss ff}
+set sdc_modes {func shift}
+set mode_sdc {shift constraints/rack_top.shift.sdc}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
@@ -42,6 +45,11 @@ set hold_margin 5
 # 40 ps of hold delay each at FF, over 1,600 endpoints in all, which runs past
 # the repair's default cap of a fifth of the cells in buffers.
 set hold_buffer_percent 40
+
+# Scan enable is under case analysis in both modes, so its buffer tree is
+# repaired as a port net under case analysis, with some slew in hand for the
+# hold buffers that come after.
+set slew_margin 5
 
 # routing
 # Detailed routing starts only with no overflow in the global route and setup

@@ -4,6 +4,7 @@ source $::env(FLOW_SETTINGS)
 source flow/top_backend_settings.tcl
 set corners $timing_corners
 source flow/common.tcl
+source flow/top_modes.tcl
 source flow/top_summary.tcl
 
 set db [ord::get_db]
@@ -267,14 +268,12 @@ report_checks -corner ss -path_delay max -group_path_count 10 -fields {fanout ca
 report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $reports/3_cts_tree_hold_paths.txt
 
 # repair at both corners
-# Every port gets a buffer of its own. The scan enable is freed while hold is
-# repaired, so that shift paths get their hold buffers too.
+# Every port gets a buffer of its own. Hold is repaired in both modes, so
+# shift paths get their hold buffers from the shift clocking.
 buffer_ports -inputs -outputs
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -172,10 +172,13 @@ foreach layer_name $pll_blocked_layers {
   }
 }
 
-# rows and taps, none from the ring's south edge up
+# rows and taps
+# None beside the ring. The rows north of it hold the reference clock's
+# buffer under its port.
 cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $row_min_width
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] >= [to_dbu $ry0]} {
+  set box [$row getBBox]
+  if {[$box yMin] >= [to_dbu $ry0] && [$box yMin] < [to_dbu $ry1]} {
     odb::dbRow_destroy $row
   }
 }

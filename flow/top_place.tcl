@@ -28,6 +28,43 @@ foreach inst [$block getInsts] {
 # scan flip-flops in
 scan_swap
 
+# reference clock buffer
+# It stands in the northmost row, under the port, and is fixed there.
+set ref_net [[$block findBTerm $ref_clock_port] getNet]
+set ref_loads [$ref_net getITerms]
+set ref_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ref_clock_buffer] ref_clock_buffer]
+set ref_buffered [odb::dbNet_create $block ref_clock_buffered]
+$ref_buffered setSigType CLOCK
+foreach iterm $ref_loads {
+  $iterm disconnect
+  $iterm connect $ref_buffered
+}
+[$ref_buffer findITerm A] connect $ref_net
+[$ref_buffer findITerm Y] connect $ref_buffered
+
+set port_box [[lindex [[$block findBTerm $ref_clock_port] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set north_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $port_x || [$box xMax] < $port_x} continue
+  if {$north_row eq "" || [$box yMin] > [[$north_row getBBox] yMin]} {
+    set north_row $row
+  }
+}
+if {$north_row eq "" || [[$north_row getBBox] yMin] < [[$pll getBBox] yMax]} {
+  error "no row north of the PLL under the $ref_clock_port port"
+}
+set site_width [[$north_row getSite] getWidth]
+lassign [$north_row getOrigin] row_x row_y
+set buffer_x [expr {$row_x + round(($port_x - [[$ref_buffer getMaster] getWidth] / 2 - $row_x) / double($site_width)) * $site_width}]
+$ref_buffer setOrient [$north_row getOrient]
+$ref_buffer setLocation $buffer_x $row_y
+$ref_buffer setPlacementStatus FIRM
+global_connect
+puts [format "place: %s buffered by %s at %.3f %.3f um" $ref_clock_port [$ref_buffer getName] \
+  [microns $buffer_x] [microns $row_y]]
+
 # PLL-side cells, in a strip south of the ring
 set pll_side {}
 foreach load [[[$pll findITerm CLK] getNet] getITerms] {
@@ -41,7 +78,7 @@ foreach inst [dict values $pll_side] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour eq $pll || [[$neighbour getMaster] isBlock]} continue
+      if {$neighbour in [list $pll $ref_buffer] || [[$neighbour getMaster] isBlock]} continue
       if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
         dict set pll_side [$neighbour getName] $neighbour
       }

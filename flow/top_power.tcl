@@ -22,9 +22,14 @@ foreach iterm [$pll getITerms] {
     [list $px0 [expr {$ry0 - $pll_strap_reach}] $px1 $py1]]
 }
 
-# The core grid is kept off the ring, the edge north of it and the PLL straps
-# by obstructions that are removed again once it is built.
-set keepouts [list [list $pll_blocked_layers [list $rx0 $ry0 $rx1 $die_uy]]]
+# The core grid is kept off the ring and the PLL straps by obstructions that
+# are removed again once it is built. North of the ring it feeds the rows of
+# the reference clock's buffer, but leaves the M5 tracks in line with the REF
+# pin free for the wire from the port.
+set ref_box [[$pll findITerm REF] getBBox]
+set ref_x [microns [expr {([$ref_box xMin] + [$ref_box xMax]) / 2}]]
+set keepouts [list [list $pll_blocked_layers [list $rx0 $ry0 $rx1 $ry1]] \
+  [list {M5} [list [expr {$ref_x - $ref_track_keepout}] $ry1 [expr {$ref_x + $ref_track_keepout}] $die_uy]]]
 foreach strap $pll_straps {
   lassign [lindex $strap 2] sx0 sy0 sx1 sy1
   lappend keepouts [list [list $pll_strap_layer] [list [expr {$sx0 - $pll_grid_keepout}] \

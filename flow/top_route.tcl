@@ -5,6 +5,7 @@ source flow/top_backend_settings.tcl
 set corners $timing_corners
 set ::clock_tree_built 1
 source flow/common.tcl
+source flow/top_modes.tcl
 source flow/top_summary.tcl
 
 set block [ord::get_db_block]
@@ -69,13 +70,11 @@ puts [format "route: at global route, setup %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 # repair on global-route parasitics
-# As at the tree, the scan enable is freed while hold is repaired.
+# Both modes, as at the tree.
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/4_route_congestion_repaired.rpt
@@ -89,9 +88,9 @@ write_top_summary $reports/4_route_global_summary.txt
 set intruders [ring_intruders guides]
 puts "route: [llength $intruders] foreign nets with guides in the PLL ring: [lrange $intruders 0 9]"
 
-set setup [worst_slack -max -corner ss]
-set hold [worst_slack -min -corner ff]
-puts [format "route: repaired at global route, setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
+set setup [worst_slack -max -scene ss]
+set hold [tcl::mathfunc::min {*}[lmap scene {ss ff shift_ss shift_ff} { worst_slack -min -scene $scene }]]
+puts [format "route: repaired at global route, setup %.1f ps at SS, hold %.1f ps in both modes" $setup $hold]
 if {$setup < -$route_setup_allowance || $hold < 0} {
   error [format "timing at global route (setup %.1f ps, hold %.1f ps) is too far off for detailed routing" $setup $hold]
 }
@@ -124,8 +123,8 @@ write_db $build/4_route.odb
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/4_route.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/4_route.spef
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+  read_spef -corner $scene $build/4_route.spef
 }
 report_checks -corner ss -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
   > $reports/4_route_setup_paths.txt

@@ -63,6 +63,9 @@ set pll_strap_reach 6.0
 set pll_bump_length 2.0
 set pll_grid_keepout 2.0
 
+# North of the ring no M5 strap comes this close to the line of the REF pin.
+set ref_track_keepout 1.2
+
 # floorplan: ports
 # South ports go in this order from west to east, alternating between M5 and
 # M7, centred on the spine. ref_clk comes in from the north, straight above
@@ -83,6 +86,13 @@ set north_ports {ref_clk}
 
 # placement
 set place_density 0.55
+
+# The reference clock is buffered under its port, north of the PLL ring, so
+# that the REF pin sees a short net from a strong driver and the port one
+# load. The buffer drives REF through the ring's north opening and the
+# bypass mux south of the ring.
+set ref_clock_port ref_clk
+set ref_clock_buffer BUFx12_ASAP7_75t_L
 
 # Cells on the PLL's clock output, and the cells that drive them or that they
 # drive, are held in a strip this deep along the south edge of the ring. The

@@ -71,12 +71,16 @@ proc write_top_summary {path} {
   set summary [open $path w]
   puts $summary [format "cells %d" $cells]
   puts $summary [format "buffers %d" $buffers]
-  foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    set setup [worst_slack -max -corner $corner]
-    puts $summary [format "setup_wns_%s_ps %.1f" $corner [expr {min(0.0, $setup)}]]
-    puts $summary [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
-    puts $summary [format "hold_worst_slack_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
-    puts $summary [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    set setup [worst_slack -max -scene $scene]
+    puts $summary [format "setup_wns_%s_ps %.1f" $scene [expr {min(0.0, $setup)}]]
+    puts $summary [format "setup_tns_%s_ps %.1f" $scene [total_negative_slack -max -scene $scene]]
+    puts $summary [format "hold_worst_slack_%s_ps %.1f" $scene [worst_slack -min -scene $scene]]
+    puts $summary [format "hold_tns_%s_ps %.1f" $scene [total_negative_slack -min -scene $scene]]
+  }
+
+  # tree figures of the functional mode
+  foreach corner $::corners {
 
     set slice_times [lmap pin $slice_pins { clock_pin_arrival $pin $corner }]
     set facing_times [lmap pin $facing { clock_pin_arrival $pin $corner }]
