@@ -8,3 +8,7 @@
 SIM_POWER_RUN = $(SIM) sim -nospecify --seed 1 --threads 1 --build-threads 1 --top rack_tb --top rack_power_stop
 SIM_POWER_LIBRARY = $(addprefix -v ,$(1))
 SIM_POWER_WINDOW = --activity $(1) --activity-scope rack_tb.dut --activity-from $(2)
+
+# Gate-level simulation of the routed netlists, in four states from X, with
+# the cells' timing blocks off
+SIM_GATE_RUN = $(SIM) sim -nospecify --timescale 1ns/1ps
