@@ -35,11 +35,12 @@ foreach net {VDD VSS VDDPLL VSSPLL} {
 # port net names
 # Port buffering leaves the old net, named like its port, on the inside of
 # the buffer. A netlist written from the DEF would join the two by name, so
-# such a net takes a suffix.
+# such a net takes a suffix. Brackets become underscores, because a bus
+# bit's name with a suffix reads back from the SPEF as a bit of no bus.
 foreach bterm [$block getBTerms] {
   set inside [$block findNet [$bterm getName]]
   if {$inside ne "NULL" && $inside ne [$bterm getNet]} {
-    $inside rename [$bterm getName]_core
+    $inside rename [string map {[ _ ] _} [$bterm getName]]_core
   }
 }
 
