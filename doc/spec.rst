@@ -815,6 +815,35 @@ the traffic untouched. Loss of lock puts both domains in reset and stops both
 clocks at the lock gate until the PLL locks again. The interface document
 gives the cycle-level behaviour at the ports.
 
+Timing exceptions
+-----------------
+
+Every exception in the constraints carries its reason beside it. One of them
+removes a check inside what the timer counts as one clock, so we give the
+argument for it here, because no tool proves it.
+
+The hold and removal checks from the PLL's ``LOCK`` pin are cut
+(``set_false_path -hold -from u_clocking.u_pll/LOCK``), and its paths keep a
+1 ns bound. ``LOCK`` has no timing arc in the PLL's Liberty and no phase
+relation to ``CLK``, so it is asynchronous to every clock of the block. Its
+loads are of two kinds, and neither needs a hold check:
+
+* the asynchronous clear of the four reset synchronizers (lock gate, AXI
+  divider, core and AXI resets). Assertion acts at once whatever the clock
+  does, and release is taken up by the synchronizer's own stages, whose
+  internal paths keep every check;
+* the first stage of the lock synchronizer behind ``STATUS`` in the register
+  port. A hold miss there can only make that stage take a new ``LOCK`` value
+  one edge earlier than a slow path would, which for an asynchronous input is
+  the same as ``LOCK`` changing a little earlier. The second stage settles
+  any metastability, and ``STATUS`` already differs from the PLL by up to
+  two cycles.
+
+The structure that the argument rests on is checked by the sign-off
+crossings check (the two ``LOCK`` crossings are listed in the sign-off
+configuration with their schemes), and the pll bench run exercises lock,
+loss of lock and relock at the ports.
+
 Floorplan
 =========
 
