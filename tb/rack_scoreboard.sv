@@ -334,6 +334,17 @@ package rack_scoreboard_pkg;
       foreach (trackers[conn].worlds[w]) trackers[conn].worlds[w].placed = 1;
     endfunction
 
+    // histories in which the connection's rescan has not run, where the stimulus rules it out
+    function void deferred(int conn);
+      rack_world survivors[$];
+      foreach (trackers[conn].worlds[w]) if (trackers[conn].worlds[w].connection.pending) survivors.push_back(trackers[conn].worlds[w]);
+      if (survivors.size() == 0) begin
+        fail($sformatf("conn %0d: no history leaves a loss deferred", conn));
+        return;
+      end
+      store(conn, survivors);
+    endfunction
+
     // nothing is in flight: every history must have delivered all it owed
     function void quiet(int conn);
       rack_world survivors[$];

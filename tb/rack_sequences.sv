@@ -5,6 +5,9 @@ package rack_bench_pkg;
   import rack_model_pkg::*;
   import rack_scoreboard_pkg::*;
 
+// applied to test_mode by the testbench module
+bit test_mode_request = 0;
+
 class rack_bench;
   // An operation accepted this many core cycles ago has landed in every slice.
   localparam int AGE = 600;
@@ -671,9 +674,13 @@ class rack_bench;
     end
   endtask
 
+  // In test mode clk_axil is ref_clk itself, so only its rising edges are core edges.
+  bit test_clocking = 0;
+
   task cycle_loop();
     forever begin
-      @(pins.clk_axil);
+      if (test_clocking) @(posedge pins.clk_axil);
+      else @(pins.clk_axil);
       last_edge_time = $realtime;
       axil_edge = (pins.clk_axil === 1'b1);
       cycle++;
@@ -709,7 +716,10 @@ class rack_bench;
   endfunction
 
   task edges(int count);
-    repeat (count) @(pins.clk_axil);
+    repeat (count) begin
+      if (test_clocking) @(posedge pins.clk_axil);
+      else @(pins.clk_axil);
+    end
   endtask
 
   function int axi_start(bit write, bit [15:0] address, bit [31:0] data = 0, bit [3:0] strobe = 4'hF);
@@ -1357,7 +1367,7 @@ class rack_bench;
     rack_connection state;
     ack_t ack;
     append_t request;
-    watchdog_us = 40.0;
+    watchdog_us = 120.0;
 
     // ACK and append to an unopened connection in the first cycle after reset
     power_up(1);
@@ -1483,6 +1493,45 @@ class rack_bench;
     settle();
     check_malformed_all();
     for (int c = 0; c < 16; c++) check_connection(c);
+
+    saturate_malformed(2);
+  endtask
+
+  // MALFORMED of one slice driven to 65,534 by ACKs and appends to its closed
+  // connections, then read after each of four more, across the saturation
+  task saturate_malformed(int slice);
+    int target = 65534;
+    int sent = 0;
+    ack_t ack;
+    append_t request;
+    while (sb.malformed_expected(slice) + ack_fifo.size() + app_fifo.size() + int'(pins.ack_valid) + int'(pins.app_valid) < target) begin
+      if (ack_fifo.size() < 8) begin
+        ack = '0;
+        ack.conn = 8'(slice + 8 * (1 + sent % 31));
+        ack.cum_ack = random_word();
+        ack_fifo.push_back(ack);
+        sent++;
+      end else if (app_fifo.size() < 8) begin
+        request = '0;
+        request.conn = 8'(slice + 8 * (1 + (sent + 15) % 31));
+        request.record.end_seq = random_word();
+        app_fifo.push_back(request);
+        sent++;
+      end else begin
+        @(pins.clk_axil);
+      end
+    end
+    flush();
+    edges(100);
+    check_read(malformed_address(slice));
+    for (int i = 0; i < 4; i++) begin
+      ack = '0;
+      ack.conn = 8'(slice + 8 * (1 + i));
+      ack_fifo.push_back(ack);
+      flush();
+      edges(100);
+      check_read(malformed_address(slice));
+    end
   endtask
 
   // backpressure: loss_ready held low, every loss reported once, rescans
@@ -1557,6 +1606,30 @@ class rack_bench;
     random_bready = 0;
     loss_mode = 0;
     settle();
+
+    // A deferred loss withdrawn by a wider window written before its rescan.
+    // No report entry of slice 5 can free up while loss_ready is low, so the
+    // REORDER write lands first and the rescan finds nothing lost.
+    open_connection(109, random_word(), 0);
+    queue_records(109, 40, tick_now(), 1);
+    settle();
+    loss_mode = 1;
+    for (int round = 0; round < 4; round++) begin
+      foreach (slice_five[i]) ack_fifo.push_back(lossy_ack(slice_five[i], 0));
+      flush();
+    end
+    edges(300);
+    ack_fifo.push_back(lossy_ack(109, 0));
+    flush();
+    edges(300);
+    sb.deferred(109);
+    set_base(109, 20'hFFFFF);
+    sb.deferred(109);
+    check_read(connection_address(109, REG_REORDER));
+    edges(300);
+    loss_mode = 0;
+    settle();
+    check_connection(109);
   endtask
 
   // dsack: rounds, persistence and saturation, send times far apart and wrapping
@@ -1907,6 +1980,61 @@ class rack_bench;
     edges(1000);
     stop_traffic();
     settle();
+
+    test_mode_run();
+  endtask
+
+  // In test mode ref_clk is the core clock and, through the divider bypass,
+  // clk_axil. We hold both resets there, then go back to func and power up.
+  task test_mode_run();
+    int mismatches = 0;
+    bit [28:0] tick;
+
+    // both resets held while the clocking changes over
+    @(pins.clk_axil);
+    #0.15;
+    drop_stimulus();
+    pins.rst_n = 1'b0;
+    pins.rst_axil_n = 1'b0;
+    core_reset_held = 1;
+    axil_reset_held = 1;
+    core_reset_edges = 0;
+    axil_reset_edges = 0;
+    sb.core_reset();
+    traffic_clear();
+    scratch_model = 0;
+    test_mode_request = 1;
+    #(4.0 * period_ns);
+    test_clocking = 1;
+
+    // clk_axil follows ref_clk. The samples are timed from ref_clk's known phase
+    // (rising half a period after each whole period) instead of reading it here,
+    // for the same simulator reason as test_mode.
+    #(period_ns - $realtime + period_ns * $floor($realtime / period_ns) + 1.0);
+    for (int i = 0; i < 32; i++) begin
+      if (pins.clk_axil !== 1'(i % 2)) mismatches++;
+      #(period_ns / 2.0);
+    end
+    if (mismatches > 0) begin
+      sb.fail($sformatf("test mode: clk_axil missed %0d of 32 ref_clk edges", mismatches));
+      $display("%0d errors", sb.errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    edges(16);
+
+    // back to func, then traffic as after any power-up
+    test_mode_request = 0;
+    #(2.0 * period_ns);
+    test_clocking = 0;
+    power_up();
+    for (int c = 16; c < 24; c++) open_connection(c, random_word(), (c % 2) ? 20'd2 : 20'd0);
+    tick = tick_now();
+    for (int c = 16; c < 24; c++) queue_records(c, 20, tick, 1);
+    settle();
+    for (int c = 16; c < 24; c++) ack_fifo.push_back(lossy_ack(c, 2));
+    settle();
+    for (int c = 16; c < 24; c++) check_connection(c);
   endtask
 
   // mixed: generated traffic with register accesses, reopens and faults
@@ -2083,6 +2211,21 @@ class rack_bench;
       settle();
       check_read(connection_address(slice, REG_RING));
     end
+
+    // A close issued 0 to 7 cycles after a full-window ACK was taken reaches
+    // the slice while that walk reads and writes its 64 records.
+    for (int c = 96; c < 104; c++) open_connection(c, random_word(), 0);
+    for (int c = 96; c < 104; c++) queue_records(c, SLOTS, tick_now(), 1);
+    settle();
+    for (int c = 96; c < 104; c++) begin
+      ack_fifo.push_back(single_sack(c, 0, SLOTS - 1));
+      while (ack_fifo.size() > 0 || pins.ack_valid) @(pins.clk_axil);
+      edges(c - 96);
+      axi_write(connection_address(c, REG_RING), 32'h0);
+      check_read(connection_address(c, REG_RING));
+    end
+    settle();
+    for (int c = 96; c < 104; c++) check_connection(c);
     check_malformed_all();
   endtask
 

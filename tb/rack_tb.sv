@@ -59,6 +59,10 @@ module rack_tb;
   real period_ns;
   rack_bench bench;
 
+  // Test mode is driven from here, away from the rising edge of ref_clk. Written
+  // from the bench class, it kept the sign-off simulator from settling at time 0.
+  always @(negedge pins.ref_clk) pins.test_mode <= test_mode_request;
+
   // reference clock, the first clock of the design
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
