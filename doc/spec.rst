@@ -773,7 +773,10 @@ multicycle exception.
 
 Capture cycles use the shift clocking with ``scan_en`` low. Their paths are
 the functional ones, timed at 1.111 ns in func. They are not a mode of
-their own.
+their own. Note that ``test_mode`` holds every clock gate open, so a register
+that only loads on a valid transfer loads on every capture edge. Traffic at
+the ports in ``test_mode`` is therefore not functional, and the bench checks
+only the clocking there, with both resets held.
 
 Resets
 ------
@@ -979,9 +982,10 @@ Scan
 
 Chains are stitched after placement, by location. The slice has four chains
 (``scan_in[3:0]``, ``scan_out[3:0]``), tied off in its RTL, of 2,124 or 2,125
-flip-flops each. Top chain ``k`` enters at ``scan_in[k]``, runs through about
-948 of the top's flip-flops and then through slice ``k``'s chains 0 to 3, and
-leaves at ``scan_out[k]``.
+flip-flops each. Top chain ``k`` enters at ``scan_in[k]``, runs through slice
+``k``'s chains 0 to 3 and then through about 948 of the top's flip-flops, and
+leaves at ``scan_out[k]``. The slice's first scan input thus keeps the driver
+that the RTL gives it, so that only scan outputs differ from the RTL.
 
 In shift every domain is clocked by ``ref_clk`` through the bypasses, so the
 chains cross from one domain to another without lockup latches, and we do not
@@ -989,8 +993,9 @@ keep each domain on chains of its own. The flip-flops with an asynchronous
 clear stay out of the chains: the reset synchronizers of the core domain, the
 AXI domain and the divider, and the synchronizer of the lock-gate enable, whose
 two flip-flops run on the raw PLL clock. The two-flop synchronizer that brings
-``LOCK`` to ``STATUS`` is on a chain like any other flip-flop. Hold in shift
-after the clock tree is built has not been checked yet and stays open.
+``LOCK`` to ``STATUS`` is on a chain like any other flip-flop. Hold and
+removal in shift are repaired at the top from the clock tree on, with the
+shift constraints loaded as a second mode.
 
 Power and IR drop
 =================

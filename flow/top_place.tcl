@@ -102,9 +102,11 @@ puts "place: [dict size $pll_side] cells beside the PLL: [lsort [dict keys $pll_
 global_placement -timing_driven -density $place_density
 
 # Top chains are cut from the top's flip-flops sorted south to north, chain k
-# taking the k-th band, so the chains of the northern slices start in the north.
-# Each band snakes east and west over four strips and then hands over to
-# slice k's first chain, which the RTL links on to scan_out[k].
+# taking the k-th band, so the chains of the northern slices end in the north.
+# Chain k enters slice k's first chain straight from scan_in[k], as the RTL
+# has it, and leaves the slice's last chain through its band, which snakes
+# east and west over four strips back to scan_out[k]. Slice inputs then keep
+# their RTL drivers, and only the scan outputs are rewired.
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
@@ -124,15 +126,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lappend ordered {*}[lmap item $part {lindex $item 0}]
   }
-  set previous [port_net $block "$scan_in_port\[$chain\]"]
-  foreach inst $ordered {
+  set port [$block findBTerm "$scan_out_port\[$chain\]"]
+  # The placer may have buffered the slice's output on its way to the port.
+  set previous [$port getNet]
+  set source [[dict get $slices $chain] findITerm $slice_scan_out_pin]
+  set net $previous
+  while {[$net getId] != [[$source getNet] getId]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "$scan_out_port\[$chain\] is not driven from [[dict get $slices $chain] getName]/$slice_scan_out_pin"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  foreach inst [lreverse $ordered] {
     [$inst findITerm SI] connect $previous
     set previous [scan_output_net $block $inst]
   }
-  set slice_pin [[dict get $slices $chain] findITerm $slice_scan_in_pin]
-  $slice_pin disconnect
-  $slice_pin connect $previous
-  puts "scan: chain $chain has [llength $ordered] top flip-flops, then [[dict get $slices $chain] getName]"
+  $port connect $previous
+  puts "scan: chain $chain runs through [[dict get $slices $chain] getName], then [llength $ordered] top flip-flops"
 }
 puts "scan: [remove_dead_ties $block] tie cells and buffers removed"
 

@@ -41,7 +41,7 @@ set row_min_width 10.0
 
 # floorplan: PLL keep-out
 set pll_ring 6.0
-set pll_opening_margin 1.0
+set pll_opening_margin 0.5
 set pll_blocked_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # floorplan: power grid
@@ -101,11 +101,12 @@ set ref_clock_buffer BUFx12_ASAP7_75t_L
 set pll_side_depth 8.0
 
 # scan
-# Chain k starts at scan_in[k], runs through a share of the top's flip-flops
-# and then through slice k's own four chains, which the RTL already links.
+# Chain k starts at scan_in[k], runs through slice k's own four chains, which
+# the RTL already links, and then through a share of the top's flip-flops to
+# scan_out[k].
 set scan_chains 8
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_pattern {DFFHQN*}
-set slice_scan_in_pin {scan_in[0]}
+set slice_scan_out_pin {scan_out[3]}

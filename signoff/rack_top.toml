@@ -93,11 +93,6 @@ what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "every register is a word, so the byte offset within it is not decoded"
 
-[[allow]]
-what = "constant_output"
-names = ["loss_report[85]", "loss_report[86]", "loss_report[87]", "loss_report[88]", "loss_report[89]", "loss_report[90]", "loss_report[91]", "loss_report[92]", "loss_report[93]", "loss_report[94]", "loss_report[95]"]
-reason = "reserved loss report bits, driven 0"
-
 # Supply feed points. VDD bumps sit at (20 + 40 i, 20 + 40 j) um and VSS bumps
 # at (40 + 40 i, 40 + 40 j) um, i = 0..9, over the 405.5 x 559.3 um die, each on
 # the nearest M7 strap of its net (VDD straps at x = 8.2 + 10.24 k, VSS straps at
