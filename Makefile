@@ -214,10 +214,10 @@ check-floorplan-bad:
 	@echo "the check caught the pin on the east edge"
 
 signoff-slice:
-	signoff run signoff/rack_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/rack_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/slice -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	signoff run signoff/rack_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top -j $(SIGNOFF_JOBS)
+	signoff run signoff/rack_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top -j $(SIGNOFF_JOBS)
 
 # both levels side by side, since the mutant runs take most of CI's time
 signoff-levels:
