@@ -227,8 +227,13 @@ signoff-levels:
 # command, and the project's own checks. A level is signed off only on
 # SIGNOFF PASS. The slice's run stays in build/signoff/rack_slice, where the
 # top's run looks for it.
-signoff-full-slice: $(SLICE_FINAL)/rack_slice.gds views-slice
+# The slice's feed points come from where the top's straps cross its own,
+# so the committed list must match the routed top.
+signoff-full-slice: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.def
 	@mkdir -p $(BUILD)/signoff
+	python3 scripts/feed_points.py $(TOP_FINAL)/rack_top.def $(SLICE_FINAL)/rack_slice.def \
+	  > $(BUILD)/signoff/rack_slice.feed.toml
+	cmp $(BUILD)/signoff/rack_slice.feed.toml signoff/rack_slice.feed.toml
 	signoff run signoff/rack_slice.toml -j $(THREADS) > $(BUILD)/signoff/rack_slice.txt 2>&1; \
 	  tail -n 40 $(BUILD)/signoff/rack_slice.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_slice.txt

@@ -1,5 +1,5 @@
 # Sign-off configuration of the hardened slice
-include = "signoff/rack_slice.limits.toml"
+include = ["signoff/rack_slice.limits.toml", "signoff/rack_slice.feed.toml"]
 design = "designs/rack_slice.json"
 
 [files]
@@ -53,20 +53,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# Supply feed points, where the top's M7 straps cross the slice's M6 straps,
-# taken every 40 um or so. A VDD point is the crossing nearest (20 + 40 i,
-# 20 + 40 j), with top VDD straps at x = 3.08 + 10.24 k as an unmirrored slice
-# sees them and slice VDD straps at y = 1.977 + 5.4 n. Each VSS point sits on
-# the neighbouring VSS pair, 5.12 um east and 0.384 um south.
+# Supply feed points: every crossing of a top M7 strap with a slice M6 strap
+# of the same net carries a via array, so each is a feed point. The points
+# are generated from the routed DEFs into the included feed file.
 [power]
 mode = "func"
-sources.VDD = [
-  ["M6", 23.56, 18.177], ["M6", 64.52, 18.177], ["M6", 95.24, 18.177], ["M6", 136.2, 18.177],
-  ["M6", 23.56, 61.377], ["M6", 64.52, 61.377], ["M6", 95.24, 61.377], ["M6", 136.2, 61.377],
-  ["M6", 23.56, 99.177], ["M6", 64.52, 99.177], ["M6", 95.24, 99.177], ["M6", 136.2, 99.177],
-]
-sources.VSS = [
-  ["M6", 28.68, 17.793], ["M6", 69.64, 17.793], ["M6", 100.36, 17.793], ["M6", 141.32, 17.793],
-  ["M6", 28.68, 60.993], ["M6", 69.64, 60.993], ["M6", 100.36, 60.993], ["M6", 141.32, 60.993],
-  ["M6", 28.68, 98.793], ["M6", 69.64, 98.793], ["M6", 100.36, 98.793], ["M6", 141.32, 98.793],
-]

@@ -2,6 +2,9 @@
 include = "signoff/rack_top.limits.toml"
 design = "designs/rack_top.json"
 
+# The merged GDS holds all eight slices, about 345,000 cells, for the decks.
+patience = 3
+
 [files]
 synth = "build/rack_top/synth/rack_top.v"
 def = "build/rack_top/final/rack_top.def"
