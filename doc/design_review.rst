@@ -169,21 +169,24 @@ Budgets
      - serious
      - The top's slice-facing registers are balanced to the slices' port
        register arrival taken from the slice Liberty.
-     - flat timing at FF, top routing run (hold-buffer count)
+     - flat timing at FF (+8.3 ps hold, run own-checks), top routing runs
+       top-route-first and top-route-modes (hold-buffer count)
    * - BU-3
      - Routing blockages on M1 to M7 over the whole PLL ring cut off the
        PLL's own clock, reference and supplies.
      - serious
      - The LEF blocks the body. The ring blocks placement and every other net,
        with openings at the PLL pins.
-     - top routing run, PLL ring and pin load script, floorplan check
+     - top-route-modes (no foreign wire in the ring, PLL nets routed), layout
+       check of the ring and flat timing of the PLL load (run own-checks)
    * - BU-4
      - Gating only lanes, queues and banks leaves about 2,100 flip-flops a
        slice clocked, 27% idle power.
      - serious
      - A clock gate at each slice root woken a cycle ahead by ``wake``, and
        valid-gated port and top buffers.
-     - idle-power script on the workload run
+     - idle-power check on the gate-level workload run (2.61% of full load,
+       run own-checks)
    * - BU-5
      - The north pair's pins face the PLL keep-out.
      - minor
@@ -194,7 +197,9 @@ Budgets
        straps, about 0.57%.
      - minor
      - The slice's check is fed where the M7 straps cross its M6 straps.
-     - slice and top IR checks
+     - slice and top IR checks of the whole sign-off runs (run
+       signoff-whole): the slice is fed at all 391 crossings, and its drop
+       is still a pending row
 
 Later review
 ============

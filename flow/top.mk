@@ -8,7 +8,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS) $(foreach view,$(TOP_VIEWS),$(basename $(view))_s
 TOP_ENV := FLOW_DESIGN=rack_top FLOW_BUILD=$(TOP) FLOW_SETTINGS=flow/top_settings.tcl \
   FLOW_SDC=$(TOP)/synth/rack_top.sdc FLOW_VIEWS="$(TOP_VIEWS)"
 
-.PHONY: floorplan-top place-top picture-top
+.PHONY: floorplan-top place-top picture-top picture-top-routed
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/2_place.odb
@@ -34,6 +34,15 @@ $(TOP)/2_place.def $(TOP)/2_place.v: $(TOP)/2_place.odb ;
 
 $(TOP)/stamps/picture.sha256: $(TOP)/2_place.def flow/top_picture.tcl FORCE
 	$(stamp)
+
+picture-top-routed: $(TOP)/reports/5_final.png
+
+$(TOP)/stamps/picture_routed.sha256: $(TOP)/final/rack_top.def flow/top_picture.tcl FORCE
+	$(stamp)
+
+$(TOP)/reports/5_final.png: $(TOP)/stamps/picture_routed.sha256
+	$(call run,$(TOP)/logs/5_final_picture.log,FLOW_VIEWS="$(TOP_VIEWS)" PICTURE_DEF=$(TOP)/final/rack_top.def \
+	  PICTURE_ROUTED=1 PICTURE_PNG=$@ $(OPENROAD_RUN) flow/top_picture.tcl)
 
 $(TOP)/reports/2_place.png: $(TOP)/stamps/picture.sha256
 	$(call run,$(TOP)/logs/2_place_picture.log,FLOW_VIEWS="$(TOP_VIEWS)" PICTURE_DEF=$(TOP)/2_place.def \

@@ -154,3 +154,26 @@ for the figures in the README.
      - 32,928
      - not read
      - top-route-first.rst
+   * - top-route-modes (ba2fde3)
+     - top
+     - routed, finished, GDS; sign-off slack, electrical, clocks, sdc,
+       constrained and exceptions
+     - 0 (+24.2 sign-off)
+     - 0
+     - +12.6 flow at FF, both modes; shift removal +56.5 (flat)
+     - none
+     - 0 router markers
+     - 32,538
+     - not read
+     - top-route-modes.rst
+   * - own-checks (ba2fde3)
+     - both
+     - flat timing, scan shift, reset check, layout checks, idle power
+     - +34.8 (flat, SS)
+     - 0
+     - +8.3 (flat, FF)
+     - n/a
+     - n/a
+     - 344,530 placed in all
+     - not read
+     - own-checks.rst

@@ -1,0 +1,142 @@
+Own checks: first runs on the routed layouts
+=============================================
+
+The project's own checks cover the targets that the sign-off command does
+not measure. Each has a make target and a ``-bad`` target that passes only
+when the check fails, for the expected reason, on a bad input kept in
+tests/cases/. The figures below are from the layouts of commit ba2fde3 (top
+rebuilt with the shift mode and the ref_clk buffer, slice finish with the
+port-net rename), before the scan chains were turned round at the top.
+
+Flat timing
+-----------
+
+``make flat-timing`` links the routed top and slice netlists, reads the top's
+SPEF and the slice's SPEF once for each copy by path, and times both modes at
+SS, TT and FF, one session each (about a minute each at two threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift FF
+     - Limit
+   * - setup worst slack (ps)
+     - +34.8
+     - +159.4
+     - +224.8
+     - +938.6
+     - +1015.2
+     - 0
+   * - hold worst slack (ps)
+     - +37.5
+     - +21.1
+     - +8.3
+     - +37.5
+     - +8.3
+     - 0
+   * - removal worst slack (ps)
+     - none timed
+     - none timed
+     - none timed
+     - +140.1
+     - +56.5
+     - 0
+   * - PLL REF transition (ps)
+     - 19.9
+     - 14.1
+     - 10.9
+     - 19.9
+     - 10.9
+     - 30
+   * - PLL CLK load (fF)
+     - 5.72
+     - 5.90
+     - 6.19
+     -
+     -
+     - 12
+   * - skew across slices (ps)
+     - 33.0
+     - 28.9
+     - 27.5
+     -
+     -
+     - 100
+
+The worst setup path is ``app_conn[1]`` into the append intake, and the worst
+hold path lies inside slice 2's ACK queue (+8.3 ps at FF, against +7.6 ps in
+the slice's own sign-off). No net is left without parasitics. The first run
+found 912 such nets (114 in each slice copy): the renamed inside nets of bus
+ports kept their brackets, which the SPEF reader takes for bus bits. The
+finish stages now write them with underscores.
+
+The bad cases: a slice SPEF without its clock nets (3,560 nets unannotated),
+a weak buffer ahead of slice 0's clock pin (445.3 ps of skew), and five times
+the wire capacitance on the PLL's nets (17.35 fF load, 32.6 ps at REF).
+
+Gate-level simulations
+----------------------
+
+``make scan-shift`` traces every top chain in the routed DEFs for its length
+and polarity, then shifts a marker and a PRBS-31 pattern through all eight
+chains of the routed netlists in the four-state simulator (about 75 s). All
+eight come back after 9,445 or 9,446 cycles with the traced polarity, and the
+chains hold all 75,563 scan flip-flops. The bad case moves one flip-flop off
+chain 1, which then returns one cycle early with the other polarity.
+
+``make reset-xcheck`` runs the routed netlists from X through the PLL's
+start-up and both resets, and samples the nine control outputs after every
+``clk_axil`` edge. All are 0 or 1 in 388 samples from reset release, and
+register reads return no X (5 to 10 s). The bad case ties the AXI reset off
+ahead of ``axil_bvalid``, which then stays X.
+
+Both simulations run at zero delay with the cells' timing blocks off, so
+they say nothing of timing. The reset check covers power-up only. The kit
+has Verilog models of its RVT cells alone, and the LVT and SLVT cells are
+simulated as renamed copies of them.
+
+Layout
+------
+
+``make check-layout`` reads the routed DEFs of both levels (about 40 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured
+     - Limit
+   * - slice outline
+     - 169.884 x 122.040 um, 1.392:1, long side east-west
+     - 1.4:1, within 0.02
+   * - slice utilization (routed)
+     - 54.86%
+     - 53%, within 2 points after the tree and hold repair
+   * - die aspect
+     - 405.504 x 559.296 um, 1:1.379
+     - about 1:1.4, within 0.05
+   * - channels between slices
+     - 11.976 um
+     - 12 um
+   * - PLL ring
+     - no instance, no foreign wire, every PLL net in its own opening
+     - cell-free, no signal routing
+   * - slice pairs and pins
+     - four mirrored pairs, 4,392 of 4,392 pins on the spine edge
+     - all
+   * - port sides
+     - ref_clk north, the other 636 south
+     - as planned
+   * - SLVT share
+     - 9.01% (31,039 of 344,530 cells)
+     - 25%
+
+On the first top route the PLL's clock net ran 0.24 um inside the ring, in
+the opening of the LOCK pin next to its own. The openings of EN, CLK and
+LOCK had merged into one 6 um gap, so the floorplan's opening margin went
+from 1 um to 0.5 um.

@@ -1,0 +1,80 @@
+RTL freeze
+==========
+
+The RTL is frozen as it stands in commit 43a520e, the last commit to touch
+rtl/. Nothing in the first full pass called for an RTL change: the bench,
+the equivalence and RTL checks, flat timing, the scan shift and the
+four-state reset simulation all pass on it, and the mutant survivors that
+remain are not visible at the ports (below). From here on an RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
+
+Measured outlines at freeze
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Measured
+     - Target
+     - Run
+   * - slice outline
+     - 169.884 x 122.040 um (core 167.724 x 119.880 um), 1.40:1, long side
+       east-west
+     - 1.4:1
+     - slice-place-ci, own-checks
+   * - slice utilization
+     - 53.42% placed, 54.86% routed
+     - 53%
+     - slice-place-ci, own-checks
+   * - die
+     - 405.504 x 559.296 um, 1:1.38
+     - about 1:1.4
+     - top-place-committed, own-checks
+   * - channels between slice rows
+     - 11.976 um
+     - at most 12 um
+     - own-checks
+
+The outline is not yet part of the locked limits, which the project cannot
+change. It is given here and in the README until it joins them.
+
+Coverage and mutants at freeze
+------------------------------
+
+Line and branch coverage now run in CI at both levels. The figures are from
+the sign-off coverage check on the bench of commit e6d9c78.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants (all, control)
+   * - slice
+     - 100%
+     - 100%
+     - 26 of 30, 18 of 20
+   * - top
+     - 99.80%
+     - 99.74%
+     - 27 of 30, 20 of 20
+
+Three top mutants survive, and none can be seen at the ports. One flips the
+ACK intake's wake-hold bit 3, which feeds only a reduction that drives
+nothing (rack_top's ``unused_holds``, kept so that the unused bits are read).
+One holds slice 7's root clock gate open, which adds only clock edges to
+idle registers and shows in power alone. One moves a slice configuration
+request one core cycle earlier through the AXI divider's reset term, a
+latency that the interface leaves free. The slice sits exactly at the bar of
+26; its four survivors (numbers 3, 9, 12 and 19 of the draw) were not worked
+on.
+
+Open at freeze
+--------------
+
+The gate-level simulation check of the sign-off command fails at both levels
+on netlists that the same command proves equal to the RTL. Until its cause is
+known it is not settled whether it calls for an RTL change. It is a row in
+signoff/pending.
