@@ -114,9 +114,20 @@ module rack_ack_queue
 
   assign not_empty = |entry_valid;
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top sends only with a credit
   always_ff @(posedge clk) begin
-    if (rst_n && push_valid) begin
+    if (reset_seen && rst_n && push_valid) begin
       assert (!(&entry_valid)) else $error("ACK pushed into a full queue");
     end
   end

@@ -73,8 +73,19 @@ module rack_append_queue
   assign credit = pop;
   assign not_empty = head_valid;
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(push_valid && fill == 3'(DEPTH))) else $error("append pushed into a full queue");
       assert (!(pop && fill == '0)) else $error("pop of an empty append queue");
     end

@@ -75,8 +75,19 @@ module rack_config_unit
 
   assign busy = waiting;
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(request_valid && waiting)) else $error("configuration request while one is outstanding");
     end
   end

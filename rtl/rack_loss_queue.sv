@@ -77,8 +77,19 @@ module rack_loss_queue
 
   assign busy = (occupied != '0) || (reserved != '0);
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(reserve && !entry_free)) else $error("loss entry reserved with none free");
       assert (!((push || release_entry) && reserved == '0)) else $error("loss entry used without a reservation");
     end

@@ -58,6 +58,17 @@ module rack_record_array
     held_rewrite <= shared_rewrite;
   end
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int LANE = b % LANES;
     localparam int HALF = b / LANES;
@@ -91,7 +102,7 @@ module rack_record_array
     );
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(walk_here && shared_write[b])) else $error("two writes to record bank %0d", b);
       end
     end

@@ -70,9 +70,20 @@ module rack_ring_pointers
     end
   end
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // an append never lands on a connection that is being opened or closed
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(append_valid && (open_valid || close_valid) && (append_conn == config_conn)))
         else $error("append during open or close of connection %0d", append_conn);
     end

@@ -185,8 +185,19 @@ module rack_sequencer
     end
   end
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && land_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && land_valid) begin
       assert (conn_busy[land_conn]) else $error("landing on a connection with no operation");
     end
   end

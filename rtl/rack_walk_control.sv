@@ -895,8 +895,19 @@ module rack_walk_control
   // ---------------------------------------------------------------------------------------
   // Checks
 
+  // Checks start once a reset has been seen, because until then the state and
+  // the registered reset may hold their power-up values. The flag serves the
+  // checks alone and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(state_read_enable && state_write_enable && (state_read_address == state_write_address)))
         else $error("state read and write of connection %0d in one cycle", state_read_address);
       assert (!(start_walk && context_active[next_wid])) else $error("walk started on a context in use");

@@ -71,10 +71,28 @@ latency that the interface leaves free. The slice sits exactly at the bar of
 26; its four survivors (numbers 3, 9, 12 and 19 of the draw) were not worked
 on.
 
-Open at freeze
---------------
+Change after freeze
+-------------------
 
-The gate-level simulation check of the sign-off command fails at both levels
-on netlists that the same command proves equal to the RTL. Until its cause is
-known it is not settled whether it calls for an RTL change. It is a row in
-signoff/pending.
+The sign-off command's gate-level simulation failed at both levels, on
+netlists that the same command proves equal to the RTL. The cause was the
+same in the RTL bench once it started from a random state, as the gate-level
+check does:
+
+* The bench copies ``ack_ready``, ``app_ready`` and ``loss_valid`` onto its
+  interface 1 ps late, and only on a change, so a copy kept its random start
+  value until the output first moved. With ``loss_valid`` at 0 and its copy
+  at 1, the bench read a loss report of count 0 on every cycle from 187.9 ns.
+  The copies now take the outputs' values once at the start.
+* Eight slice modules guard their assertions with the slice's registered
+  reset alone, which has no reset of its own and holds its start value until
+  the first core edge. The assertions then judged power-up state. A flag set
+  by the first reset now gates them (rack_ack_queue, rack_append_queue,
+  rack_config_unit, rack_loss_queue, rack_record_array, rack_ring_pointers,
+  rack_sequencer, rack_walk_control).
+
+The flag serves the assertions alone. Synthesis drops it, and both levels'
+synthesized netlists came out byte for byte as before, so no layout changed.
+From three random starts and from all ones, the 44 runs of each netlist
+passed outside the sign-off command before the whole runs repeated the
+check (runs signoff-whole).

@@ -94,6 +94,11 @@ module rack_tb;
     pins.scan_en = 1'b0;
     pins.scan_in = '0;
     #0.001;
+    // The copies above follow only changes, so they take the outputs' first
+    // values here, or they keep whatever they started with.
+    pins.ack_ready = ack_ready;
+    pins.app_ready = app_ready;
+    pins.loss_valid = loss_valid;
     bench = new(pins, period_ns);
     bench.run();
   end
