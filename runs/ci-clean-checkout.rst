@@ -45,3 +45,36 @@ A second clean run, on commit e22c864 with the early target fixed and the
 directed mutant checks in, passed all eight checks in 22.5 minutes. The top's
 mutants read 25 of 30 there and stand open on their pending row, so the
 sign-off command ends that level with SIGNOFF PARTIAL and CI passes.
+
+A third clean run, on commit 0683292 (RTL freeze with the assertion gate, the
+bench fixes and coverage in CI), passed all eight checks in about 31 minutes
+with an empty HOME. It shared the machine with both levels' whole sign-off
+runs (a load of about 22 on 15 cores), which slowed every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - lock, design, bench, mutants and coverage at both levels
+     - passed (top mutants 27 of 30)
+     - 1,021 s
+   * - slice synthesis, floorplan, scan and placement
+     - passed
+     - 64 s
+   * - equivalence of the placed slice with the RTL
+     - passed
+     - 24 s
+   * - early sign-off of the placed slice
+     - passed (PARTIAL, nothing failed)
+     - 299 s
+   * - floorplan check, and its bad-input case
+     - passed
+     - 4 s
+   * - top synthesis
+     - passed
+     - 181 s
+   * - early sign-off of the top's netlist
+     - passed
+     - 156 s
