@@ -177,3 +177,26 @@ for the figures in the README.
      - 344,530 placed in all
      - not read
      - own-checks.rst
+   * - signoff-whole, slice (0683292)
+     - slice
+     - whole sign-off run: SIGNOFF OPEN, 26 passed, IR open
+     - +57.6 (sign-off)
+     - 0
+     - +7.6 (sign-off, FF)
+     - none
+     - 0 violations
+     - 38,999
+     - 6,127
+     - signoff-whole.rst
+   * - signoff-whole, top (0683292)
+     - top
+     - whole sign-off run: every finished check passed, power and IR open,
+       DRC still running at landing
+     - passes (45 of 45 slack items)
+     - 0
+     - passes
+     - none
+     - running
+     - 32,656
+     - not read
+     - signoff-whole.rst
