@@ -100,6 +100,17 @@ they say nothing of timing. The reset check covers power-up only. The kit
 has Verilog models of its RVT cells alone, and the LVT and SLVT cells are
 simulated as renamed copies of them.
 
+Idle power
+----------
+
+``make idle-power`` runs the top bench's workload on the routed netlists of
+both levels at gate level, records activity in the load window (10,000
+cycles) and in the idle window, which starts 1,000 cycles after the last
+transfer at the ports, and measures standard-cell power at TT with the
+extracted parasitics. Load is 37.24 mW and idle 0.97 mW, 2.61% against the
+15% limit; idle is mostly leakage. The bad case places the idle window
+inside the load and reads 98.0%. A window run takes about 15 minutes.
+
 Layout
 ------
 
@@ -140,3 +151,16 @@ On the first top route the PLL's clock net ran 0.24 um inside the ring, in
 the opening of the LOCK pin next to its own. The openings of EN, CLK and
 LOCK had merged into one 6 um gap, so the floorplan's opening margin went
 from 1 um to 0.5 um.
+
+Repeated on the layouts of 804e5ae
+----------------------------------
+
+After the top's scan chains were turned round (804e5ae), every own check ran
+again on the final layouts from commit 05fd0bf, with the same results:
+flat timing passes (setup +36.5 ps at SS, hold +8.3 ps at FF, shift removal
++40.1 ps at FF, skew across slices 42.8 ps, PLL load 5.90 fF at SS and
+6.38 fF at FF, REF transition 19.8 ps), all eight chains shift with the
+traced lengths, the reset check passes, the layout checks pass (SLVT 8.98%),
+and idle power is 2.62% (0.97 mW against 37.21 mW). The scan, reset and
+layout checks failed on their bad inputs again.
+
