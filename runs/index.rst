@@ -190,13 +190,13 @@ for the figures in the README.
      - signoff-whole.rst
    * - signoff-whole, top (0683292)
      - top
-     - whole sign-off run: every finished check passed, power and IR open,
-       DRC still running at landing
+     - whole sign-off run, stopped in DRC (238 of 460 windows) for landing:
+       every finished check passed, power and IR open
      - passes (45 of 45 slack items)
      - 0
      - passes
      - none
-     - running
+     - not finished
      - 32,656
      - not read
      - signoff-whole.rst

@@ -85,11 +85,12 @@ and IR stand open on their pending rows: the locked top limits give
 macros of the top's layout, and the command stops on that before it
 measures.
 
-DRC was still running. The merged GDS holds all eight slices, and the deck
-runs over it in 460 windows, five at a time at ``-j 5``. 139 windows had
-finished after an hour, so the deck needs about three and a half hours in
-all at this setting. The top's verdict, and its levels check, were therefore
-not known at landing. The levels check can at best read open, because the
+DRC was still running when the run was stopped for landing. The merged GDS
+holds all eight slices, and the deck runs over it in 460 windows, five at a
+time at ``-j 5``. 238 windows had finished after 85 minutes, so the deck
+needs about three hours in all at this setting. The top's verdict, and its
+levels check, are therefore not known. The next whole run of the top should
+be started alone on the machine with a higher ``-j``. The levels check can at best read open, because the
 slice's own run is open on its IR drop (pending row rack_top:levels).
 
 Not done in this pass: a ``make signoff`` from a clean checkout. Both runs
