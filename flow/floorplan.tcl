@@ -163,7 +163,8 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# power grid: M1 and M2 rails, M5 and M6 straps, register files tied in on M4
+# power grid: M1 and M2 rails, M5 and M6 straps, register files tied in on M4,
+# with M5 straps of their own over the state macros
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -177,9 +178,14 @@ foreach layer $strap_layers width $strap_widths spacing $strap_spacings offset $
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 [lindex $strap_layers 0]]
 add_pdn_connect -grid core -layers $strap_layers
-define_pdn_grid -name macros -macro -cells [list $bank_master $state_master] -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells [list $bank_master] -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid macros -layers [list M4 [lindex $strap_layers 0]]
+define_pdn_grid -name state_macros -macro -cells [list $state_master] -voltage_domains CORE \
+  -halo $state_grid_halo
+add_pdn_stripe -grid state_macros -layer [lindex $strap_layers 0] {*}$state_grid_straps
+add_pdn_connect -grid state_macros -layers [list M4 [lindex $strap_layers 0]]
+add_pdn_connect -grid state_macros -layers $strap_layers
 pdngen
 
 # pins: in bus order from the south corner up, evenly spread over the span,

@@ -58,6 +58,17 @@ set strap_widths {0.12 0.288}
 set strap_spacings {0.072 0.096}
 set strap_pitch 5.4
 set strap_offsets {0.3 0.513}
+# Over each state macro, M5 straps at a fifth of the core pitch, tied to the
+# macro's M4 rails and to the M6 straps above. With the core pitch alone, one
+# or two straps of each net crossed its 6 um and carried all of its current
+# through a few cuts (IR drop 1.1% on VDD and 1.5% on VSS at these macros,
+# run signoff-whole). The banks, wider and further from the spine, keep the
+# core straps.
+# The offset keeps them 0.6 um off the pin edge. Their grid keeps the core
+# straps away only beside the macros, so that the rows just below and above
+# them still get their vias.
+set state_grid_straps {-width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.9}
+set state_grid_halo [list $macro_halo_x 0 $macro_halo_x 0]
 
 # floorplan: pins
 # Every pin is on the spine-facing (west) edge, in its southern part, so that

@@ -48,7 +48,11 @@ set pll_blocked_layers {M1 M2 M3 M4 M5 M6 M7}
 set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504}
-set m7_straps {-width 0.544 -pitch 10.24 -offset 2.0}
+# The M7 straps are the slices' feed: each crossing with a slice's M6 strap
+# is a via array. At a 10.24 um pitch the state macros' VSS current ran 4 um
+# along the slice's M6 straps to the nearest crossing (IR drop 1.5% there,
+# run signoff-whole); at 5.12 um each net's nearest strap is half as far.
+set m7_straps {-width 0.544 -pitch 5.12 -offset 2.0}
 set slice_grid_halo 1.0
 
 # Cuts between M6 and M7 are spread to 0.08 um, because the default via arrays
