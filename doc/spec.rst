@@ -1010,7 +1010,12 @@ The requirement allows a 2% static drop per rail. Because the levels' drops
 add, it is shared out as 0.8% inside a slice and 1.2% at the top. At the
 nominal 0.70 V these are 5.6 mV and 8.4 mV. The slice's own check is fed at
 the points where the top's M7 straps cross its M6 straps. Its share therefore
-includes the drop along slice M6 between them. The PLL pair is checked at the
+includes the drop along slice M6 between them. The top's M7 straps stand
+5.12 um apart, so no point of a slice is more than about 2.6 um of M6 from a
+feed of either net. Each state macro draws its current through a footprint
+only 6 um wide, so the state macros get M5 straps of their own every 1.08 um,
+tied to their M4 rails and to the M6 straps above, while the banks use the
+core straps. The PLL pair is checked at the
 top. With 4 mA each of its rails may have at most 2.1 ohm from bump to pin.
 
 .. list-table::
