@@ -214,6 +214,25 @@ package rack_scoreboard_pkg;
       foreach (current[w]) out.push_back(current[w]);
     endfunction
 
+    // an ACK and an append of one connection that may be applied in either order
+    function void either_order(ack_t ack, append_t request);
+      event_t ack_event;
+      event_t append_event;
+      event_t order[$];
+      rack_world out[$];
+      ack_event = '0;
+      ack_event.kind = EVENT_ACK;
+      ack_event.ack = ack;
+      append_event = '0;
+      append_event.kind = EVENT_APPEND;
+      append_event.request = request;
+      order = '{ack_event, append_event};
+      run_events(ack.conn, order, out);
+      order = '{append_event, ack_event};
+      run_events(ack.conn, order, out);
+      store(ack.conn, out);
+    endfunction
+
     // port events of one cycle; an ACK and an append of one connection in one cycle may go either way
     function void cycle_events(bit ack_taken, ack_t ack, bit append_taken, append_t request);
       event_t ack_event;
@@ -228,11 +247,7 @@ package rack_scoreboard_pkg;
       append_event.request = request;
       if (ack_taken) walks++;
       if (ack_taken && append_taken && ack.conn == request.conn) begin
-        order = '{ack_event, append_event};
-        run_events(ack.conn, order, out);
-        order = '{append_event, ack_event};
-        run_events(ack.conn, order, out);
-        store(ack.conn, out);
+        either_order(ack, request);
         return;
       end
       if (ack_taken) begin

@@ -341,9 +341,18 @@ class rack_bench;
     end
   endfunction
 
+  // An ACK and a later append of one connection that may meet in the slice
+  // reach the scoreboard together, to be applied in either order.
+  bit   meeting = 0;
+  int   meeting_conn = 0;
+  bit   meeting_ack_held = 0;
+  ack_t meeting_ack;
+
   function void ports_observe();
     bit ack_taken;
     bit app_taken;
+    bit ack_event;
+    bit app_event;
     rack_connection state;
     int count_before;
     int seen;
@@ -359,7 +368,20 @@ class rack_bench;
     count_before = app_taken ? sb.view(app_current.conn).count : 0;
     old_head = ack_taken ? sb.view(ack_current.conn).head : 0;
     seen = ack_taken ? sb.view(ack_current.conn).count : 0;
-    sb.cycle_events(ack_taken, ack_current, app_taken, app_current);
+    ack_event = ack_taken;
+    app_event = app_taken;
+    if (meeting && ack_taken && ack_current.conn == meeting_conn) begin
+      meeting_ack = ack_current;
+      meeting_ack_held = 1;
+      ack_event = 0;
+    end
+    if (meeting && meeting_ack_held && app_taken && app_current.conn == meeting_conn) begin
+      sb.either_order(meeting_ack, app_current);
+      meeting = 0;
+      meeting_ack_held = 0;
+      app_event = 0;
+    end
+    sb.cycle_events(ack_event, ack_current, app_event, app_current);
     if (ack_taken) begin
       acks_accepted++;
       last_ack_cycle[ack_current.conn] = cycle;
@@ -793,6 +815,21 @@ class rack_bench;
     request.record.retx = retx;
     request.record.sacked = 1'b0;
     app_fifo.push_back(request);
+  endtask
+
+  // the ACK first, then the append delay cycles after the ACK was taken
+  task offer_meeting(ack_t ack, append_t request, int delay);
+    flush();
+    meeting = 1;
+    meeting_conn = ack.conn;
+    ack_fifo.push_back(ack);
+    while (ack_fifo.size() > 0 || pins.ack_valid) @(pins.clk_axil);
+    edges(delay);
+    app_fifo.push_back(request);
+    flush();
+    if (meeting) sb.fail($sformatf("conn %0d: ACK and append offered together were not both taken", ack.conn));
+    meeting = 0;
+    meeting_ack_held = 0;
   endtask
 
   task flush();
@@ -1239,9 +1276,58 @@ class rack_bench;
     settle();
     check_connection(130);
     check_connection(133);
+
+    // SACK edges exactly 2^31 away from a record's edges. In serial arithmetic
+    // a difference of 2^31 is negative, so a right edge at end + 2^31 and a
+    // left edge at start + 2^31 both cover the record. That record sits in
+    // each lane in turn, covered by each block in turn and by nothing else,
+    // and has the oldest send time, so it is lost if an edge is missed.
+    tick = tick_now();
+    for (int c = 0; c < 64; c++) begin
+      open_connection(c, random_word() & ~32'd1, 0);
+      for (int q = 0; q < 24; q++) begin
+        append_t request = '0;
+        next_seq[c] += 32'd64;
+        request.conn = 8'(c);
+        request.record.end_seq = next_seq[c];
+        request.record.send_time = (q == edge_position(c)) ? tick : tick + 29'(1 + q);
+        app_fifo.push_back(request);
+      end
+    end
+    settle();
+    for (int c = 0; c < 64; c++) begin
+      rack_connection state = sb.view(c);
+      int block = (c / 8) % 4;
+      int position = edge_position(c);
+      ack_t ack = ack_from(state, 0);
+      for (int i = 0; i < block; i++) begin
+        ack.left[i] = state.snd_una - 32'd1000;
+        ack.right[i] = ack.left[i];
+      end
+      if (c < 32) begin
+        ack.left[block] = position_start(state, position);
+        ack.right[block] = position_end(state, position) + 32'h8000_0000;
+      end else begin
+        ack.left[block] = position_start(state, position) + 32'h8000_0000;
+        ack.right[block] = position_end(state, position);
+      end
+      ack.sack_count = 3'(block + 1);
+      ack_fifo.push_back(ack);
+    end
+    settle();
+    for (int c = 0; c < 64; c += 9) check_connection(c);
   endtask
 
+  // position of the record that only a 2^31 edge covers, in lane (c + c / 8) mod 8
+  function int edge_position(int conn);
+    return 8 + (conn + conn / 8) % 8;
+  endfunction
+
   // rewrite: SACK kept, stale rewrites, SACK of an original after its rewrite
+
+  // one connection a slice, each with its own delay from ACK to rewrite
+  int meeting_conns[5] = '{1, 2, 3, 4, 5};
+  int meeting_delays[5] = '{2, 4, 7, 11, 16};
 
   task test_rewrite();
     bit [28:0] tick;
@@ -1354,6 +1440,34 @@ class rack_bench;
       sb.fail($sformatf("connection 154 holds %0d records while slice 2 walks, expected 8", data[22:16]));
     settle();
     check_connection(154);
+
+    // A rewrite taken a few cycles after an ACK of its connection, while that
+    // walk runs, and of a slot the walk retires. After the walk the rewrite
+    // finds its slot gone and is malformed, and the slot's original send time
+    // sets the RACK time, so every record behind it is lost. Before the walk
+    // the slot is a retransmission and the records behind it are not lost.
+    tick = tick_now();
+    foreach (meeting_delays[i]) begin
+      open_connection(meeting_conns[i], random_word(), 0);
+      queue_records(meeting_conns[i], 3, tick, 1);
+      queue_records(meeting_conns[i], 1, tick + 20, 0);
+      queue_records(meeting_conns[i], 60, tick + 10, 0);
+    end
+    settle();
+    foreach (meeting_delays[i]) begin
+      rack_connection state = sb.view(meeting_conns[i]);
+      request = '0;
+      request.conn = 8'(meeting_conns[i]);
+      request.kind = 1'b1;
+      request.slot = state.slot_of(3);
+      request.record = state.ring[request.slot];
+      request.record.send_time = tick + 30;
+      request.record.retx = 1'b1;
+      offer_meeting(ack_from(state, 4), request, meeting_delays[i]);
+    end
+    settle();
+    foreach (meeting_conns[i]) check_connection(meeting_conns[i]);
+    check_malformed_all();
   endtask
 
   // malformed inputs and the register map
