@@ -87,10 +87,10 @@ to commit 00977e7:
        100% / 100%
      - 10.5 min
    * - top
-     - lock, design, bench, mutants, coverage
+     - lock, design, bench, mutants; then lock, design, coverage
      - all pass; mutants 27 of 30 (same survivors), control 20 of 20;
        lines and branches 99.80% / 99.75%
-     - 22 min
+     - 19.8 min and 2 min
 
 The rewrite and walks runs grow from 15 to 18 us and from 39 to 45 us of
 simulated time, under a second of wall time between them.
