@@ -181,9 +181,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair at both corners
-# The scan enable is freed while hold is repaired, so that the shift paths
-# between neighbouring flip-flops of a chain get their hold buffers too.
+# The held ports are freed for the design repair, because the scan enable's
+# tree moves with every later stage. The scan enable is freed again while
+# hold is repaired, so that the shift paths between neighbouring flip-flops
+# of a chain get their hold buffers too.
+unset_case_analysis [get_ports $case_ports]
 repair_design
+set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin

@@ -62,5 +62,7 @@ foreach corner $corners {
     > $reports/5_final_setup_paths_$corner.txt
   report_checks -corner $corner -path_delay min -group_path_count 20 -digits 1 > $reports/5_final_hold_paths_$corner.txt
 }
+unset_case_analysis [get_ports $case_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_final_limits.txt
+set_case_analysis 0 [get_ports $case_ports]
 write_summary $reports/5_final_summary.txt

@@ -88,13 +88,13 @@ if {[llength $port_buffers] > 0} {
 puts "place: [llength $port_buffers] ports given a buffer"
 
 # repair on placement parasitics
-# Functional constraints hold scan_en at 0, and repair leaves constant nets
-# alone. The case is lifted while the design is repaired, so that the enable
-# of some 9,000 flip-flops gets its buffer tree.
+# Functional constraints hold scan_en and test_mode at 0, and repair leaves
+# constant nets alone. The case is lifted while the design is repaired, so
+# that the enable of some 9,000 flip-flops gets its buffer tree.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $case_ports]
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup
 detailed_placement
 global_connect

@@ -20,7 +20,9 @@ puts [format "route: at global route, setup %.1f ps at SS, hold %.1f ps at FF" \
 # repair on global-route parasitics
 # As at the tree, the scan enable is freed while hold is repaired.
 global_route -start_incremental
+unset_case_analysis [get_ports $case_ports]
 repair_design
+set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin

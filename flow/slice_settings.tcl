@@ -106,6 +106,9 @@ set lane_reach 5.0
 set scan_chains 4
 set scan_strips 4
 set scan_enable_port scan_en
+
+# Ports held by case analysis in the functional constraints
+set case_ports {test_mode scan_en}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_pattern {DFFHQN*}

@@ -46,9 +46,9 @@ set hold_margin 5
 # the repair's default cap of a fifth of the cells in buffers.
 set hold_buffer_percent 40
 
-# Scan enable is under case analysis in both modes, so its buffer tree is
-# repaired as a port net under case analysis, with some slew in hand for the
-# hold buffers that come after.
+# Scan enable and test mode are under case analysis in both modes, so the
+# functional case is lifted while the design is repaired, with some slew in
+# hand for the hold buffers that come after.
 set slew_margin 5
 
 # routing

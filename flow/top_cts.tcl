@@ -271,7 +271,7 @@ report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $repor
 # Every port gets a buffer of its own. Hold is repaired in both modes, so
 # shift paths get their hold buffers from the shift clocking.
 buffer_ports -inputs -outputs
-repair_design -case_ports -slew_margin $slew_margin
+repair_design_with_case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -65,5 +65,8 @@ foreach corner $corners {
 foreach scene {shift_ss shift_ff} {
   report_checks -scene $scene -path_delay min_max -group_path_count 10 -digits 1 > $reports/5_final_paths_$scene.txt
 }
+set_mode [lindex $sdc_modes 0]
+unset_case_analysis [get_ports $case_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_final_limits.txt
+set_case_analysis 0 [get_ports $case_ports]
 write_top_summary $reports/5_final_summary.txt

@@ -75,4 +75,13 @@ proc read_constraints {} {
   set_mode $first
 }
 
+# Design repair with the held ports freed in the functional mode, so that
+# their nets get buffer trees as well
+proc repair_design_with_case_ports {args} {
+  set_mode [lindex $::sdc_modes 0]
+  unset_case_analysis [get_ports $::case_ports]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $::case_ports]
+}
+
 read_constraints

@@ -151,7 +151,9 @@ puts "scan: [remove_dead_ties $block] tie cells and buffers removed"
 # Scan enable and test mode are held by case analysis in the functional
 # constraints, and still need a buffer tree for shift.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports $case_ports]
+repair_design
+set_case_analysis 0 [get_ports $case_ports]
 detailed_placement
 global_connect
 estimate_parasitics -placement

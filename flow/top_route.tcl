@@ -72,7 +72,7 @@ puts [format "route: at global route, setup %.1f ps at SS, hold %.1f ps at FF" \
 # repair on global-route parasitics
 # Both modes, as at the tree.
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin
+repair_design_with_case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

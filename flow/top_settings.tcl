@@ -110,6 +110,9 @@ set pll_side_depth 8.0
 # scan_out[k].
 set scan_chains 8
 set scan_enable_port scan_en
+
+# Ports held by case analysis in both modes
+set case_ports {test_mode scan_en}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_pattern {DFFHQN*}

@@ -21,9 +21,11 @@ port, hold a BUFx12 fixed below the port. It drives REF through the ring's
 north opening and the bypass mux round the ring. The core grid now reaches
 those rows on M5 and M6, with the M5 tracks in line with REF kept free.
 
-Scan enable. repair_design runs with -case_ports and a 5% slew margin at the
-tree and at global route, because scan enable is under case analysis in both
-modes and was left alone before.
+Scan enable. The design repair at the tree and at global route also buffers
+the nets of ports under case analysis, with a 5% slew margin, because scan
+enable is under case analysis in both modes and was left alone before. (From
+commit slice-scan-enable on, the flow lifts the functional case around the
+repair instead; see that record.)
 
 .. list-table::
    :header-rows: 1
