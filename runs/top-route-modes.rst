@@ -24,8 +24,8 @@ those rows on M5 and M6, with the M5 tracks in line with REF kept free.
 Scan enable. The design repair at the tree and at global route also buffers
 the nets of ports under case analysis, with a 5% slew margin, because scan
 enable is under case analysis in both modes and was left alone before. (From
-commit slice-scan-enable on, the flow lifts the functional case around the
-repair instead; see that record.)
+commit 5156ac6 on, the flow lifts the functional case around the repair
+instead; see scan-enable-repair.)
 
 .. list-table::
    :header-rows: 1
