@@ -197,9 +197,12 @@ Budgets
        straps, about 0.57%.
      - minor
      - The slice's check is fed where the M7 straps cross its M6 straps.
-     - slice and top IR checks of the whole sign-off runs (run
-       signoff-whole): the slice is fed at all 391 crossings, and its drop
-       is still a pending row
+       The top's M7 pitch went from 10.24 to 5.12 um to shorten that run,
+       and the state macros got M5 straps of their own.
+     - slice IR check of the whole sign-off run of 5156ac6 (run
+       signoff-whole): fed at all 736 / 759 crossings, 0.53% / 0.59%
+       against 0.8% (runs slice-ir-grid). The top's own IR check does not
+       run (pending row rack_top:ir)
 
 Later review
 ============

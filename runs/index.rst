@@ -200,3 +200,74 @@ for the figures in the README.
      - 32,656
      - not read
      - signoff-whole.rst
+   * - slice-ir-grid (1d749ac)
+     - both
+     - state-macro M5 straps and top M7 at 5.12 um, both levels rebuilt;
+       sign-off power and IR of the slice
+     - +52.2 (slice flow); +19.4 (flat)
+     - 0
+     - +7.8 (slice flow, FF); +5.6 (flat, FF)
+     - none
+     - 0 router markers
+     - slice 38,785; top 34,628
+     - 6,131
+     - slice-ir-grid.rst
+   * - signoff-whole, slice (1d749ac)
+     - slice
+     - whole sign-off run, stopped after its electrical check failed
+       (96 scan-enable pins at 0.3685 ns, limit 0.32)
+     - passes (sign-off)
+     - 0
+     - passes
+     - none
+     - not finished
+     - 38,785
+     - 6,131
+     - scan-enable-repair.rst
+   * - scan-enable-repair (5156ac6)
+     - both
+     - scan-enable and test-mode nets repaired at every stage, both levels
+       rebuilt
+     - +53.1 (slice flow, and flat at SS)
+     - 0
+     - +7.7 (slice flow and flat, FF)
+     - none
+     - 0 router markers
+     - slice 38,807; top 33,292
+     - 6,132
+     - scan-enable-repair.rst
+   * - bench-mutants
+     - both
+     - two directed bench cases; sign-off lock, design, bench, mutants and
+       coverage at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-mutants.rst
+   * - clean-rebuild (5156ac6)
+     - both
+     - fresh clone to GDS and views, compared with the signed-off results:
+       identical
+     - as scan-enable-repair
+     - 0
+     - as scan-enable-repair
+     - none
+     - n/a
+     - slice 38,807; top 33,292
+     - 6,132
+     - clean-rebuild.rst
+   * - signoff-whole, slice (5156ac6)
+     - slice
+     - whole sign-off run: SIGNOFF PASS, 27 passed
+     - +68.8 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - none
+     - 0 violations
+     - 38,807
+     - 6,132
+     - signoff-whole.rst

@@ -1,13 +1,64 @@
 Whole sign-off runs of both levels
 ==================================
 
+Layouts of 5156ac6
+------------------
+
+The sign-off command ran whole on both levels of commit 5156ac6 (the
+state-macro straps and finer top M7 pitch of slice-ir-grid, and the
+scan-enable repair of scan-enable-repair), side by side: the slice with
+``-j 6 --record``, the top with ``-j 9 --record``. The layouts are the ones
+that a clean checkout of 5156ac6 rebuilds (clean-rebuild).
+
+Slice
+~~~~~
+
+``SIGNOFF PASS rack_slice: 27 passed``, in 53 minutes. Not applicable:
+frozen, antenna, rebuilt, levels, goals, faults, record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS / TT / FF (func)
+     - +68.8 / +256.0 / +300.7 ps
+   * - hold slack, SS / TT / FF (both modes)
+     - +31.7 / +18.6 / +8.2 ps
+   * - port skew, clock slew (TT)
+     - 11.2 ps (limit 55.6), 34.4 ps (limit 60)
+   * - worst data slew, SS
+     - 0.2455 ns (limit 0.32)
+   * - cells synthesized (buffers and ties aside), placed
+     - 32,330, 38,807
+   * - die, core, cell area
+     - 169.884 x 122.040 um, 167.724 x 119.880 um, 6,131.8 um2
+   * - power (TT, workload)
+     - 72.26 mW
+   * - IR drop, VDD / VSS
+     - 0.53% / 0.59% (limit 0.8%), fed at 736 / 759 points
+   * - coverage, lines / branches
+     - 100% (697 of 697) / 100% (267 of 267)
+   * - mutants, all / control
+     - 28 of 30 (93.3%) / 18 of 20 (90%)
+   * - DRC
+     - 0 violations on 45 of 221 windows drawn by the command; 23,781
+       markers in 11 rules that stock blocks break too, not judged
+   * - gate-level simulation
+     - 22 of 22
+
+TOP_RESULT_PLACEHOLDER
+
+Earlier runs: layouts of 804e5ae, checked from 0683292
+------------------------------------------------------
+
 The sign-off command ran whole on the slice and on the top, side by side,
 from commit 0683292 (layouts of 804e5ae, slice finish of ba2fde3), each with
 ``-j 5 --record``. runs/signoff.csv holds the figures that these runs
 recorded, written by the command.
 
 First attempts
---------------
+~~~~~~~~~~~~~~
 
 The first whole runs of this pass failed on things that only a whole run
 shows, and each led to a fix before the runs above:
@@ -30,7 +81,7 @@ shows, and each led to a fix before the runs above:
   DEFs, and make signoff checks them against the layout).
 
 Slice
------
+~~~~~
 
 ``SIGNOFF OPEN rack_slice (not signed off): 26 passed; open: ir``, in 67
 minutes. Every check passes but the IR drop.
@@ -72,7 +123,7 @@ and nothing else changed (not a sign-off result). The row in signoff/pending
 says so, and the closing note of this pass raises the locked ``macro_mw``.
 
 Top
----
+~~~
 
 At landing the top's run had been going for 95 minutes and had passed every
 check it had finished: lock, design, bench, coverage (lines and branches

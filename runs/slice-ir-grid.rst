@@ -1,5 +1,5 @@
 Slice IR drop: state-macro straps and a finer top M7 pitch
-=========================================================
+==========================================================
 
 The slice's whole sign-off run of 0683292 left one check open, its IR drop:
 1.08% on VDD and 1.49% on VSS against the slice's 0.8% share, at the supply
