@@ -271,3 +271,16 @@ for the figures in the README.
      - 38,807
      - 6,132
      - signoff-whole.rst
+   * - signoff-whole, top (5156ac6)
+     - top
+     - whole sign-off run: SIGNOFF OPEN, 27 passed, power and IR open on
+       pending rows (a first run failed levels only, started before the
+       slice's report existed)
+     - +64.2 (sign-off)
+     - 0
+     - +12.1 (sign-off, FF)
+     - none
+     - 0 violations (460 of 2,296 windows)
+     - 33,292
+     - 4,938
+     - signoff-whole.rst

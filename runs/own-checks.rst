@@ -164,3 +164,65 @@ traced lengths, the reset check passes, the layout checks pass (SLVT 8.98%),
 and idle power is 2.62% (0.97 mW against 37.21 mW). The scan, reset and
 layout checks failed on their bad inputs again.
 
+
+Repeated on the layouts of 5156ac6
+----------------------------------
+
+Every own check and its ``-bad`` twin ran again on the layouts of 5156ac6
+(commit 88e9136's tree), one after the other beside the whole sign-off runs.
+All pass, and every bad case fails as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 804e5ae layouts
+     - 5156ac6 layouts
+     - Limit
+   * - flat setup, func SS
+     - +36.5 ps
+     - +53.1 ps
+     - 0
+   * - flat hold, FF (both modes)
+     - +8.3 ps
+     - +7.7 ps
+     - 0
+   * - shift removal, FF
+     - +40.1 ps
+     - +41.6 ps
+     - 0
+   * - skew across slices, SS
+     - 42.8 ps
+     - 43.4 ps
+     - 100 ps
+   * - PLL CLK load, SS / FF
+     - 5.90 / 6.38 fF
+     - 6.04 / 6.51 fF
+     - 12 fF
+   * - PLL REF transition, SS
+     - 19.8 ps
+     - 19.8 ps
+     - 30 ps
+   * - scan chains
+     - 8 of 9,445 or 9,446, 75,563 flip-flops
+     - the same
+     - every chain shifts
+   * - control outputs known after reset
+     - 9 of 9
+     - 9 of 9
+     - all
+   * - SLVT share
+     - 8.98%
+     - 6.94% (23,863 of 343,748 cells)
+     - 25%
+   * - idle power against load
+     - 2.62% (0.97 of 37.21 mW)
+     - 2.33% (0.87 of 37.47 mW)
+     - 15%
+
+The layout checks read the same outline and channels as before (die
+405.504 x 559.296 um, channels 11.976 um, slice 1.392:1 at 54.89%), and the
+PLL ring is still free of cells and foreign wires. The worst flat hold path
+at FF is the slice's own (+7.7 ps, against +8.2 ps in the slice's sign-off
+run), within the few picoseconds that flat timing is expected to lose
+inside a block.

@@ -47,7 +47,92 @@ frozen, antenna, rebuilt, levels, goals, faults, record.
    * - gate-level simulation
      - 22 of 22
 
-TOP_RESULT_PLACEHOLDER
+The end of its report:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2738 s
+           note: the deck ran on 45 of the die's 221 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 2836 s
+           note: static, with ideal supplies: VDD at the 736 points of power.sources; VSS at the 759 points of power.sources
+   PASS  gatesim      22 of 22 items passed, 3057 s
+   PASS  mutants      2 of 2 items passed, 3166 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   SIGNOFF PASS rack_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The slice's worst setup path runs from the walk control's token register to
+a lane's lost-bit register, and its worst hold path at FF lies in the ACK
+queue. Four mutants survive, three of which no port can see
+(bench-mutants); the fourth, control mutant 101, only adds a write-back of
+bits a record already holds.
+
+Top
+~~~
+
+``SIGNOFF OPEN rack_top (not signed off): 27 passed; open: power, ir``, in
+64 minutes alone on the machine at ``-j 14``. Not
+applicable: frozen, antenna, rebuilt, faults, record. The levels check
+passes on the slice's SIGNOFF PASS, and the ACK-rate goal passes.
+
+::
+
+   OPEN  power        0 of 1 items passed, 811 s
+           error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero [open: ...]
+   PASS  drc          3 of 3 items passed, 3848 s
+           note: the deck ran on 460 of the die's 2296 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN rack_top (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS / TT / FF (func)
+     - +64.2 / +189.1 / +249.6 ps
+   * - hold slack, SS / TT / FF (both modes)
+     - +46.2 / +25.0 / +12.1 ps
+   * - shift removal, SS / TT / FF
+     - +131.2 / +78.8 / +50.5 ps
+   * - port skew (core_clk, SS), clock slew (TT)
+     - 17.1 ps (limit 55.6), 23.8 ps (limit 60)
+   * - PLL REF transition, CLK load (SS)
+     - 19.7 ps (limit 30), 6.00 fF (limit 12)
+   * - cells synthesized (buffers and ties aside), placed
+     - 15,704, 33,292 (slices not counted)
+   * - die, core
+     - 405.504 x 559.296 um, 403.326 x 557.010 um
+   * - wire length, vias
+     - 550,200 um (M7 77,350 um), 312,924
+   * - coverage, lines / branches
+     - 99.80% (1,018 of 1,020) / 99.75% (399 of 400)
+   * - mutants, all / control
+     - 27 of 30 (90%) / 20 of 20 (100%)
+   * - DRC, over the merged GDS
+     - 0 violations on 460 of 2,296 windows drawn by the command; 293,569
+       markers in 15 rules that stock blocks break too, not judged
+   * - LVS
+     - 0 opens of 34,796 nets, 0 shorts, every port labelled (slices traced
+       to their pins)
+   * - gate-level simulation
+     - 22 of 22
+   * - ACK rate goal
+     - 314.9 Mpps (at least 298)
+
+Power and IR stand open on their pending rows. The command stops before it
+measures: "power.macro_mw: fakeregfile_128x64 must be a macro of the
+layout, with a power above zero". The locked top limits give ``macro_mw``
+for the register files, which lie inside the slices and are no macros of the
+top's layout, and the slices' own runs measure them.
+
+The first whole run of the top was started a minute after the slice's,
+with ``-j 9``, while the slice's folder under build/signoff had been emptied
+and held no report yet. It ended in SIGNOFF FAIL on its levels check alone:
+"rack_slice: no run of its own has judged this GDS". Every other check of
+that run passed, with the figures above. Once the slice's run had finished,
+``--only levels`` passed, and the top ran whole again, alone on the machine
+with ``-j 14``.
 
 Earlier runs: layouts of 804e5ae, checked from 0683292
 ------------------------------------------------------
