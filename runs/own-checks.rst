@@ -169,7 +169,8 @@ Repeated on the layouts of 5156ac6
 ----------------------------------
 
 Every own check and its ``-bad`` twin ran again on the layouts of 5156ac6
-(commit 88e9136's tree), one after the other beside the whole sign-off runs.
+(run from the tree of that commit), one after the other beside the whole
+sign-off runs.
 All pass, and every bad case fails as it should.
 
 .. list-table::
