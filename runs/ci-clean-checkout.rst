@@ -51,6 +51,13 @@ bench fixes and coverage in CI), passed all eight checks in about 31 minutes
 with an empty HOME. It shared the machine with both levels' whole sign-off
 runs (a load of about 22 on 15 cores), which slowed every check.
 
+Two more clean runs followed the state-macro straps, the scan-enable repair
+and the new bench cases: on commit 88e9136 all eight checks passed in 28
+minutes beside the top's whole sign-off run, and on commit b12db03 (the
+records of both whole runs) all eight passed in 21.5 minutes on an otherwise
+idle machine, the sign-off levels check (lock, design, bench, mutants and
+coverage at both levels) taking 680 s of it.
+
 .. list-table::
    :header-rows: 1
 
