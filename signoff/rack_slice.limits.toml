@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 54000
 
 [limits]
-# the 2% static drop is shared out: 0.8% inside the slice, 1.2% at the top
-ir_drop_pct = 0.8
+# the 2% static drop is shared out: 0.7% inside the slice, 1.3% at the top
+ir_drop_pct = 0.7
 
 [routing]
 top_layer = "M6"
@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 53% utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 20800

@@ -6,22 +6,23 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# the 2% static drop is shared out: 1.2% at the top, 0.8% inside a slice
-ir_drop_pct = 1.2
+# the 2% static drop is shared out: 1.3% at the top, 0.7% inside a slice
+ir_drop_pct = 1.3
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# The register files lie inside the slices, and each slice counts at the top
+# with its own run's power.
 [power]
-macro_mw.fakeregfile_128x64 = 0.8
-macro_mw.fakeregfile_32x46 = 0.3
 # 4 mA from VDDPLL at the typical corner's 0.70 V
 macro_mw.rack_pll = 2.8
 
-# core clock from the PLL, 900 MHz; 35 ps setup uncertainty holds 12 ps of PLL jitter
+# core clock from the PLL, 900 MHz, and its copy for the neighbours at clk_core;
+# 35 ps setup uncertainty holds 12 ps of PLL jitter
 [[timing.clock]]
-name = "core_clk"
+name = "core_*"
 modes = ["func"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.035]
@@ -80,3 +81,8 @@ against = "pin"
 [[goal]]
 figure = "bench_ack_rate_mpps"
 min = 298
+
+# outline from the slices at 53% utilization, the spine and the row channels
+[[goal]]
+figure = "die_area_um2"
+max = 227500
