@@ -19,6 +19,7 @@
     "rtl/rack_config_unit.sv",
     "ip/rack_pll/rack_pll_stub.v",
     "rtl/rack_clock_mux.sv",
+    "rtl/rack_clock_buffer.sv",
     "rtl/rack_clock_div.sv",
     "rtl/rack_reset_sync.sv",
     "rtl/rack_sync.sv",

@@ -10,6 +10,7 @@ module rack_clocking (
   input  logic test_mode,
 
   output logic core_clk,
+  output logic clk_core,
   output logic core_rst_n,
   output logic axil_clk,
   output logic axil_rst_n,
@@ -52,6 +53,13 @@ module rack_clocking (
     .clk1(ref_clk),
     .sel(test_mode),
     .clk_out(core_clk)
+  );
+
+  // Copy for the neighbours at the clk_core port. It leaves the root ahead of the
+  // tree, so its pin leads the registers, and the layout routes it on its own.
+  rack_clock_buffer u_core_fwd_buffer (
+    .clk_in(core_clk),
+    .clk_out(clk_core)
   );
 
   // AXI clock

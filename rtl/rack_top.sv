@@ -24,6 +24,7 @@ module rack_top
   output logic                loss_valid,
   input  logic                loss_ready,
   output logic [LOSS_W-1:0]   loss_report,
+  output logic                clk_core,
 
   input  logic                axil_awvalid,
   output logic                axil_awready,
@@ -137,6 +138,7 @@ module rack_top
     .rst_axil_n(rst_axil_n),
     .test_mode(test_mode),
     .core_clk(core_clk),
+    .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .axil_clk(axil_clk),
     .axil_rst_n(axil_rst_n),

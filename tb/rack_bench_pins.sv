@@ -15,6 +15,7 @@ interface rack_bench_pins;
   logic         loss_valid;
   logic         loss_ready;
   logic [95:0]  loss_report;
+  logic         clk_core;
   logic         axil_awvalid;
   logic         axil_awready;
   logic [15:0]  axil_awaddr;

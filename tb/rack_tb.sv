@@ -32,6 +32,7 @@ module rack_tb;
     .loss_valid(loss_valid),
     .loss_ready(pins.loss_ready),
     .loss_report(pins.loss_report),
+    .clk_core(pins.clk_core),
     .axil_awvalid(pins.axil_awvalid),
     .axil_awready(pins.axil_awready),
     .axil_awaddr(pins.axil_awaddr),
