@@ -19,7 +19,7 @@ STD_LIBS_SS := $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
 .PHONY: all FORCE synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   picture-slice equiv-slice early-slice \
   synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top signoff-levels \
-  signoff-full-slice signoff-full-top signoff model test ci clean
+  signoff-full-slice signoff-full-top layouts signoff model test ci clean
 
 all: place-slice synth-top
 
@@ -234,21 +234,35 @@ signoff-full-slice: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_
 	python3 scripts/feed_points.py $(TOP_FINAL)/rack_top.def $(SLICE_FINAL)/rack_slice.def \
 	  > $(BUILD)/signoff/rack_slice.feed.toml
 	cmp $(BUILD)/signoff/rack_slice.feed.toml signoff/rack_slice.feed.toml
-	signoff run signoff/rack_slice.toml -j $(THREADS) > $(BUILD)/signoff/rack_slice.txt 2>&1; \
+	signoff run signoff/rack_slice.toml -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_slice.txt 2>&1; \
 	  tail -n 40 $(BUILD)/signoff/rack_slice.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_slice.txt
 
 signoff-full-top: $(TOP_FINAL)/rack_top.gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/rack_top.toml -j $(THREADS) > $(BUILD)/signoff/rack_top.txt 2>&1; \
+	signoff run signoff/rack_top.toml -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_top.txt 2>&1; \
 	  tail -n 60 $(BUILD)/signoff/rack_top.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_top.txt
 
-SIGNOFF_CHECKS := signoff-full-slice signoff-full-top flat-timing flat-timing-bad scan-shift scan-shift-bad \
-  reset-xcheck reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad
+# every level to GDS with the slice's views, before any check reads them
+layouts: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.gds
+
+# The whole runs take most of an hour each and the own checks over an hour in
+# all, so the two streams run side by side once the layouts stand. The slice's
+# run comes before the top's, whose levels check reads its report.
+SIGNOFF_FULL_JOBS ?= 10
+SIGNOFF_LEVEL_CHECKS := signoff-full-slice signoff-full-top
+SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
+  check-layout check-layout-bad idle-power idle-power-bad
 
 signoff:
-	@scripts/run_checks.sh $(BUILD)/signoff/logs $(SIGNOFF_CHECKS)
+	@mkdir -p $(BUILD)/signoff
+	@scripts/run_checks.sh $(BUILD)/signoff/logs layouts
+	@scripts/run_checks.sh $(BUILD)/signoff/logs $(SIGNOFF_LEVEL_CHECKS) > $(BUILD)/signoff/levels.txt 2>&1 & \
+	  levels_job=$$!; \
+	  CHECK_JOBS=2 scripts/run_checks.sh $(BUILD)/signoff/logs $(SIGNOFF_OWN_CHECKS) > $(BUILD)/signoff/own.txt 2>&1; \
+	  own=$$?; wait $$levels_job; levels=$$?; \
+	  cat $(BUILD)/signoff/levels.txt $(BUILD)/signoff/own.txt; [ $$own -eq 0 ] && [ $$levels -eq 0 ]
 
 # CI: each check is a make target; a check whose input failed is not run and
 # counts as failed

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Runs make targets as checks: run_checks.sh LOGDIR TARGET[:NEEDED]..
 # A target whose needed target failed is not run and counts as failed.
+# CHECK_JOBS, when set, is the parallel jobs of each target's make.
 logs=$1
 shift
 mkdir -p "$logs"
@@ -18,7 +19,7 @@ for check in "$@"; do
     continue
   fi
   start=$(date +%s)
-  if make --no-print-directory "$target" > "$logs/$target.log" 2>&1; then
+  if make --no-print-directory ${CHECK_JOBS:+-j$CHECK_JOBS} "$target" > "$logs/$target.log" 2>&1; then
     echo "PASS $target ($(( $(date +%s) - start )) s)"
     passed=$((passed + 1))
   else
