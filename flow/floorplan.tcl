@@ -35,9 +35,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
-set core_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
+set needed_area [expr {$cell_area * (1 + $placement_growth) + $macro_area}]
+set utilization [expr {$needed_area / ($core_width * $core_height)}]
+if {$utilization > $core_utilization_ceiling} {
+  error [format "the netlist needs %.1f%% of the frozen core, over the %.0f%% ceiling" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization_ceiling}]]
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
@@ -49,8 +52,8 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_ux $die_uy] \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, %.1f%% with growth (planned %.0f%%)" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 
 # record banks
 set banks {}

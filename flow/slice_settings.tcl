@@ -7,10 +7,16 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # floorplan: outline
-# The core is sized from the synthesized cell area, with every flip-flop
-# counted as its scan twin, and the area that placement adds on top.
+# The core was sized at RTL freeze from the synthesized cell area (every
+# flip-flop counted as its scan twin, and the area that placement adds on top)
+# at 53% and 1.4:1, which gave 167.724 x 119.880 um. The outline is a locked
+# goal since, so it stays, and a netlist whose area would need more than the
+# ceiling below stops the floorplan.
+set core_width 167.724
+set core_height 119.880
 set core_utilization 0.53
 set core_aspect 1.4
+set core_utilization_ceiling 0.57
 set placement_growth 0.06
 set core_margin 1.08
 set site asap7sc7p5t
