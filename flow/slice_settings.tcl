@@ -157,3 +157,13 @@ set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# views: supply pins of the abstract
+# The top's M7 straps cross the slice's M6 straps every 5.12 um a net, at
+# x = 0.520 (VDD) and 3.080 (VSS) plus 5.12 k in an unmirrored slice and at
+# 0.468 and 3.028 in a mirrored one. Cuts at 1.79 plus 5.12 k lie over 1.2 um
+# from all four, so every via array lands whole on one piece.
+set supply_pin_layer M6
+set supply_pin_piece 5.12
+set supply_pin_cut_phase 1.79
+set supply_pin_cut_gap 0.048
