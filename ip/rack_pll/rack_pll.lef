@@ -46,12 +46,14 @@ MACRO rack_pll
     END
   END LOCK
 
+  # The supply pins are 6 um wide, as wide as the straps that run from them to
+  # their bumps, so that the 4 mA drops little on the way.
   PIN VDDPLL
     DIRECTION INOUT ;
     USE POWER ;
     PORT
       LAYER M7 ;
-        RECT 7.728 0.000 8.272 1.000 ;
+        RECT 5.000 0.000 11.000 1.000 ;
     END
   END VDDPLL
 
@@ -60,7 +62,7 @@ MACRO rack_pll
     USE GROUND ;
     PORT
       LAYER M7 ;
-        RECT 31.728 0.000 32.272 1.000 ;
+        RECT 29.000 0.000 35.000 1.000 ;
     END
   END VSSPLL
 
@@ -87,9 +89,9 @@ MACRO rack_pll
     LAYER M6 ;
       RECT 0.000 0.000 40.000 30.000 ;
     LAYER M7 ;
-      RECT 0.000 0.000 7.628 1.100 ;
-      RECT 8.372 0.000 31.628 1.100 ;
-      RECT 32.372 0.000 40.000 1.100 ;
+      RECT 0.000 0.000 4.900 1.100 ;
+      RECT 11.100 0.000 28.900 1.100 ;
+      RECT 35.100 0.000 40.000 1.100 ;
       RECT 0.000 1.100 40.000 30.000 ;
   END
 END rack_pll
