@@ -19,7 +19,7 @@ STD_LIBS_SS := $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
 .PHONY: all FORCE synth-slice floorplan-slice place-slice cts-slice route-slice finish-slice views-slice \
   picture-slice equiv-slice early-slice \
   synth-top early-top check-floorplan check-floorplan-bad signoff-slice signoff-top signoff-levels \
-  signoff-full-slice signoff-full-top layouts signoff model test ci clean
+  signoff-full-slice signoff-full-top layouts bump-sources-bad signoff model test ci clean
 
 all: place-slice synth-top
 
@@ -238,11 +238,27 @@ signoff-full-slice: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_
 	  tail -n 40 $(BUILD)/signoff/rack_slice.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_slice.txt
 
+# The top's supply sources are the bump plan placed on the routed M7 straps,
+# so the committed list must match the routed top too.
 signoff-full-top: $(TOP_FINAL)/rack_top.gds
 	@mkdir -p $(BUILD)/signoff
+	python3 scripts/bump_sources.py $(TOP_FINAL)/rack_top.def flow/top_settings.tcl $(PLL_LEF) \
+	  > $(BUILD)/signoff/rack_top.sources.toml
+	cmp $(BUILD)/signoff/rack_top.sources.toml signoff/rack_top.sources.toml
 	signoff run signoff/rack_top.toml -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_top.txt 2>&1; \
 	  tail -n 60 $(BUILD)/signoff/rack_top.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_top.txt
+
+# The generator must refuse a top DEF cut off in its supply nets: this target
+# passes only when it fails on that case, and for that reason.
+bump-sources-bad:
+	@mkdir -p $(BUILD)/signoff
+	@if python3 scripts/bump_sources.py tests/cases/bump_truncated.def flow/top_settings.tcl $(PLL_LEF) \
+	    > $(BUILD)/signoff/bump_sources_bad.txt 2>&1; then \
+	  cat $(BUILD)/signoff/bump_sources_bad.txt; echo "the generator wrote sources from a truncated DEF"; exit 1; \
+	fi
+	@grep "^bump_sources: tests/cases/bump_truncated.def: no line like END DESIGN" $(BUILD)/signoff/bump_sources_bad.txt
+	@echo "the generator refused the truncated DEF"
 
 # every level to GDS with the slice's views, before any check reads them
 layouts: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.gds
@@ -252,8 +268,8 @@ layouts: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.gds
 # run comes before the top's, whose levels check reads its report.
 SIGNOFF_FULL_JOBS ?= 10
 SIGNOFF_LEVEL_CHECKS := signoff-full-slice signoff-full-top
-SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
-  check-layout check-layout-bad idle-power idle-power-bad
+SIGNOFF_OWN_CHECKS := bump-sources-bad flat-timing flat-timing-bad scan-shift scan-shift-bad reset-xcheck \
+  reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

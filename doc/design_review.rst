@@ -201,8 +201,8 @@ Budgets
        and the state macros got M5 straps of their own.
      - slice IR check of the whole sign-off run of 5156ac6 (run
        signoff-whole): fed at all 736 / 759 crossings, 0.53% / 0.59%
-       against 0.8% (runs slice-ir-grid). The top's own IR check does not
-       run (pending row rack_top:ir)
+       against 0.8% then, 0.7% since (runs slice-ir-grid). The top's IR
+       check is fed at the bump pads (run top-ir-feed)
 
 Later review
 ============

@@ -64,12 +64,14 @@ Supplies and bumps
 ==================
 
 ``VDD`` and ``VSS`` come from bumps over the block, each on a 40 um pitch,
-landing on the block's M7 straps. ``VDDPLL`` and ``VSSPLL`` come from two
+landing on the block's M7 straps. Each bump's pad (16 um) must join every M7
+strap of its net under it, three at the block's 5.12 um strap pitch, which is
+how the block's IR check is fed. ``VDDPLL`` and ``VSSPLL`` come from two
 dedicated bumps just south of the PLL at core voltage. The PLL draws 4 mA
 from them, and the chip must keep them apart from the core grid up to the
 bumps. The
 block's 2% static drop limit is measured from the bumps, and the block uses
-all of it (0.8% inside a slice and 1.2% at the top level). The chip must
+all of it (0.7% inside a slice and 1.3% at the top level). The chip must
 therefore deliver the nominal voltage at the bumps.
 
 PLL keep-out

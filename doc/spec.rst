@@ -1006,9 +1006,27 @@ in M6 straps, and the top's M7 straps cross them and feed the slice there. The
 PLL's ``VDDPLL`` and ``VSSPLL`` run on M7 straps of their own to two dedicated
 bumps just south of it and never join the core grid.
 
+The bump plan is kept with the top's power grid settings in
+flow/top_settings.tcl. Each bump's 16 um pad meets the M7 straps of its net
+under it, three of them at the 5.12 um pitch, so the top's IR check is fed on
+those straps over the pad's length. scripts/bump_sources.py places the plan
+on the routed straps and writes the points to signoff/rack_top.sources.toml.
+For example, the VDD bump at (300, 20) um feeds the VDD straps at
+x = 292.36, 297.48 and 302.60 um from y = 12 to 28 um. No core strap crosses
+the PLL ring, so the three bumps that fall on it are left out.
+``make signoff-full-top`` regenerates the file and stops when it differs from
+the committed one.
+
+The drop analysis draws a hard block's current at the centre of each of its
+supply pin shapes. The slice's abstract therefore gives each M6 supply strap
+as pieces one M7 pitch long, each holding one crossing of its net, so that
+the slice's current is drawn along its straps as in the slice itself. With
+whole-width pins the analysis put each slice's 100 mA on the slice's middle
+column (run top-ir-feed).
+
 The requirement allows a 2% static drop per rail. Because the levels' drops
-add, it is shared out as 0.8% inside a slice and 1.2% at the top. At the
-nominal 0.70 V these are 5.6 mV and 8.4 mV. The slice's own check is fed at
+add, it is shared out as 0.7% inside a slice and 1.3% at the top. At the
+nominal 0.70 V these are 4.9 mV and 9.1 mV. The slice's own check is fed at
 the points where the top's M7 straps cross its M6 straps. Its share therefore
 includes the drop along slice M6 between them. The top's M7 straps stand
 5.12 um apart, so no point of a slice is more than about 2.6 um of M6 from a
@@ -1016,7 +1034,10 @@ feed of either net. Each state macro draws its current through a footprint
 only 6 um wide, so the state macros get M5 straps of their own every 1.08 um,
 tied to their M4 rails and to the M6 straps above, while the banks use the
 core straps. The PLL pair is checked at the
-top. With 4 mA each of its rails may have at most 2.1 ohm from bump to pin.
+top. With 4 mA each of its rails may have at most 2.3 ohm from bump to pin.
+The PLL's pins and straps are 6 um wide, which gives about 0.6 ohm from the
+bump's pad to the pin. Note that the drop analysis adds the limits' 2.8 mW
+for the PLL to the 2.8 mW of its Liberty, so it checks the pair at 8 mA.
 
 .. list-table::
    :header-rows: 1

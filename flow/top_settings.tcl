@@ -60,12 +60,31 @@ set slice_grid_halo 1.0
 set v6_cut_pitch 0.08
 
 # The PLL supplies run on M7 straps of their own from the PLL pins through the
-# ring to the two PLL bumps just south of it. The core grid keeps this far off
-# them.
+# ring to the two PLL bumps just south of it, as wide as the 6 um pins. The
+# bump's pad covers the south 8 um of its strap. From there to the pin is
+# about 8.5 um of strap, 0.6 ohm, which is 2.4 mV at the PLL's 4 mA. The core
+# grid keeps this far off them.
 set pll_strap_layer M7
-set pll_strap_reach 6.0
-set pll_bump_length 2.0
+set pll_strap_reach 10.0
+set pll_bump_length 8.0
 set pll_grid_keepout 2.0
+
+# floorplan: bumps
+# VDD and VSS bumps each stand on a 40 um grid over the whole die, the VSS
+# grid shifted by half a pitch both ways from the VDD grid. Each bump's 16 um
+# pad meets every M7 strap of its net under it, which is three straps at the
+# 5.12 um pitch, and feeds each over the pad's length. The core straps stop
+# short of the PLL ring, because only the PLL's own nets may cross it, so the
+# bumps that fall on the ring are left out (two VDD and one VSS on this die).
+# The PLL pair has one bump each, on the south end of its own strap. No flow
+# step reads these settings. scripts/bump_sources.py places them on the
+# routed grid for the IR check, one point every 2 um along each strap under a
+# pad.
+set bump_pitch 40.0
+set bump_offsets {VDD {20.0 20.0} VSS {40.0 40.0}}
+set bump_pad 16.0
+set bump_point_step 2.0
+set pll_bump_nets {VDDPLL VSSPLL}
 
 # North of the ring no M5 strap comes this close to the line of the REF pin.
 set ref_track_keepout 1.2

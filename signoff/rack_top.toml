@@ -1,5 +1,5 @@
 # Sign-off configuration of the subsystem
-include = "signoff/rack_top.limits.toml"
+include = ["signoff/rack_top.limits.toml", "signoff/rack_top.sources.toml"]
 design = "designs/rack_top.json"
 
 # The merged GDS holds all eight slices, about 345,000 cells, for the decks.
@@ -96,37 +96,8 @@ what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "every register is a word, so the byte offset within it is not decoded"
 
-# Supply feed points. VDD bumps sit at (20 + 40 i, 20 + 40 j) um and VSS bumps
-# at (40 + 40 i, 40 + 40 j) um, i = 0..9, over the 405.5 x 559.3 um die, each on
-# the nearest M7 strap of its net (VDD straps at x = 8.2 + 10.24 k, VSS straps at
-# x = 3.08 + 10.24 k). A bump north of where its strap stops short of the PLL
-# ring is left out, which drops two VDD bumps and one VSS bump. The PLL pair has
-# one bump each, at the south end of its own M7 strap, 5 um south of the ring.
+# Supply sources: every bump of the plan in flow/top_settings.tcl, placed on
+# the routed M7 straps. The points are generated from the routed DEF into the
+# included sources file.
 [power]
 mode = "func"
-sources.VDD = [
-  ["M7", 18.44, 20], ["M7", 18.44, 60], ["M7", 18.44, 100], ["M7", 18.44, 140], ["M7", 18.44, 180], ["M7", 18.44, 220], ["M7", 18.44, 260], ["M7", 18.44, 300], ["M7", 18.44, 340], ["M7", 18.44, 380], ["M7", 18.44, 420], ["M7", 18.44, 460], ["M7", 18.44, 500], ["M7", 18.44, 540],
-  ["M7", 59.4, 20], ["M7", 59.4, 60], ["M7", 59.4, 100], ["M7", 59.4, 140], ["M7", 59.4, 180], ["M7", 59.4, 220], ["M7", 59.4, 260], ["M7", 59.4, 300], ["M7", 59.4, 340], ["M7", 59.4, 380], ["M7", 59.4, 420], ["M7", 59.4, 460], ["M7", 59.4, 500], ["M7", 59.4, 540],
-  ["M7", 100.36, 20], ["M7", 100.36, 60], ["M7", 100.36, 100], ["M7", 100.36, 140], ["M7", 100.36, 180], ["M7", 100.36, 220], ["M7", 100.36, 260], ["M7", 100.36, 300], ["M7", 100.36, 340], ["M7", 100.36, 380], ["M7", 100.36, 420], ["M7", 100.36, 460], ["M7", 100.36, 500], ["M7", 100.36, 540],
-  ["M7", 141.32, 20], ["M7", 141.32, 60], ["M7", 141.32, 100], ["M7", 141.32, 140], ["M7", 141.32, 180], ["M7", 141.32, 220], ["M7", 141.32, 260], ["M7", 141.32, 300], ["M7", 141.32, 340], ["M7", 141.32, 380], ["M7", 141.32, 420], ["M7", 141.32, 460], ["M7", 141.32, 500], ["M7", 141.32, 540],
-  ["M7", 182.28, 20], ["M7", 182.28, 60], ["M7", 182.28, 100], ["M7", 182.28, 140], ["M7", 182.28, 180], ["M7", 182.28, 220], ["M7", 182.28, 260], ["M7", 182.28, 300], ["M7", 182.28, 340], ["M7", 182.28, 380], ["M7", 182.28, 420], ["M7", 182.28, 460], ["M7", 182.28, 500],
-  ["M7", 223.24, 20], ["M7", 223.24, 60], ["M7", 223.24, 100], ["M7", 223.24, 140], ["M7", 223.24, 180], ["M7", 223.24, 220], ["M7", 223.24, 260], ["M7", 223.24, 300], ["M7", 223.24, 340], ["M7", 223.24, 380], ["M7", 223.24, 420], ["M7", 223.24, 460], ["M7", 223.24, 500],
-  ["M7", 264.2, 20], ["M7", 264.2, 60], ["M7", 264.2, 100], ["M7", 264.2, 140], ["M7", 264.2, 180], ["M7", 264.2, 220], ["M7", 264.2, 260], ["M7", 264.2, 300], ["M7", 264.2, 340], ["M7", 264.2, 380], ["M7", 264.2, 420], ["M7", 264.2, 460], ["M7", 264.2, 500], ["M7", 264.2, 540],
-  ["M7", 294.92, 20], ["M7", 294.92, 60], ["M7", 294.92, 100], ["M7", 294.92, 140], ["M7", 294.92, 180], ["M7", 294.92, 220], ["M7", 294.92, 260], ["M7", 294.92, 300], ["M7", 294.92, 340], ["M7", 294.92, 380], ["M7", 294.92, 420], ["M7", 294.92, 460], ["M7", 294.92, 500], ["M7", 294.92, 540],
-  ["M7", 335.88, 20], ["M7", 335.88, 60], ["M7", 335.88, 100], ["M7", 335.88, 140], ["M7", 335.88, 180], ["M7", 335.88, 220], ["M7", 335.88, 260], ["M7", 335.88, 300], ["M7", 335.88, 340], ["M7", 335.88, 380], ["M7", 335.88, 420], ["M7", 335.88, 460], ["M7", 335.88, 500], ["M7", 335.88, 540],
-  ["M7", 376.84, 20], ["M7", 376.84, 60], ["M7", 376.84, 100], ["M7", 376.84, 140], ["M7", 376.84, 180], ["M7", 376.84, 220], ["M7", 376.84, 260], ["M7", 376.84, 300], ["M7", 376.84, 340], ["M7", 376.84, 380], ["M7", 376.84, 420], ["M7", 376.84, 460], ["M7", 376.84, 500], ["M7", 376.84, 540],
-]
-sources.VSS = [
-  ["M7", 44.04, 40], ["M7", 44.04, 80], ["M7", 44.04, 120], ["M7", 44.04, 160], ["M7", 44.04, 200], ["M7", 44.04, 240], ["M7", 44.04, 280], ["M7", 44.04, 320], ["M7", 44.04, 360], ["M7", 44.04, 400], ["M7", 44.04, 440], ["M7", 44.04, 480], ["M7", 44.04, 520],
-  ["M7", 85, 40], ["M7", 85, 80], ["M7", 85, 120], ["M7", 85, 160], ["M7", 85, 200], ["M7", 85, 240], ["M7", 85, 280], ["M7", 85, 320], ["M7", 85, 360], ["M7", 85, 400], ["M7", 85, 440], ["M7", 85, 480], ["M7", 85, 520],
-  ["M7", 115.72, 40], ["M7", 115.72, 80], ["M7", 115.72, 120], ["M7", 115.72, 160], ["M7", 115.72, 200], ["M7", 115.72, 240], ["M7", 115.72, 280], ["M7", 115.72, 320], ["M7", 115.72, 360], ["M7", 115.72, 400], ["M7", 115.72, 440], ["M7", 115.72, 480], ["M7", 115.72, 520],
-  ["M7", 156.68, 40], ["M7", 156.68, 80], ["M7", 156.68, 120], ["M7", 156.68, 160], ["M7", 156.68, 200], ["M7", 156.68, 240], ["M7", 156.68, 280], ["M7", 156.68, 320], ["M7", 156.68, 360], ["M7", 156.68, 400], ["M7", 156.68, 440], ["M7", 156.68, 480], ["M7", 156.68, 520],
-  ["M7", 197.64, 40], ["M7", 197.64, 80], ["M7", 197.64, 120], ["M7", 197.64, 160], ["M7", 197.64, 200], ["M7", 197.64, 240], ["M7", 197.64, 280], ["M7", 197.64, 320], ["M7", 197.64, 360], ["M7", 197.64, 400], ["M7", 197.64, 440], ["M7", 197.64, 480],
-  ["M7", 238.6, 40], ["M7", 238.6, 80], ["M7", 238.6, 120], ["M7", 238.6, 160], ["M7", 238.6, 200], ["M7", 238.6, 240], ["M7", 238.6, 280], ["M7", 238.6, 320], ["M7", 238.6, 360], ["M7", 238.6, 400], ["M7", 238.6, 440], ["M7", 238.6, 480], ["M7", 238.6, 520],
-  ["M7", 279.56, 40], ["M7", 279.56, 80], ["M7", 279.56, 120], ["M7", 279.56, 160], ["M7", 279.56, 200], ["M7", 279.56, 240], ["M7", 279.56, 280], ["M7", 279.56, 320], ["M7", 279.56, 360], ["M7", 279.56, 400], ["M7", 279.56, 440], ["M7", 279.56, 480], ["M7", 279.56, 520],
-  ["M7", 320.52, 40], ["M7", 320.52, 80], ["M7", 320.52, 120], ["M7", 320.52, 160], ["M7", 320.52, 200], ["M7", 320.52, 240], ["M7", 320.52, 280], ["M7", 320.52, 320], ["M7", 320.52, 360], ["M7", 320.52, 400], ["M7", 320.52, 440], ["M7", 320.52, 480], ["M7", 320.52, 520],
-  ["M7", 361.48, 40], ["M7", 361.48, 80], ["M7", 361.48, 120], ["M7", 361.48, 160], ["M7", 361.48, 200], ["M7", 361.48, 240], ["M7", 361.48, 280], ["M7", 361.48, 320], ["M7", 361.48, 360], ["M7", 361.48, 400], ["M7", 361.48, 440], ["M7", 361.48, 480], ["M7", 361.48, 520],
-  ["M7", 402.44, 40], ["M7", 402.44, 80], ["M7", 402.44, 120], ["M7", 402.44, 160], ["M7", 402.44, 200], ["M7", 402.44, 240], ["M7", 402.44, 280], ["M7", 402.44, 320], ["M7", 402.44, 360], ["M7", 402.44, 400], ["M7", 402.44, 440], ["M7", 402.44, 480], ["M7", 402.44, 520],
-]
-sources.VDDPLL = [["M7", 190.604, 507.208]]
-sources.VSSPLL = [["M7", 214.604, 507.208]]
