@@ -38,6 +38,7 @@
     "files": [
       "ip/rack_pll/rack_pll.v",
       "rtl/rack_clock_mux.sv",
+      "rtl/rack_clock_buffer.sv",
       "rtl/rack_clock_div.sv",
       "rtl/rack_reset_sync.sv",
       "rtl/rack_sync.sv",
