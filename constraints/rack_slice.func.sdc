@@ -48,7 +48,9 @@ set_load 4 $outputs
 # Sharing the spare time about evenly, in round figures, gives the outside
 # 650 ps of every input and 600 ps of every output. The slice keeps 426 ps
 # from an input pin and 476 ps to an output pin, over 300 ps more than it
-# needs either way.
+# needs either way. rst_n is the exception inside: it also clears the reset
+# copy, so its 426 ps carry the clear to output and the slice's reset tree
+# up to the data inputs.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 

@@ -7,7 +7,8 @@ create_clock -name ref_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks ref_clk]
 set_clock_uncertainty -hold 8 [get_clocks ref_clk]
 
-# Shift mode: clock gates held open and every scan mux on its chain.
+# Shift mode: clock gates held open, the reset copy bypassed and every scan
+# mux on its chain.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -27,8 +27,8 @@ set_clock_uncertainty -setup 35 [get_clocks axil_fwd_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_fwd_clk]
 
 # Functional mode: the core root takes the gated PLL clock, the divider is not
-# bypassed, the reset synchronizers are in use and every scan mux passes
-# functional data.
+# bypassed, the reset synchronizers and copies are in use and every scan mux
+# passes functional data.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -75,10 +75,13 @@ set_output_delay -clock axil_fwd_clk -max 1000 $axil_out
 set_output_delay -clock axil_fwd_clk -min 0 $axil_out
 
 # resets and PLL lock
-# rst_n, rst_axil_n and the PLL's LOCK are asynchronous and reach only the
-# clear pins of the reset synchronizers and the lock synchronizers, so we bound
-# each to 1 ns, about one core cycle, and drop the hold and removal checks,
-# which have no meaning for them.
+# rst_n, rst_axil_n and the PLL's LOCK are asynchronous. They reach the clear
+# pins of the reset synchronizers, LOCK also those of the reset copies, and
+# through those clears the handshake outputs and, from the copies, the reset
+# of every register and the slices' rst_n pins. We bound each to 1 ns, about
+# one core cycle, and drop the hold and removal checks, which have no meaning
+# for them. Beyond the copies the bound is tighter than needed, because the
+# clocks have stopped when LOCK falls.
 set async_ports [get_ports {rst_n rst_axil_n}]
 set lock [get_pins u_clocking.u_pll/LOCK]
 set_max_delay 1000 -ignore_clock_latency -from $async_ports

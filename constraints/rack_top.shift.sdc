@@ -18,8 +18,9 @@ set_clock_uncertainty -setup 35 [get_clocks axil_fwd_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_fwd_clk]
 
 # Shift mode: ref_clk drives the core root and the AXI clock through the
-# bypass muxes, the reset synchronizers are bypassed, clock gates are held
-# open and every scan mux is on its chain.
+# bypass muxes, the reset synchronizers and copies are bypassed, so rst_n and
+# rst_axil_n reach the logic and the handshake outputs as data on ref_clk,
+# clock gates are held open and every scan mux is on its chain.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -5,6 +5,7 @@
     "rtl/rack_clock_gate.sv",
     "rtl/rack_record_bank.sv",
     "rtl/rack_state_ram.sv",
+    "rtl/rack_reset_copy.sv",
     "rtl/rack_slice_ports.sv",
     "rtl/rack_ack_queue.sv",
     "rtl/rack_append_queue.sv",

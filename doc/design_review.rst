@@ -260,3 +260,48 @@ Later review
      - Fixed by the per-connection rescan-pending bit and the rescan
        operation.
      - backpressure run
+   * - R2-6
+     - The reset synchronizers assert asynchronously, and every other
+       flip-flop takes the reset at its data input. An assertion close to a
+       clock edge reaches some flip-flops on that edge and others on the next,
+       and can leave a request half cleared.
+     - serious
+     - Fixed. Each synchronizer output feeds a reset copy, flip-flops of its
+       own domain from which the logic takes its reset, so the reset asserts
+       and releases on the clock. Every ready and valid output falls with the
+       synchronizer and rises only after the copy (specification, section
+       Reset copies).
+     - core_reset and axil_reset runs (resets at six phases of the clock in
+       the middle of transfers at every port), and the reset guard in every
+       run
+
+Review of the changes
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CH-3
+     - A synchronous reset copy cannot act while the lock gate stops the
+       clock. A slice register read waits, its answer has reached the AXI
+       side, and ``LOCK`` falls before the next ``axil_clk`` edge. The copy
+       sees no edge, and on the first edge after relock the register port
+       still runs on its old state and offers the old answer on
+       ``axil_rvalid`` while its domain is in reset.
+     - serious
+     - Loss of lock clears the copies at once (flip-flops with asynchronous
+       clear, out of the scan chains), and every ready and valid output is
+       gated by the asynchronous assertion as well. Only loss of lock reaches
+       a data input asynchronously, and the specification says why that is
+       safe.
+     - pll run: three losses of lock with ACKs and loss reports in flight and
+       a slice read in the slices, a read answer held or a write response
+       held. Before the fix it failed with ``axil_rvalid`` and ``axil_bvalid``
+       high during the outage and a response with no access outstanding
+       after relock

@@ -55,10 +55,15 @@ What the neighbours provide
      - AXI4-Lite on ``clk_axil`` within the register port budgets. Software
        stops a
        connection's traffic before closing or reopening it, and reopens every
-       connection after a core reset
+       connection after a core reset. The master must be reset by
+       ``rst_axil_n`` too and hold its valids low while it is asserted, as
+       AXI4-Lite requires
    * - reset controller
      - ``rst_n`` and ``rst_axil_n``, asserted at any time and released at any
-       time, since both are synchronized inside
+       time, since both are synchronized inside. The ready and valid outputs
+       of each domain fall straight from its reset pin, between clock edges,
+       and a neighbour must not expect them a cycle later. These paths are
+       bounded to 1 ns with no hold check, like the reset pins themselves
 
 Supplies and bumps
 ==================
@@ -175,4 +180,6 @@ Known limitations
      - Every queued ACK, append and loss report is dropped and every
        connection is closed.
    * - loss of lock
-     - Both domains are reset and ``clk_axil`` stops until lock returns.
+     - Both domains are reset, every ready and valid output falls at once, and
+       ``clk_core`` and ``clk_axil`` stop until lock returns. An access in
+       progress on the register port gets no response.

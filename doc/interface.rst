@@ -431,31 +431,39 @@ Resets at the ports
    * - Event
      - Behaviour
    * - core reset asserted (``rst_n`` low or lock lost)
-     - ``ack_ready``, ``app_ready`` and ``loss_valid`` fall at once and stay
-       low. Everything in flight in the top and the slices is dropped, and a
-       loss report offered but not yet taken is lost. ``axil_awready`` and
-       ``axil_arready`` stay low for slice and connection addresses, global
-       registers still answer and ``STATUS`` bit 1 reads 1.
+     - ``ack_ready``, ``app_ready`` and ``loss_valid`` fall at once, between
+       clock edges, and stay low until the reset ends as below. Everything in
+       flight in the top and the slices is dropped, and a loss report offered
+       but not yet taken is lost. ``axil_awready`` and ``axil_arready`` stay
+       low for slice and connection addresses, global registers still answer
+       and ``STATUS`` bit 1 reads 1.
    * - core reset ends
-     - Connections are all closed and ``MALFORMED`` reads 0. ``ack_ready``
-       and ``app_ready`` rise at most 8 core cycles after ``rst_n`` rises
-       with the PLL locked. A transfer in the first cycle with ready high is
-       taken and handled like any other. An ACK or append there finds its
-       connection closed and is malformed.
+     - Connections are all closed and ``MALFORMED`` reads 0. ``ack_ready``,
+       ``app_ready`` and ``loss_valid`` stay low through the first 5 core edges
+       after ``rst_n`` rises with the PLL locked, and ``ack_ready`` and
+       ``app_ready`` rise at most 8 core cycles after it. A transfer in the
+       first cycle with ready high is taken and handled like any other. An ACK
+       or append there finds its connection closed and is malformed.
    * - AXI reset asserted (``rst_axil_n`` low or lock lost)
-     - All ``axil_*`` ready and valid outputs are low. An access in progress is
-       abandoned without a response. Traffic on the other ports goes on.
+     - All ``axil_*`` ready and valid outputs fall at once, between clock
+       edges, and stay low until the reset ends as below. An access in
+       progress is abandoned without a response. Traffic on the other ports
+       goes on.
    * - AXI reset ends
-     - ``SCRATCH`` reads 0. The port takes an access at most 8 ``clk_axil``
-       cycles after ``rst_axil_n`` rises, and an access in the first cycle it
-       is ready is served normally.
+     - ``SCRATCH`` reads 0. The ready and valid outputs stay low through the
+       first 4 rising ``clk_axil`` edges after ``rst_axil_n`` rises with the
+       PLL locked. The port takes an access at most 8 ``clk_axil`` cycles
+       after ``rst_axil_n`` rises, and an access in the first cycle it is
+       ready is served normally.
    * - lock lost
-     - Both resets are asserted and the core clock and ``clk_axil`` stop until
-       the PLL locks again. The resets then end as above, counted from the
-       lock.
+     - Both resets are asserted, all eight ready and valid outputs fall at
+       once, and the core clock, ``clk_core`` and ``clk_axil`` stop until the
+       PLL locks again. A response that was waiting at the register port is
+       withdrawn and never offered again. The resets then end as above,
+       counted from the first core edge after the lock returns.
 
-In ``test_mode`` the reset synchronizers are bypassed and each domain follows
-its reset port directly.
+In ``test_mode`` the reset synchronizers and their copies are bypassed and
+each domain follows its reset port directly.
 
 Requests that meet
 ==================
@@ -513,9 +521,11 @@ Requests that meet
        normally. Global registers are not affected.
    * - register access across an AXI reset
      - The access gets no response. A slice write already sent to the slice is
-       applied, one not yet sent is not. The late response of a request sent
-       before the reset is dropped, and a slice access after the reset waits
-       until it has come back. It always receives its own data.
+       applied, and so may one whose address and data the port had taken,
+       because the port runs on for two cycles until its reset copy asserts. A
+       write that the port had not taken is not applied. The late response of a
+       request sent before the reset is dropped, and a slice access after the
+       reset waits until it has come back. It always receives its own data.
    * - first cycle after each reset
      - See the table above. No port takes a transfer while the logic behind
        it is in reset.
@@ -555,8 +565,9 @@ pins are on the spine-facing edge, on M4 and M6.
    * - ``rst_n``
      - in
      - 1
-     - synchronous core reset, synchronized in the top and registered at the
-       slice edge, so the slice acts on it one cycle later
+     - core reset from the top's reset copy. It feeds and clears the slice's
+       own copy, so the slice enters reset on the same edge as the top and
+       leaves it one edge later. It falls between edges only on loss of lock
    * - ``test_mode``
      - in
      - 1

@@ -784,11 +784,11 @@ Resets
 Both resets are asserted asynchronously and released synchronously by a
 ``rack_reset_sync`` synchronizer in their own domain. The AXI one has two
 stages. The core one has three, so that even the shortest core reset lasts over
-a rising ``axil_clk`` edge and the register port sees it. Each slice registers
-the core reset once more at its edge, like every other input. Outside the
-synchronizers every flip-flop uses synchronous reset, because ASAP7 scan
-flip-flops have no asynchronous reset. In ``test_mode`` the synchronizers are
-bypassed and each domain takes its raw reset port.
+a rising ``axil_clk`` edge and the register port sees it. Outside the
+synchronizers and the reset copies described below, every flip-flop uses
+synchronous reset, because ASAP7 scan flip-flops have no asynchronous reset.
+In ``test_mode`` the synchronizers and the copies are bypassed and each domain
+takes its raw reset port.
 
 .. list-table::
    :header-rows: 1
@@ -803,13 +803,16 @@ bypassed and each domain takes its raw reset port.
        the top and the slices is dropped. Connections close, counters and
        credits return to their reset values, and ``ack_ready``,
        ``app_ready`` and ``loss_valid`` are held low from the moment the reset
-       is asserted. The state and record macros keep their contents, which
-       are unreachable until a connection is opened.
+       is asserted until its copy has released. The state and record macros
+       keep their contents, which are unreachable until a connection is
+       opened.
    * - AXI
      - ``rst_axil_n`` is low or ``LOCK`` is low
-     - The register port returns to idle and ``SCRATCH`` clears. The core
-       domain and its traffic are not affected. A request already sent to a
-       slice completes there and its response is dropped.
+     - The register port returns to idle and ``SCRATCH`` clears. Its ready
+       and valid outputs are held low from the moment the reset is asserted
+       until its copy has released. The core domain and its traffic are not
+       affected. A request already sent to a slice completes there and its
+       response is dropped.
 
 A core reset alone leaves the AXI domain running. Global registers still
 answer, ``STATUS`` shows the core in reset, accesses to slice addresses wait,
@@ -817,6 +820,101 @@ and an access cut off by the reset ends with SLVERR. An AXI reset alone leaves
 the traffic untouched. Loss of lock puts both domains in reset and stops both
 clocks at the lock gate until the PLL locks again. The interface document
 gives the cycle-level behaviour at the ports.
+
+Reset copies
+~~~~~~~~~~~~
+
+A synchronizer output asserts between clock edges. Fed straight to the data
+inputs of the logic, an assertion close to an edge would reach some
+flip-flops on that edge and others on the next, and could leave a request half
+cleared. So no synchronizer output feeds the logic. Each one feeds a reset copy
+(``rack_reset_copy``), ordinary flip-flops of the same domain, and the logic
+takes its reset from the copy. The copy asserts and releases on a clock edge,
+so every flip-flop behind it sees both on the same edge. The first flip-flop
+of a copy samples the asynchronous assertion and may go metastable, and the
+second settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Reset
+     - Synchronizer, then copy
+     - Clock
+     - Feeds
+   * - core
+     - ``u_clocking.u_core_reset`` (3 stages), ``u_clocking.u_core_reset_copy``
+       (2)
+     - ``core_clk``
+     - the top's core logic and the ``rst_n`` pin of every slice
+   * - slice
+     - the top's core copy, then ``u_reset_copy`` in each slice (1)
+     - ``clk``, ahead of the root gate
+     - the slice's logic
+   * - AXI
+     - ``u_clocking.u_axil_reset`` (2), ``u_clocking.u_axil_reset_copy`` (2)
+     - ``axil_clk``
+     - the register port
+   * - divider
+     - ``u_clocking.u_divider_reset`` (2), no copy
+     - ``core_clk``
+     - the divider flip-flop
+
+The slice's copy is its ``rst_n`` port register, which was already there so
+that the slice's reset tree starts inside the slice. We keep it there rather
+than give each slice a copy in the spine, because a copy in the spine would
+still leave this register to be cleared by a clock edge. The top drives the
+pin from its own core copy, and the pin both feeds the register and clears
+it. On a core reset alone the pin falls a clock-to-output after a core edge,
+so the path through the clear is an ordinary one-cycle path, timed against the
+slice's ``rst_n`` input budget, and the slice enters reset on the same edge as
+the top. It leaves reset one edge after the top.
+
+The divider has no copy because its synchronizer is cleared by loss of lock
+alone, which is the one case below where an asynchronous assertion is allowed.
+
+Loss of lock
+~~~~~~~~~~~~
+
+When ``LOCK`` falls, the lock gate stops the core clock, and with it
+``axil_clk`` and ``clk_core``. A copy built from plain flip-flops would then
+keep its old value through the outage, and on the first edge after relock the
+logic would still run on its state from before, for example raising
+``axil_rvalid`` with a read answer from before the outage. The copies are
+therefore built from the kit's non-scan flip-flop with asynchronous clear
+(``DFFASRHQNx1_ASAP7_75t_R``), cleared by ``LOCK`` low, so loss of lock empties
+them at once. The slices' copies follow through their pins.
+
+Only loss of lock reaches a data input asynchronously. The synchronizer
+outputs reach only the first flip-flop of their copy and the port enables
+below. The copies and the divider's synchronizer assert between edges only
+when ``LOCK`` falls. The lock gate can still pass one edge after that, and on
+it some flip-flops may take the reset and others not, or go metastable. This
+does no harm, because the clock then stops, and after relock the
+synchronizers hold the copies in reset for at least four more edges of their
+clock while the handshake outputs stay low. Every flip-flop is therefore
+reset on a clock edge before any is released.
+
+Port enables
+~~~~~~~~~~~~
+
+Every handshake output of the top (``ack_ready``, ``app_ready``,
+``loss_valid``, ``axil_awready``, ``axil_wready``, ``axil_bvalid``,
+``axil_arready`` and ``axil_rvalid``) is its registered value ANDed with a
+port enable, which is the AND of the synchronizer output and the copy. It falls
+with the synchronizer output, at the assertion itself, and rises only after
+the copy has released. For example, after ``rst_n`` rises with the PLL locked,
+the core synchronizer releases after the third core edge, the copy after the
+fifth, the top's logic runs from the sixth, and ``ack_ready`` is high after
+it at the earliest. The interface document gives the limits that the bench
+checks.
+
+The logic behind a port does not read the enable, because the enable falls
+between edges. Until the copy asserts, two edges later, the intakes and the
+loss merge may still take a transfer that the port no longer shows, and the
+reset then drops it with everything else in flight. On the AXI side the
+master is in its own reset while ``rst_axil_n`` is low, as AXI4-Lite
+requires, and holds its valids low, so the register port takes nothing new.
 
 Timing exceptions
 -----------------
@@ -835,6 +933,13 @@ loads are of two kinds, and neither needs a hold check:
   divider, core and AXI resets). Assertion acts at once whatever the clock
   does, and release is taken up by the synchronizer's own stages, whose
   internal paths keep every check;
+* the asynchronous clear of the core and AXI reset copies. Assertion acts at
+  once, and on from there (through the copies to the logic, the port enables
+  and the slices' ``rst_n`` pins) it only has to arrive before the clock
+  returns, as explained under `Loss of lock`_. The clear is released when
+  ``LOCK`` rises, at least two PLL cycles before the lock gate passes the
+  first edge, and the copy's input is still held low by its synchronizer
+  then, so the release changes nothing on that edge;
 * the first stage of the lock synchronizer behind ``STATUS`` in the register
   port. A hold miss there can only make that stage take a new ``LOCK`` value
   one edge earlier than a slow path would, which for an asynchronous input is
@@ -991,8 +1096,10 @@ In shift every domain is clocked by ``ref_clk`` through the bypasses, so the
 chains cross from one domain to another without lockup latches, and we do not
 keep each domain on chains of its own. The flip-flops with an asynchronous
 clear stay out of the chains: the reset synchronizers of the core domain, the
-AXI domain and the divider, and the synchronizer of the lock-gate enable, whose
-two flip-flops run on the raw PLL clock. The two-flop synchronizer that brings
+AXI domain and the divider, the synchronizer of the lock-gate enable, whose
+two flip-flops run on the raw PLL clock, and the reset copies, two each for
+the core and AXI domains and one in each slice. Test mode bypasses the copies,
+so capture cycles see the reset ports directly. The two-flop synchronizer that brings
 ``LOCK`` to ``STATUS`` is on a chain like any other flip-flop. Hold and
 removal in shift are repaired at the top from the clock tree on, with the
 shift constraints loaded as a second mode.
@@ -1115,7 +1222,9 @@ Verification
 
 The testbench is self-checking against the reference model and tests the
 slices where they stand, inside ``rack_top``. Each run is selected with
-``+test=NAME``.
+``+test=NAME``. In every run a reset guard checks that no handshake output is
+high, and so no transfer completes, while the logic behind it is in reset,
+with the limits of the interface document's section on resets.
 
 .. list-table::
    :header-rows: 1
@@ -1148,12 +1257,21 @@ slices where they stand, inside ``rack_top``. Each run is selected with
        more than 2^28 ticks and across the 2^29 wrap
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with a register read outstanding, then
-       traffic and an access in the first cycle after the reset ends
+       traffic and an access in the first cycle after the reset ends. Then
+       six resets asserted and released at different phases of the clock,
+       each with ACKs, appends, a held loss report and a slice write in
+       flight
    * - ``axil_reset``
      - ``rst_axil_n`` alone in mid-traffic with a read outstanding, then an
-       access in the first cycle after the reset ends
+       access in the first cycle after the reset ends. Then six resets at
+       different phases of ``clk_axil``, in the middle of a write handshake,
+       with a read or write response held by the master, and with a slice
+       write in the slices, each with a read offered across the release
    * - ``pll``
-     - the PLL model drops ``LOCK`` in mid-traffic and locks again
+     - the PLL model drops ``LOCK`` in mid-traffic and locks again. Then three
+       more losses of lock, with loss reports and ACKs in flight and a slice
+       read in the slices, a read answer held at the port or a write response
+       held at the port
    * - ``hazards``
      - appends and ACKs of one connection in the same cycle, an append behind
        an ACK waiting for credit, configuration accesses and opening and

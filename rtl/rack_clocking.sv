@@ -1,8 +1,10 @@
-// PLL, lock gate, scan bypass, AXI clock divider and reset synchronizers.
+// PLL, lock gate, scan bypass, AXI clock divider, reset synchronizers and reset copies.
 // The PLL output reaches the core tree through a clock gate that opens two PLL
 // cycles after LOCK rises and closes as soon as it falls. Both domains are held
 // in reset while the PLL is not locked, and the divider is reset by lock alone,
-// so clk_axil keeps running through a core reset.
+// so clk_axil keeps running through a core reset. The logic of each domain takes
+// its reset from a copy of the synchronizer output, and the port enables are low
+// until both have been released.
 module rack_clocking (
   input  logic ref_clk,
   input  logic rst_n,
@@ -12,8 +14,10 @@ module rack_clocking (
   output logic core_clk,
   output logic clk_core,
   output logic core_rst_n,
+  output logic core_port_enable,
   output logic axil_clk,
   output logic axil_rst_n,
+  output logic axil_port_enable,
   output logic axil_rise_next,
   output logic axil_fall_next,
   output logic pll_lock
@@ -23,6 +27,8 @@ module rack_clocking (
   logic lock_enable;
   logic pll_clk_gated;
   logic divider_rst_n;
+  logic core_sync_n;
+  logic axil_sync_n;
 
   // PLL
   rack_pll u_pll (
@@ -88,14 +94,38 @@ module rack_clocking (
     .clk(core_clk),
     .arst_n(rst_n && (pll_lock || test_mode)),
     .test_mode(test_mode),
-    .rst_n(core_rst_n)
+    .rst_n(core_sync_n)
   );
 
   rack_reset_sync u_axil_reset (
     .clk(axil_clk),
     .arst_n(rst_axil_n && (pll_lock || test_mode)),
     .test_mode(test_mode),
-    .rst_n(axil_rst_n)
+    .rst_n(axil_sync_n)
   );
+
+  // Reset copies. A synchronizer output falls between edges, so the first flip-flop
+  // of each copy may go metastable on an assertion and the second settles it. Loss
+  // of lock clears the copies at once, because the lock gate has then stopped the
+  // clock that would carry the assertion through them.
+  rack_reset_copy u_core_reset_copy (
+    .clk(core_clk),
+    .clear_n(pll_lock || test_mode),
+    .rst_n(core_sync_n),
+    .test_mode(test_mode),
+    .rst_n_copy(core_rst_n)
+  );
+
+  rack_reset_copy u_axil_reset_copy (
+    .clk(axil_clk),
+    .clear_n(pll_lock || test_mode),
+    .rst_n(axil_sync_n),
+    .test_mode(test_mode),
+    .rst_n_copy(axil_rst_n)
+  );
+
+  // port enables: fall with the synchronizer, rise after the copy
+  assign core_port_enable = core_sync_n && core_rst_n;
+  assign axil_port_enable = axil_sync_n && axil_rst_n;
 
 endmodule

@@ -3,12 +3,14 @@
 // answered here, slice and connection registers go through the core-side
 // channel and wait for its response. awready and arready rise one cycle after
 // an address is first seen, because a slice address must not be taken while
-// the core domain is in reset.
+// the core domain is in reset. Every ready and valid leaves through port_enable,
+// which falls with the AXI reset before the flip-flops behind it see it.
 module rack_reg_port #(
   parameter int CFG_W = 41
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_enable,
 
   input  logic              axil_awvalid,
   output logic              axil_awready,
@@ -89,6 +91,11 @@ module rack_reg_port #(
   logic         ar_take;
   logic         write_done;
   logic         read_done;
+  logic         aw_ready;
+  logic         w_ready;
+  logic         b_valid;
+  logic         ar_ready;
+  logic         r_valid;
 
   logic         lock_synced;
   logic [31:0]  scratch;
@@ -118,11 +125,21 @@ module rack_reg_port #(
   logic unused_offsets;
   assign unused_offsets = ^{axil_awaddr[1:0], axil_araddr[1:0]};
 
-  assign aw_take = axil_awvalid && axil_awready;
-  assign w_take = axil_wvalid && axil_wready;
-  assign ar_take = axil_arvalid && axil_arready;
-  assign write_done = axil_bvalid && axil_bready;
-  assign read_done = axil_rvalid && axil_rready;
+  // The enable is left out of the takes, because it falls between clock edges. While it
+  // is low either the clock has stopped or the master is in its own reset, which holds
+  // its valids low.
+  assign aw_take = axil_awvalid && aw_ready;
+  assign w_take = axil_wvalid && w_ready;
+  assign ar_take = axil_arvalid && ar_ready;
+  assign write_done = b_valid && axil_bready;
+  assign read_done = r_valid && axil_rready;
+
+  // handshake outputs
+  assign axil_awready = aw_ready && port_enable;
+  assign axil_wready = w_ready && port_enable;
+  assign axil_bvalid = b_valid && port_enable;
+  assign axil_arready = ar_ready && port_enable;
+  assign axil_rvalid = r_valid && port_enable;
 
   rack_sync u_lock_sync (
     .clk(clk),
@@ -145,14 +162,14 @@ module rack_reg_port #(
     if (!rst_n) begin
       aw_seen <= 1'b0;
       aw_held <= 1'b0;
-      axil_awready <= 1'b0;
+      aw_ready <= 1'b0;
       ar_seen <= 1'b0;
       ar_held <= 1'b0;
-      axil_arready <= 1'b0;
+      ar_ready <= 1'b0;
     end else begin
       aw_seen <= axil_awvalid && !aw_held && !aw_take;
-      axil_awready <= aw_seen && !aw_held && !aw_take
-                   && (core_up || !in_slice(decode(aw_address)));
+      aw_ready <= aw_seen && !aw_held && !aw_take
+               && (core_up || !in_slice(decode(aw_address)));
       if (aw_take) begin
         aw_held <= 1'b1;
       end else if (write_done) begin
@@ -160,8 +177,8 @@ module rack_reg_port #(
       end
 
       ar_seen <= axil_arvalid && !ar_held && !ar_take;
-      axil_arready <= ar_seen && !ar_held && !ar_take
-                   && (core_up || !in_slice(decode(ar_address)));
+      ar_ready <= ar_seen && !ar_held && !ar_take
+               && (core_up || !in_slice(decode(ar_address)));
       if (ar_take) begin
         ar_held <= 1'b1;
       end else if (read_done) begin
@@ -183,10 +200,10 @@ module rack_reg_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_held <= 1'b0;
-      axil_wready <= 1'b0;
+      w_ready <= 1'b0;
     end else begin
       w_held <= w_held_next;
-      axil_wready <= !w_held_next;
+      w_ready <= !w_held_next;
     end
   end
 
@@ -198,8 +215,8 @@ module rack_reg_port #(
   end
 
   // pick the next access, alternating when both wait
-  assign write_ready = aw_held && w_held && !axil_bvalid && !waiting;
-  assign read_ready = ar_held && !axil_rvalid && !waiting;
+  assign write_ready = aw_held && w_held && !b_valid && !waiting;
+  assign read_ready = ar_held && !r_valid && !waiting;
   assign pick_read = read_ready && (!write_ready || prefer_read);
   assign pick_write = write_ready && !pick_read;
   assign op_address = pick_read ? ar_address : aw_address;
@@ -279,25 +296,25 @@ module rack_reg_port #(
   // responses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axil_bvalid <= 1'b0;
+      b_valid <= 1'b0;
       axil_bresp <= OKAY;
-      axil_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       axil_rdata <= '0;
       axil_rresp <= OKAY;
     end else begin
       if (finish && !finish_read) begin
-        axil_bvalid <= 1'b1;
+        b_valid <= 1'b1;
         axil_bresp <= finish_resp;
       end else if (write_done) begin
-        axil_bvalid <= 1'b0;
+        b_valid <= 1'b0;
       end
 
       if (finish && finish_read) begin
-        axil_rvalid <= 1'b1;
+        r_valid <= 1'b1;
         axil_rdata <= finish_data;
         axil_rresp <= finish_resp;
       end else if (read_done) begin
-        axil_rvalid <= 1'b0;
+        r_valid <= 1'b0;
       end
     end
   end

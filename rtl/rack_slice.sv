@@ -50,13 +50,22 @@ module rack_slice
   // ---------------------------------------------------------------------------------------
   // Reset port register
 
-  // The reset is registered at the edge like every other input, so its spine hop is an
-  // ordinary register-to-register path and the fan-out tree starts inside the slice.
+  // The reset is registered at the edge like every other input, so the fan-out tree starts
+  // inside the slice. This register is the slice's reset copy: the top drives the pin from its
+  // own copy, so the pin falls between edges only on loss of lock, and the pin then clears the
+  // register while the clock is stopped. Otherwise the clear is a timed one-cycle path from the
+  // top's register.
   logic rst_n_q;
 
-  always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
-  end
+  rack_reset_copy #(
+    .STAGES(1)
+  ) u_reset_copy (
+    .clk(clk),
+    .clear_n(rst_n),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_copy(rst_n_q)
+  );
 
   // ---------------------------------------------------------------------------------------
   // Root clock gate

@@ -68,8 +68,10 @@ module rack_top
 
   logic core_clk;
   logic core_rst_n;
+  logic core_port_enable;
   logic axil_clk;
   logic axil_rst_n;
+  logic axil_port_enable;
   logic axil_rise_next;
   logic axil_fall_next;
   logic pll_lock;
@@ -78,10 +80,11 @@ module rack_top
   logic loss_valid_held;
 
   // Handshake outputs fall with the core reset itself rather than at the next edge, so that no
-  // transfer completes on the edge where the reset is first seen.
-  assign ack_ready = ack_ready_held && core_rst_n;
-  assign app_ready = app_ready_held && core_rst_n;
-  assign loss_valid = loss_valid_held && core_rst_n;
+  // transfer completes on the edge where the reset is first seen, and rise only once the logic
+  // behind them has left reset.
+  assign ack_ready = ack_ready_held && core_port_enable;
+  assign app_ready = app_ready_held && core_port_enable;
+  assign loss_valid = loss_valid_held && core_port_enable;
 
   // northbound stages: index r enters row r, index 4 leaves row 3
   logic [4:0][7:0]              ack_valid_n;
@@ -140,8 +143,10 @@ module rack_top
     .core_clk(core_clk),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
+    .core_port_enable(core_port_enable),
     .axil_clk(axil_clk),
     .axil_rst_n(axil_rst_n),
+    .axil_port_enable(axil_port_enable),
     .axil_rise_next(axil_rise_next),
     .axil_fall_next(axil_fall_next),
     .pll_lock(pll_lock)
@@ -197,6 +202,7 @@ module rack_top
   ) u_reg_port (
     .clk(axil_clk),
     .rst_n(axil_rst_n),
+    .port_enable(axil_port_enable),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
     .axil_awaddr(axil_awaddr),

@@ -284,3 +284,16 @@ for the figures in the README.
      - 33,292
      - 4,938
      - signoff-whole.rst
+   * - reset-copies
+     - both
+     - bench on RTL (the new reset cases fail on the frozen RTL and pass
+       with the reset copies), then synthesis, crossings and the reset
+       X check on the synthesized netlists
+     - -23.9 top, -1,210.3 slice (synthesis estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 15,737; slice 32,540 (synthesized)
+     - not read
+     - reset-copies.rst

@@ -75,14 +75,16 @@ reason = "PLL lock into the two-stage synchronizer behind the STATUS register"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axil_n", "u_clocking.u_pll.LOCK"]
+to = ["u_clocking.u_core_reset.stage*", "u_clocking.u_axil_reset.stage*", "u_clocking.u_divider_reset.stage*",
+      "u_clocking.u_lock_sync.stage*", "u_clocking.u_core_reset_copy.stage*", "u_clocking.u_axil_reset_copy.stage*"]
 modes = ["func"]
-reason = "both resets and PLL lock clear the reset synchronizers asynchronously and are released on the clock"
+reason = "both resets and PLL lock clear the reset synchronizers asynchronously, and PLL lock also the reset copies behind them while it stops their clocks; all are released on their clock"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rst_axil_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed, and the tester drives both resets as data on ref_clk"
+reason = "in test mode the reset synchronizers and copies are bypassed, and the tester drives both resets as data on ref_clk"
 
 # reserved port bits
 [[allow]]

@@ -143,6 +143,7 @@ class rack_bench;
   bit [1:0]     axi_resp = '0;
   bit [31:0]    scratch_model = 0;
   bit           random_bready = 0;
+  bit           hold_responses = 0;
   bit           status_check = 1;
   bit           axi_skew = 0;
   int           axi_skew_edges = 0;
@@ -260,8 +261,8 @@ class rack_bench;
         else pins.axil_awvalid = 1'b1;
       end
     end
-    pins.axil_bready = random_bready ? chance(70) : 1'b1;
-    pins.axil_rready = random_bready ? chance(70) : 1'b1;
+    pins.axil_bready = hold_responses ? 1'b0 : (random_bready ? chance(70) : 1'b1);
+    pins.axil_rready = hold_responses ? 1'b0 : (random_bready ? chance(70) : 1'b1);
     if (axi_state == AXI_IDLE && axi_queue.size() > 0) begin
       axi_current = axi_queue.pop_front();
       axi_started++;
@@ -1976,6 +1977,10 @@ class rack_bench;
     // the reset lands at every stage of the access's round trip
     for (int delay = 1; delay < 40; delay++) core_reset_pulse(delay, 0);
 
+    // a reset at six phases of the clock, with every port and a configuration write busy
+    for (int phase = 0; phase < 6; phase++) core_reset_phase(phase);
+    if (reports_held_at_reset != 6) sb.fail($sformatf("%0d of 6 core resets found a loss report held at the port", reports_held_at_reset));
+
     // the design runs normally again
     start_traffic(0, 48, 50);
     edges(1500);
@@ -2044,6 +2049,9 @@ class rack_bench;
     paused[16] = 0;
     check_read(16'h0008);
     check_read(16'h0004);
+
+    // a reset at six phases of clk_axil, each in the middle of a transfer
+    for (int phase = 0; phase < 6; phase++) axil_reset_phase(phase, phase % 4);
     edges(800);
     stop_traffic();
     settle();
@@ -2094,6 +2102,11 @@ class rack_bench;
     edges(1000);
     stop_traffic();
     settle();
+
+    // lock lost with register accesses, loss reports and ACKs in flight
+    reports_held_at_reset = 0;
+    for (int kind = 0; kind < 3; kind++) lock_loss_case(kind);
+    if (reports_held_at_reset != 3) sb.fail($sformatf("%0d of 3 losses of lock found a loss report held at the port", reports_held_at_reset));
 
     test_mode_run();
   endtask
@@ -2149,6 +2162,329 @@ class rack_bench;
     for (int c = 16; c < 24; c++) ack_fifo.push_back(lossy_ack(c, 2));
     settle();
     for (int c = 16; c < 24; c++) check_connection(c);
+  endtask
+
+  // reset guard
+
+  // After a reset ends (rst_n or rst_axil_n rising with the PLL locked, or the
+  // first core edge after relock) the synchronizer and then the reset copy must
+  // both release before any ready or valid may rise: 3 + 2 core edges, or
+  // 2 + 2 rising clk_axil edges.
+  localparam int CORE_RELEASE_EDGES = 5;
+  localparam int AXIL_RELEASE_EDGES = 4;
+
+  bit lock_lost = 1;
+  bit core_down = 1;
+  bit axil_down = 1;
+  int core_hold = 0;
+  int axil_hold = 0;
+  bit core_open_reported = 0;
+  bit axil_open_reported = 0;
+  event guard_on;
+
+  function void guard_update();
+    bit core_now = pins.rst_n !== 1'b1 || lock_lost;
+    bit axil_now = pins.rst_axil_n !== 1'b1 || lock_lost;
+    if (core_down && !core_now) core_hold = CORE_RELEASE_EDGES;
+    if (axil_down && !axil_now) axil_hold = AXIL_RELEASE_EDGES;
+    if ((core_now && !core_down) || (axil_now && !axil_down)) ->guard_on;
+    core_down = core_now;
+    axil_down = axil_now;
+  endfunction
+
+  function bit guarding();
+    return core_down || core_hold > 0 || axil_down || axil_hold > 0;
+  endfunction
+
+  // No ready or valid may be high, and so no transfer complete, while the logic behind it is in reset.
+  function void guard_check();
+    bit core_open = pins.ack_ready === 1'b1 || pins.app_ready === 1'b1 || pins.loss_valid === 1'b1;
+    bit axil_open = pins.axil_awready === 1'b1 || pins.axil_wready === 1'b1 || pins.axil_bvalid === 1'b1
+                    || pins.axil_arready === 1'b1 || pins.axil_rvalid === 1'b1;
+    if ((core_down || core_hold > 0) && core_open) begin
+      if (!core_open_reported)
+        sb.fail($sformatf("core port open while its logic is in reset (%s, %0d edges to release): ack_ready %b app_ready %b loss_valid %b",
+                          core_down ? (lock_lost ? "lock lost" : "rst_n low") : "releasing", core_hold, pins.ack_ready, pins.app_ready, pins.loss_valid));
+      core_open_reported = 1;
+    end else begin
+      core_open_reported = 0;
+    end
+    if ((axil_down || axil_hold > 0) && axil_open) begin
+      if (!axil_open_reported)
+        sb.fail($sformatf("AXI port open while its logic is in reset (%s, %0d edges to release): awready %b wready %b bvalid %b arready %b rvalid %b",
+                          axil_down ? (lock_lost ? "lock lost" : "rst_axil_n low") : "releasing", axil_hold, pins.axil_awready, pins.axil_wready,
+                          pins.axil_bvalid, pins.axil_arready, pins.axil_rvalid));
+      axil_open_reported = 1;
+    end else begin
+      axil_open_reported = 0;
+    end
+  endfunction
+
+  // time to the next rising edge of ref_clk, which rises half a period after each whole period
+  function real next_ref_rise();
+    real since = $realtime - period_ns / 2.0;
+    return period_ns - (since - period_ns * $floor(since / period_ns));
+  endfunction
+
+  task reset_guard();
+    fork
+      forever begin
+        @(pins.rst_n or pins.rst_axil_n);
+        guard_update();
+        #0.005;
+        guard_check();
+      end
+
+      // LOCK falls at the first REF edge that finds the request. The edges are
+      // timed from ref_clk's known phase, for the reason given in test_mode_run.
+      forever begin
+        #(next_ref_rise() + 0.002);
+        if (rack_pll_control::unlock_request && !lock_lost) begin
+          lock_lost = 1;
+          guard_update();
+          #0.005;
+          guard_check();
+        end
+      end
+
+      // The edge and output watchers sleep while no reset is in progress. The lock gate
+      // passes no core edge before lock, so the first one after an outage counts.
+      forever begin
+        if (!guarding()) @(guard_on);
+        @(posedge pins.clk_core);
+        if (lock_lost) begin
+          lock_lost = 0;
+          guard_update();
+        end
+        if (!core_down && core_hold > 0) core_hold--;
+        if (guarding()) begin
+          #0.005;
+          guard_check();
+        end
+      end
+
+      forever begin
+        if (!guarding()) @(guard_on);
+        @(posedge pins.clk_axil);
+        if (!axil_down && axil_hold > 0) axil_hold--;
+        if (guarding()) begin
+          #0.005;
+          guard_check();
+        end
+      end
+
+      forever begin
+        if (!guarding()) @(guard_on);
+        @(pins.ack_ready or pins.app_ready or pins.loss_valid or pins.axil_awready or pins.axil_wready
+          or pins.axil_bvalid or pins.axil_arready or pins.axil_rvalid);
+        if (guarding()) begin
+          #0.005;
+          guard_check();
+        end
+      end
+    join_none
+  endtask
+
+  // reset cases at several phases of the clock
+
+  int reports_held_at_reset = 0;
+
+  // A loss report of connection first or first + 1 held at the port by
+  // loss_ready, with ACKs and appends to unopened connections queued behind.
+  task traffic_in_flight(int first);
+    bit [28:0] tick = tick_now();
+    int guard = 0;
+    for (int c = first; c < first + 2; c++) begin
+      open_connection(c, random_word(), 0);
+      queue_records(c, 20, tick, 1);
+    end
+    flush();
+    edges(150);
+    loss_mode = 1;
+    for (int c = first; c < first + 2; c++) ack_fifo.push_back(lossy_ack(c, 2));
+    while (pins.loss_valid !== 1'b1 && guard < 2000) begin
+      @(pins.clk_axil);
+      guard++;
+    end
+    for (int k = 0; k < 32; k++) begin
+      ack_t ack = '0;
+      append_t request = '0;
+      ack.conn = 8'(192 + k % 16);
+      ack.cum_ack = random_word();
+      ack_fifo.push_back(ack);
+      request.conn = 8'(208 + k % 16);
+      request.record.end_seq = random_word();
+      app_fifo.push_back(request);
+    end
+  endtask
+
+  // Phases 0 to 5: just after a rising or a falling clk_axil edge (both are core
+  // edges), half a core cycle later, or 10 ps before the next core edge.
+  task to_phase(int phase);
+    real core_ns = period_ns / 9.0;
+    real offset = 0.15;
+    if ((phase / 2) % 3 == 1) offset = core_ns / 2.0;
+    if ((phase / 2) % 3 == 2) offset = core_ns - 0.01;
+    if (phase % 2) begin
+      do @(pins.clk_axil); while (pins.clk_axil !== 1'b0);
+    end else begin
+      @(posedge pins.clk_axil);
+    end
+    #(offset);
+  endtask
+
+  // A core reset with ACKs, appends and a held loss report at the ports and a
+  // slice write in flight, then an ACK, an append and a slice read offered
+  // across its release.
+  task core_reset_phase(int phase);
+    int write;
+    int read;
+    traffic_in_flight(0);
+    write = axi_start(1, connection_address(IDLE_CONN, REG_REORDER), 32'(phase + 1));
+    wait_issued(write);
+    edges(2 * phase);
+    to_phase(phase);
+    if (pins.loss_valid === 1'b1) reports_held_at_reset++;
+    drop_stimulus();
+    pins.rst_n = 1'b0;
+    core_reset_held = 1;
+    core_reset_edges = 0;
+    if (axi_state != AXI_IDLE) begin
+      axi_cut = 1;
+      axi_cut_may_complete = 1;
+      axi_cut_data = '0;
+    end
+    sb.core_reset();
+    traffic_clear();
+    axi_wait(write);
+    edges(12);
+    loss_mode = 0;
+    read = axi_start(0, connection_address(first_conn, REG_RING));
+    first_cycle_traffic();
+    to_phase(5 - phase);
+    pins.rst_n = 1'b1;
+    core_reset_held = 0;
+    wait_accepted();
+    axi_wait(read);
+    open_connection(IDLE_CONN, random_word(), 20'd5);
+  endtask
+
+  // An AXI reset in the middle of a transfer, then a read offered across its
+  // release. Kind 0: write address and data offered, not yet taken. Kind 1:
+  // slice read answered and held by rready. Kind 2: SCRATCH write answered and
+  // held by bready. Kind 3: slice write on its way through the slices.
+  task axil_reset_phase(int phase, int kind);
+    int ticket;
+    int guard = 0;
+    case (kind)
+      0: ticket = axi_start(1, 16'h0008, 32'h1234_0000 + 32'(phase));
+      1: ticket = axi_start(0, connection_address(IDLE_CONN, REG_SND_UNA));
+      2: ticket = axi_start(1, 16'h0008, 32'h5678_0000 + 32'(phase));
+      default: ticket = axi_start(1, connection_address(IDLE_CONN, REG_REORDER), 32'(phase + 7));
+    endcase
+    hold_responses = (kind == 1 || kind == 2);
+    if (kind == 0) begin
+      while (axi_state != AXI_ADDRESS && guard < 100) begin
+        @(pins.clk_axil);
+        guard++;
+      end
+    end else if (kind == 3) begin
+      wait_issued(ticket);
+      edges(phase);
+    end else begin
+      while (!sample_bvalid && !sample_rvalid && guard < 2000) begin
+        @(pins.clk_axil);
+        guard++;
+      end
+    end
+    to_phase(phase);
+    pins.rst_axil_n = 1'b0;
+    axil_reset_held = 1;
+    axil_reset_edges = 0;
+    pins.axil_awvalid = 1'b0;
+    pins.axil_wvalid = 1'b0;
+    pins.axil_arvalid = 1'b0;
+    pins.axil_bready = 1'b0;
+    pins.axil_rready = 1'b0;
+    hold_responses = 0;
+    if (axi_state != AXI_IDLE) begin
+      address_t target = decode(axi_current.address);
+      if (target.kind == ADDRESS_CONNECTION) sb.config_dropped(target.conn);
+      axi_state = AXI_IDLE;
+      axi_finished++;
+    end
+    axi_skew_edges = 0;
+    axi_queue = {};
+    scratch_model = 0;
+    repeat (3 + phase) @(posedge pins.clk_axil);
+
+    // the next access is offered from the first moment after the release
+    ticket = axi_start(0, connection_address(201, REG_RING));
+    to_phase(5 - phase);
+    pins.rst_axil_n = 1'b1;
+    axil_reset_held = 0;
+    axil_release_cycle = cycle;
+    axi_drive();
+    axi_wait(ticket);
+    if (last_issue_cycle - axil_release_cycle > 2 * 9)
+      sb.fail($sformatf("first access taken %0d core cycles after rst_axil_n rose", last_issue_cycle - axil_release_cycle));
+    check_read(16'h0008);
+    if (kind == 3) open_connection(IDLE_CONN, random_word(), 20'd5);
+  endtask
+
+  // Lock lost with traffic, a held loss report and a register access: kind 0, a
+  // slice read still in the slices; kind 1, a slice read answered and held by
+  // rready; kind 2, a slice write answered and held by bready.
+  task lock_loss_case(int kind);
+    int ticket;
+    int guard = 0;
+    traffic_in_flight(48);
+    if (kind == 2) ticket = axi_start(1, connection_address(IDLE_CONN, REG_REORDER), 32'(kind + 11));
+    else ticket = axi_start(0, connection_address(IDLE_CONN, REG_SND_UNA));
+    hold_responses = (kind != 0);
+    if (kind == 0) begin
+      wait_issued(ticket);
+      edges(4);
+    end else begin
+      while (!sample_bvalid && !sample_rvalid && guard < 2000) begin
+        @(pins.clk_axil);
+        guard++;
+      end
+    end
+    if (pins.loss_valid === 1'b1) reports_held_at_reset++;
+    rack_pll_control::unlock_request = 1'b1;
+    #(next_ref_rise() + 0.02);
+    drop_stimulus();
+    pll_down = 1;
+    sb.core_reset();
+    traffic_clear();
+    scratch_model = 0;
+    pins.axil_awvalid = 1'b0;
+    pins.axil_wvalid = 1'b0;
+    pins.axil_arvalid = 1'b0;
+    hold_responses = 0;
+    if (axi_state != AXI_IDLE) begin
+      address_t target = decode(axi_current.address);
+      if (target.kind == ADDRESS_CONNECTION) sb.config_dropped(target.conn);
+      axi_state = AXI_IDLE;
+      axi_finished++;
+    end
+    axi_queue = {};
+    #(20.0 * period_ns);
+    rack_pll_control::unlock_request = 1'b0;
+
+    // an ACK, an append and a slice read wait for the first cycle after relock
+    ticket = axi_start(0, connection_address(first_conn, REG_RING));
+    first_cycle_traffic();
+    relocking = 1;
+    pll_down = 0;
+    wait_accepted(0);
+    axi_wait(ticket);
+    wait_running();
+    relocking = 0;
+    loss_mode = 0;
+    check_read(16'h0008);
+    open_connection(IDLE_CONN, random_word(), 20'd5);
   endtask
 
   // mixed: generated traffic with register accesses, reopens and faults
@@ -2374,6 +2710,7 @@ class rack_bench;
       watchdog();
       cycle_loop();
       output_watch();
+      reset_guard();
     join_none
     case (test_name)
       "workload": test_workload();

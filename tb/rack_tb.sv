@@ -5,16 +5,26 @@ module rack_tb;
 
   rack_bench_pins pins();
 
-  // These outputs fall with the core reset, between clock edges. They reach the interface 1 ps
-  // late, because the sign-off simulator re-triggers waits on an interface member each time
+  // These outputs fall with the core or AXI reset, between clock edges. They reach the interface
+  // 1 ps late, because the sign-off simulator re-triggers waits on an interface member each time
   // logic without a delay rewrites it, and then never settles.
   logic ack_ready;
   logic app_ready;
   logic loss_valid;
+  logic axil_awready;
+  logic axil_wready;
+  logic axil_bvalid;
+  logic axil_arready;
+  logic axil_rvalid;
 
   always @(ack_ready) pins.ack_ready <= #0.001 ack_ready;
   always @(app_ready) pins.app_ready <= #0.001 app_ready;
   always @(loss_valid) pins.loss_valid <= #0.001 loss_valid;
+  always @(axil_awready) pins.axil_awready <= #0.001 axil_awready;
+  always @(axil_wready) pins.axil_wready <= #0.001 axil_wready;
+  always @(axil_bvalid) pins.axil_bvalid <= #0.001 axil_bvalid;
+  always @(axil_arready) pins.axil_arready <= #0.001 axil_arready;
+  always @(axil_rvalid) pins.axil_rvalid <= #0.001 axil_rvalid;
 
   rack_top dut (
     .ref_clk(pins.ref_clk),
@@ -34,19 +44,19 @@ module rack_tb;
     .loss_report(pins.loss_report),
     .clk_core(pins.clk_core),
     .axil_awvalid(pins.axil_awvalid),
-    .axil_awready(pins.axil_awready),
+    .axil_awready(axil_awready),
     .axil_awaddr(pins.axil_awaddr),
     .axil_wvalid(pins.axil_wvalid),
-    .axil_wready(pins.axil_wready),
+    .axil_wready(axil_wready),
     .axil_wdata(pins.axil_wdata),
     .axil_wstrb(pins.axil_wstrb),
-    .axil_bvalid(pins.axil_bvalid),
+    .axil_bvalid(axil_bvalid),
     .axil_bready(pins.axil_bready),
     .axil_bresp(pins.axil_bresp),
     .axil_arvalid(pins.axil_arvalid),
-    .axil_arready(pins.axil_arready),
+    .axil_arready(axil_arready),
     .axil_araddr(pins.axil_araddr),
-    .axil_rvalid(pins.axil_rvalid),
+    .axil_rvalid(axil_rvalid),
     .axil_rready(pins.axil_rready),
     .axil_rdata(pins.axil_rdata),
     .axil_rresp(pins.axil_rresp),
@@ -100,6 +110,11 @@ module rack_tb;
     pins.ack_ready = ack_ready;
     pins.app_ready = app_ready;
     pins.loss_valid = loss_valid;
+    pins.axil_awready = axil_awready;
+    pins.axil_wready = axil_wready;
+    pins.axil_bvalid = axil_bvalid;
+    pins.axil_arready = axil_arready;
+    pins.axil_rvalid = axil_rvalid;
     bench = new(pins, period_ns);
     bench.run();
   end

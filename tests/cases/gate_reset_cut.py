@@ -41,6 +41,18 @@ def main(source, target, port):
     instances, drivers = read(text)
 
     flop, cell = source_of(port, instances, drivers)
+
+    # A handshake output leaves through its port-enable gate: take the gate's
+    # input that comes from a scan flip-flop.
+    if flop is not None and not cell.startswith("SDFH"):
+        for pin, net in instances[flop][1].items():
+            if pin in OUTPUTS:
+                continue
+            name, input_cell = source_of(net, instances, drivers)
+            if input_cell and input_cell.startswith("SDFH"):
+                flop, cell = name, input_cell
+                break
+
     if flop is None or not cell.startswith("SDFH"):
         print(f"{port} is not driven from a scan flip-flop")
         return 1
