@@ -29,6 +29,7 @@ set outputs [get_ports {ack_credit app_credit loss_valid loss_report cfg_resp_va
 if {![info exists ::env(NO_PORT_DRIVERS)] || !$::env(NO_PORT_DRIVERS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports copy_clear_n]
 }
 set_load 4 $outputs
 
@@ -48,9 +49,7 @@ set_load 4 $outputs
 # Sharing the spare time about evenly, in round figures, gives the outside
 # 650 ps of every input and 600 ps of every output. The slice keeps 426 ps
 # from an input pin and 476 ps to an output pin, over 300 ps more than it
-# needs either way. rst_n is the exception inside: it also clears the reset
-# copy, so its 426 ps carry the clear to output and the slice's reset tree
-# up to the data inputs.
+# needs either way.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
@@ -63,3 +62,11 @@ set_input_delay {*}$core -min 0 $inputs
 # register near the pins.
 set_output_delay {*}$core -max 600 $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# reset copy clear
+# copy_clear_n falls only when the PLL loses lock, after the lock gate has
+# stopped the clock, and rises again before the gate opens. It clears the
+# slice's reset copy between edges. We bound it to 1 ns, as the top bounds
+# LOCK, and drop the hold and removal checks, which have no meaning for it.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports copy_clear_n]
+set_false_path -hold -from [get_ports copy_clear_n]

@@ -27,6 +27,7 @@ set outputs [get_ports {ack_credit app_credit loss_valid loss_report cfg_resp_va
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports copy_clear_n]
 set_load 4 $outputs
 
 # Shift budgets: the outside takes 4 ns of the 10 ns period at every pin, and
@@ -39,3 +40,7 @@ set_input_delay {*}$shift -min 0 $inputs
 
 set_output_delay {*}$shift -max 4000 $outputs
 set_output_delay {*}$shift -min 0 $outputs
+
+# reset copy clear
+# The top holds copy_clear_n high in test mode, and the copy is bypassed.
+set_case_analysis 1 [get_ports copy_clear_n]

@@ -76,9 +76,10 @@ set_output_delay -clock axil_fwd_clk -min 0 $axil_out
 
 # resets and PLL lock
 # rst_n, rst_axil_n and the PLL's LOCK are asynchronous. They reach the clear
-# pins of the reset synchronizers, LOCK also those of the reset copies, and
-# through those clears the handshake outputs and, from the copies, the reset
-# of every register and the slices' rst_n pins. We bound each to 1 ns, about
+# pins of the reset synchronizers, LOCK also those of the reset copies and,
+# through the slices' copy_clear_n pins, the slices' copies. Through those
+# clears they reach the handshake outputs and, from the copies, the reset of
+# every register and the slices' rst_n pins. We bound each to 1 ns, about
 # one core cycle, and drop the hold and removal checks, which have no meaning
 # for them. Beyond the copies the bound is tighter than needed, because the
 # clocks have stopped when LOCK falls.

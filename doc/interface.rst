@@ -565,9 +565,13 @@ pins are on the spine-facing edge, on M4 and M6.
    * - ``rst_n``
      - in
      - 1
-     - core reset from the top's reset copy. It feeds and clears the slice's
-       own copy, so the slice enters reset on the same edge as the top and
-       leaves it one edge later. It falls between edges only on loss of lock
+     - core reset from the top's reset copy, into the slice's own copy, so
+       the slice enters and leaves reset one edge after the top
+   * - ``copy_clear_n``
+     - in
+     - 1
+     - clears the slice's reset copy without a clock edge. Low only while
+       the PLL is out of lock, high in test mode
    * - ``test_mode``
      - in
      - 1

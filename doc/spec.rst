@@ -863,12 +863,14 @@ second settles it.
 The slice's copy is its ``rst_n`` port register, which was already there so
 that the slice's reset tree starts inside the slice. We keep it there rather
 than give each slice a copy in the spine, because a copy in the spine would
-still leave this register to be cleared by a clock edge. The top drives the
-pin from its own core copy, and the pin both feeds the register and clears
-it. On a core reset alone the pin falls a clock-to-output after a core edge,
-so the path through the clear is an ordinary one-cycle path, timed against the
-slice's ``rst_n`` input budget, and the slice enters reset on the same edge as
-the top. It leaves reset one edge after the top.
+still leave this register to be cleared by a clock edge. The top drives
+``rst_n`` from its own core copy into the register's data input, and a
+separate pin, ``copy_clear_n``, clears it. That pin is the clear of the top's
+copies (``LOCK`` high, or test mode) and falls only on loss of lock. A clear
+from ``rst_n`` itself would carry every core reset through the register's
+clear arc to the slice's data inputs, a path that timing analysis leaves out,
+so an assertion near an edge could again reach some flip-flops a cycle before
+others. The slice enters and leaves reset one edge after the top.
 
 The divider has no copy because its synchronizer is cleared by loss of lock
 alone, which is the one case below where an asynchronous assertion is allowed.
@@ -883,7 +885,7 @@ logic would still run on its state from before, for example raising
 ``axil_rvalid`` with a read answer from before the outage. The copies are
 therefore built from the kit's non-scan flip-flop with asynchronous clear
 (``DFFASRHQNx1_ASAP7_75t_R``), cleared by ``LOCK`` low, so loss of lock empties
-them at once. The slices' copies follow through their pins.
+them at once. The slices' copies follow through their ``copy_clear_n`` pins.
 
 Only loss of lock reaches a data input asynchronously. The synchronizer
 outputs reach only the first flip-flop of their copy and the port enables

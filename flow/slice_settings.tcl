@@ -89,7 +89,7 @@ set pin_groups {
   {cfg_resp_valid cfg_rdata*}
   {cfg_valid cfg_write cfg_slice_reg cfg_conn* cfg_reg* cfg_wdata*}
   {app_valid app_kind app_conn* app_slot* app_record*}
-  {clk rst_n wake test_mode}
+  {clk rst_n copy_clear_n wake test_mode}
   {ack_valid ack_desc*}
   {scan_en scan_in* scan_out*}
 }

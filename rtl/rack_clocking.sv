@@ -14,6 +14,7 @@ module rack_clocking (
   output logic core_clk,
   output logic clk_core,
   output logic core_rst_n,
+  output logic copy_clear_n,
   output logic core_port_enable,
   output logic axil_clk,
   output logic axil_rst_n,
@@ -110,7 +111,7 @@ module rack_clocking (
   // clock that would carry the assertion through them.
   rack_reset_copy u_core_reset_copy (
     .clk(core_clk),
-    .clear_n(pll_lock || test_mode),
+    .clear_n(copy_clear_n),
     .rst_n(core_sync_n),
     .test_mode(test_mode),
     .rst_n_copy(core_rst_n)
@@ -118,11 +119,14 @@ module rack_clocking (
 
   rack_reset_copy u_axil_reset_copy (
     .clk(axil_clk),
-    .clear_n(pll_lock || test_mode),
+    .clear_n(copy_clear_n),
     .rst_n(axil_sync_n),
     .test_mode(test_mode),
     .rst_n_copy(axil_rst_n)
   );
+
+  // Clear of every copy, the slices' too. It falls only on loss of lock.
+  assign copy_clear_n = pll_lock || test_mode;
 
   // port enables: fall with the synchronizer, rise after the copy
   assign core_port_enable = core_sync_n && core_rst_n;

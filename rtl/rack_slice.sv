@@ -9,6 +9,7 @@ module rack_slice
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  copy_clear_n,
   input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic [3:0]            scan_in,
@@ -51,17 +52,17 @@ module rack_slice
   // Reset port register
 
   // The reset is registered at the edge like every other input, so the fan-out tree starts
-  // inside the slice. This register is the slice's reset copy: the top drives the pin from its
-  // own copy, so the pin falls between edges only on loss of lock, and the pin then clears the
-  // register while the clock is stopped. Otherwise the clear is a timed one-cycle path from the
-  // top's register.
+  // inside the slice. This register is the slice's reset copy of the top's core copy. Only
+  // copy_clear_n, low while the PLL is out of lock and the clock stopped, clears it between
+  // edges. The rst_n pin reaches its data input alone, because a clear from rst_n would carry
+  // every core reset to the slice's data inputs on a path that timing analysis leaves out.
   logic rst_n_q;
 
   rack_reset_copy #(
     .STAGES(1)
   ) u_reset_copy (
     .clk(clk),
-    .clear_n(rst_n),
+    .clear_n(copy_clear_n),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .rst_n_copy(rst_n_q)

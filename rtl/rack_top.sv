@@ -69,6 +69,7 @@ module rack_top
   logic core_clk;
   logic core_rst_n;
   logic core_port_enable;
+  logic copy_clear_n;
   logic axil_clk;
   logic axil_rst_n;
   logic axil_port_enable;
@@ -144,6 +145,7 @@ module rack_top
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .core_port_enable(core_port_enable),
+    .copy_clear_n(copy_clear_n),
     .axil_clk(axil_clk),
     .axil_rst_n(axil_rst_n),
     .axil_port_enable(axil_port_enable),
@@ -361,6 +363,7 @@ module rack_top
   rack_slice u_slice_0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[0][2:0], scan_in[0]}),
@@ -391,6 +394,7 @@ module rack_top
   rack_slice u_slice_1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[1][2:0], scan_in[1]}),
@@ -421,6 +425,7 @@ module rack_top
   rack_slice u_slice_2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[2][2:0], scan_in[2]}),
@@ -451,6 +456,7 @@ module rack_top
   rack_slice u_slice_3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[3][2:0], scan_in[3]}),
@@ -481,6 +487,7 @@ module rack_top
   rack_slice u_slice_4 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[4][2:0], scan_in[4]}),
@@ -511,6 +518,7 @@ module rack_top
   rack_slice u_slice_5 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[5][2:0], scan_in[5]}),
@@ -541,6 +549,7 @@ module rack_top
   rack_slice u_slice_6 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[6][2:0], scan_in[6]}),
@@ -571,6 +580,7 @@ module rack_top
   rack_slice u_slice_7 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .copy_clear_n(copy_clear_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in({slice_scan_out[7][2:0], scan_in[7]}),

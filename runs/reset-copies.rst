@@ -123,3 +123,11 @@ scan, not on routed ones, and the scan-shift simulation did not run. On a
 loaded machine the bench runs took from under 40 s to 43 s in all under the
 sign-off command, which notes anything over 40 s. Run one after another on
 their own they took 35.2 s of CPU time against 31.9 s before the change.
+
+The slice's copy, as first written, was cleared by its own ``rst_n`` pin. A
+report from the routed slice (``report_checks -from rst_n -through`` the
+copy's output) found no timed path: the timer does not follow a clear arc,
+so every core reset reached the slice's data inputs on an untimed path, the
+hazard the change set out to remove. The clear now comes from a pin of its
+own, ``copy_clear_n``, which is the clear of the top's copies and falls only
+on loss of lock, and ``rst_n`` reaches only the copy's data input.
