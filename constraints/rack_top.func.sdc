@@ -26,6 +26,15 @@ create_generated_clock -name axil_fwd_clk -source $divider_out -master_clock axi
 set_clock_uncertainty -setup 35 [get_clocks axil_fwd_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_fwd_clk]
 
+# forwarded core clock
+# clk_core is the chip's source for the neighbours' trees. No data is timed
+# against it: the ACK, append and loss budgets below stay against the mean
+# register arrival, and the chip matches that arrival from this pin.
+create_generated_clock -name core_fwd_clk -source [get_pins u_clocking.u_pll/CLK] -master_clock core_clk \
+  -divide_by 1 [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks core_fwd_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_fwd_clk]
+
 # Functional mode: the core root takes the gated PLL clock, the divider is not
 # bypassed, the reset synchronizers and copies are in use and every scan mux
 # passes functional data.

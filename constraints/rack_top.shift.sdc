@@ -17,6 +17,12 @@ create_generated_clock -name axil_fwd_clk -source [get_ports ref_clk] -master_cl
 set_clock_uncertainty -setup 35 [get_clocks axil_fwd_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_fwd_clk]
 
+# clk_core carries ref_clk from the core root, behind the PLL bypass mux.
+create_generated_clock -name core_fwd_clk -source [get_ports ref_clk] -master_clock ref_clk -divide_by 1 \
+  [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks core_fwd_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_fwd_clk]
+
 # Shift mode: ref_clk drives the core root and the AXI clock through the
 # bypass muxes, the reset synchronizers and copies are bypassed, so rst_n and
 # rst_axil_n reach the logic and the handshake outputs as data on ref_clk,

@@ -221,12 +221,12 @@ Later review
        boundary. The only clock output is ``clk_axil``, and an outside register
        cannot be clocked in phase with the core.
      - serious
-     - Open. The port budgets are stated against the core clock's mean
-       arrival and the port list is fixed, and a forwarded core clock would
-       change both. The integration notes require the neighbours to be
-       clocked from the same core clock tree.
-     - flat timing (port budgets), top placement run (port delays), listed
-       in the integration notes
+     - Fixed. The output ``clk_core`` carries the core root from beside the
+       PLL, after the lock gate and the bypass mux, to the south edge among
+       the ACK, append and loss pins. The budgets stay against the mean
+       register arrival (see CH-1).
+     - bench (every core-clock port driven and sampled on ``clk_core``, pll
+       run), flat timing (``clk_core_lead_ps``, run top-clk-core)
    * - R2-2
      - After a path outage of more than 2^28 ticks (8.6 s) with records
        outstanding, a stale RACK time makes fresh retransmissions look older
@@ -287,6 +287,21 @@ Review of the changes
      - Severity
      - Fix
      - Covered by
+   * - CH-1
+     - Timing the ACK, append and loss ports against a ``clk_core`` pin
+       balanced to the port registers leaves out the neighbours' own trees.
+       The parser launches about 100 ps after the pin at SS, so its 445 ps
+       becomes 345 ps. The transmit engine spends about 430 of its 610 ps on
+       the clock's crossing, its tree and the data's crossing.
+     - serious
+     - Fixed. The budgets stay against the mean register arrival.
+       ``clk_core`` leaves the root on a route of its own and leads that
+       arrival by at least 100 ps at SS. The integration notes give the lead
+       at SS, TT and FF as the insertion delay that the chip's tree to each
+       neighbour must match.
+     - flat timing (``clk_core_lead_ps`` at SS, TT and FF, at least 100 ps
+       at SS, and its bad case ``lead``), port budgets in the slack check
+       at SS and FF (run top-clk-core)
    * - CH-3
      - A synchronous reset copy cannot act while the lock gate stops the
        clock. A slice register read waits, its answer has reached the AXI

@@ -17,11 +17,9 @@ The block makes its own 900 MHz core clock from ``ref_clk``, which must be a
 100 MHz clock with at most 30 ps transition at the PLL's ``REF`` pin. It
 enters on the north edge, just above the PLL.
 
-The ACK, append and loss ports have no core clock at the boundary. Their
-budgets are stated against the mean arrival of the block's core clock. The
-parser, the transmit engine and the retransmit scheduler must be clocked from
-the same core clock tree, with their launch and capture registers balanced to
-it. This is an open limitation (see below).
+The ACK, append and loss ports are clocked by ``clk_core``, the block's
+900 MHz core root brought out on the south edge between the ACK and append
+pins. The next section explains how the neighbours are clocked from it.
 
 The AXI4-Lite master must be clocked by ``clk_axil``, the forwarded 450 MHz
 register clock, or by a copy in phase with it at the pin. Its ports are timed
@@ -30,7 +28,68 @@ reset and stops while the PLL is out of lock.
 
 ``test_mode`` and ``scan_en`` must be held low in func mode. In shift,
 ``test_mode`` and ``scan_en`` are high and ``ref_clk`` runs at 100 MHz as the
-shift clock, with the PLL bypassed.
+shift clock, with the PLL bypassed. ``clk_core`` and ``clk_axil`` then both
+carry ``ref_clk``.
+
+Clocking the neighbours from clk_core
+-------------------------------------
+
+The ACK, append and loss budgets in the interface document count from the
+mean arrival of the core clock at the block's port registers, not from a
+pin. A neighbour meets them when its own launch and capture registers are
+clocked at that same time. ``clk_core`` leaves the core root beside the PLL,
+ahead of the block's tree, and runs down the spine on its own buffered route,
+so its pin is early. The difference is the lead, and the chip's tree from the
+``clk_core`` pin to each neighbour's registers must have that insertion
+delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk_core`` pin
+     - Port registers, mean
+     - Lead
+   * - SS
+     - 355.0 ps
+     - 684.8 ps
+     - 329.8 ps
+   * - TT
+     - 259.5 ps
+     - 493.3 ps
+     - 233.8 ps
+   * - FF
+     - 205.9 ps
+     - 384.8 ps
+     - 178.8 ps
+
+Times are from the PLL's ``CLK`` pin, from flat timing of both levels with
+extracted parasitics and 5 fF on the pin. The port registers are the 874
+registers that take the ACK, append and loss inputs or drive their outputs.
+A heavier load makes the pin later and the lead shorter, so the chip should
+buffer ``clk_core`` right at the pin.
+
+Take the ACK parser as an example. It abuts the south edge, and its own tree
+takes about 100 ps at SS, so the chip adds about 230 ps of delay between the
+``clk_core`` pin and the root of the parser's tree. The parser then launches
+at our mean register arrival and has the whole 445 ps ACK input delay for its
+output path and the wire to our pins.
+
+The transmit engine sits across the die, so its branch from ``clk_core``
+includes that crossing. The crossing, its repeaters and the engine's own tree
+must fit inside the lead (329.8 ps at SS), and the chip pads the branch up to
+it. The data's crossing back to our append pins then comes out of the 610 ps
+append input delay. The retransmit scheduler is clocked in the same way as
+the parser.
+
+The lead must be matched at every corner, and it shrinks from SS to FF. A
+chip tree built from the same kind of buffers and wire tracks our route
+closely. A branch with a large share of wire delay, such as the transmit
+engine's, should be checked at FF, where the lead is shortest.
+
+``clk_core`` stops while the PLL is out of lock and keeps running through
+both resets, like ``clk_axil``.
 
 What the neighbours provide
 ===========================
@@ -42,14 +101,15 @@ What the neighbours provide
    * - Neighbour
      - Must provide
    * - ACK parser
-     - ACK descriptors on the core clock within the ACK input delay, from
-       logic that abuts the south edge
+     - ACK descriptors within the ACK input delay, from logic that abuts the
+       south edge, on a tree from ``clk_core`` that matches the lead
    * - transmit engine
-     - appends and rewrites within the append input delay, records appended
+     - appends and rewrites within the append input delay, on a branch from
+       ``clk_core`` across the die that matches the lead, records appended
        in sequence order, and a rewrite only for a slot that it appended
    * - retransmit scheduler
      - ``loss_ready`` and the capture of ``loss_report`` within the loss
-       port budgets. It must ignore reports for connections that it has closed,
+       port budgets, on a tree from ``clk_core`` that matches the lead. It must ignore reports for connections that it has closed,
        because reports already queued are still sent
    * - register master
      - AXI4-Lite on ``clk_axil`` within the register port budgets. Software
@@ -161,11 +221,6 @@ Known limitations
 
    * - Limitation
      - Effect
-   * - no core clock at the boundary
-     - An outside register on the ACK, append or loss ports can only be
-       clocked in phase if the chip takes its clock from the block's core
-       tree. The port list and the budgets are fixed, and a forwarded core
-       clock would change both. This stays open.
    * - stale RACK time after a long outage
      - After a path outage of more than 2^28 ticks (8.6 s) with records
        outstanding, fresh retransmissions look older than the stored RACK

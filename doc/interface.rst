@@ -97,6 +97,12 @@ only and are not RTL ports.
      - 96
      - core
      - loss report
+   * - ``clk_core``
+     - out
+     - 1
+     -
+     - forwarded core clock, 900 MHz, the source of the neighbours' trees for
+       every ``ack_*``, ``app_*`` and ``loss_*`` port
    * - ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[15:0]``
      - in, out, in
      -
@@ -146,16 +152,21 @@ only and are not RTL ports.
      - ``ref_clk``
      - scan chains, one a slice
 
-The core clock is not a port. In func mode every edge of ``clk_axil``, rising
-or falling, follows a rising edge of the core clock. A testbench can therefore
-drive and sample the core-clock ports on both edges of ``clk_axil``.
+``clk_core`` is the core root, taken off before the core tree. A testbench
+drives and samples the ``ack_*``, ``app_*`` and ``loss_*`` ports on its rising
+edges. It stops while the PLL is out of lock and carries ``ref_clk`` in
+``test_mode``. ``clk_axil`` toggles on rising edges of ``clk_core`` in func
+mode, so a rising ``clk_axil`` edge always falls on a rising ``clk_core``
+edge.
 
 Port timing
 -----------
 
 These budgets are stated against the mean arrival of the core clock at the
 port registers, and for the AXI4-Lite port against ``clk_axil`` at its pin.
-Minimum delays are 0 ns.
+Minimum delays are 0 ns. The ``clk_core`` pin leads the mean arrival at the
+port registers by at least 100 ps at SS. The lead at each corner is given in
+the integration notes.
 
 .. list-table::
    :header-rows: 1

@@ -734,6 +734,10 @@ Clocks, modes and resets
      - port ``clk_axil``
      - 2.222 ns
      - forwarded ``axil_clk``, the reference of the AXI4-Lite port timing
+   * - ``core_fwd_clk``
+     - port ``clk_core``
+     - 1.111 ns
+     - forwarded core root, the source of the neighbours' clock trees
 
 The PLL (``u_pll``, ``rack_pll``) runs at nine times ``REF`` once ``LOCK`` is
 high, with ``EN`` tied high. Its output goes through a glitch-free clock gate
@@ -745,6 +749,18 @@ picks ``ref_clk`` or the gated PLL clock as the core root. ``rack_clock_div``
 divides the core root by two for ``axil_clk``. It is reset by loss of lock
 alone, so ``clk_axil`` keeps running through a core reset, and in
 ``test_mode`` it passes the core root through.
+
+A kept buffer on the core root (``u_core_fwd_buffer``, a ``BUFx12f``) drives
+the ``clk_core`` port, so ``clk_core`` is the core root itself. It runs at
+900 MHz in func mode, stops while the PLL is out of lock, keeps running
+through both resets, and carries ``ref_clk`` in ``test_mode``. In the layout
+it leaves the root beside the PLL on a route of its own down the spine, away
+from the core tree, so that its pin leads the mean arrival at the port
+registers by the margin that the interface document states. The chip clocks the ACK parser, the
+transmit engine and the retransmit scheduler from ``clk_core`` through trees
+whose insertion matches that lead, as the integration notes describe. The ACK,
+append and loss budgets stay against the mean arrival of ``core_clk`` at the
+port registers. Nothing is timed against ``core_fwd_clk`` itself.
 
 The divider register marks which core edges coincide with a rising
 ``axil_clk`` edge. The core side takes what the AXI side sends on those shared
@@ -769,7 +785,8 @@ multicycle exception.
      - 1
      - 1
      - ``ref_clk`` at 100 MHz reaches every flip-flop through the bypass mux
-       and the divider bypass, and every clock gate is forced on
+       and the divider bypass, and every clock gate is forced on. Both
+       ``clk_core`` and ``clk_axil`` carry ``ref_clk``
 
 Capture cycles use the shift clocking with ``scan_en`` low. Their paths are
 the functional ones, timed at 1.111 ns in func. They are not a mode of
@@ -1270,10 +1287,12 @@ with the limits of the interface document's section on resets.
        with a read or write response held by the master, and with a slice
        write in the slices, each with a read offered across the release
    * - ``pll``
-     - the PLL model drops ``LOCK`` in mid-traffic and locks again. Then three
-       more losses of lock, with loss reports and ACKs in flight and a slice
-       read in the slices, a read answer held at the port or a write response
-       held at the port
+     - the PLL model drops ``LOCK`` in mid-traffic and locks again, and
+       ``clk_core`` must stay still while it is out of lock. Then three more
+       losses of lock, with loss reports and ACKs in flight and a slice read
+       in the slices, a read answer held at the port or a write response held
+       at the port. Then ``test_mode``, where ``clk_core`` and ``clk_axil``
+       must follow ``ref_clk``
    * - ``hazards``
      - appends and ACKs of one connection in the same cycle, an append behind
        an ACK waiting for credit, configuration accesses and opening and

@@ -23,6 +23,14 @@ set axil_clock_mux u_clocking.u_axil_div.u_bypass.u_mux
 set axil_clock_port clk_axil
 set slice_clock_pin clk
 
+# Forwarded core clock
+# clk_core leaves the root through its own buffer beside the core clock mux
+# and runs straight down the spine to its pin on repeaters this far apart.
+# The tree builder and the repairs leave the whole route alone, so its pin
+# leads the registers by the trunk, the taps and the padding.
+set core_clock_port clk_core
+set core_port_step 100.0
+
 # The slices' port registers sit behind the slice's own tree, which the slice
 # Liberty gives as clock insertion delay. A row's own registers are padded
 # until their mean arrival comes within the tolerance of the slices' clock

@@ -55,8 +55,13 @@ set north_y [expr {([lindex $tap_ys 2] + [lindex $tap_ys 3]) / 2}]
 lassign [[$block findInst $core_clock_mux] getLocation] root_x root_y
 set repeater_y [expr {($root_y / double($dbu) + $middle_y) / 2}]
 
+set forward_port [$block findBTerm $core_clock_port]
+set forward_buffer [[[$forward_port getNet] getFirstOutput] getInst]
+if {[[$forward_buffer findITerm A] getNet] ne $root_net} {
+  error "$core_clock_port is not fed by one buffer on the core root"
+}
 set root_sinks [lmap iterm [$root_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $forward_buffer} continue
   set iterm
 }]
 set repeater_net [clock_buffer clock_trunk_repeater $trunk_buffer [list $spine_x $repeater_y] $root_net]
@@ -111,6 +116,34 @@ foreach iterm $root_sinks {
 dict for {row count} [lsort -stride 2 -integer $counts] {
   puts "cts: row $row tap drives $count sinks besides its slices"
 }
+
+# forwarded core clock
+# The buffer on the root stands beside the mux, and repeaters carry its
+# output straight down to the clk_core pin. None of these cells or nets is
+# in the tree builder's list, and dont_touch keeps the repairs off them.
+set port_box [[lindex [$forward_port getBPins] 0] getBBox]
+set forward_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set top_y [expr {$root_y / double($dbu)}]
+set bottom_y [tcl::mathfunc::min {*}[lmap row [$block getRows] { expr {[[$row getBBox] yMin] / double($dbu)} }]]
+$forward_buffer setLocation $root_x $root_y
+$forward_buffer setPlacementStatus PLACED
+set feed [$forward_port getNet]
+set forward_cells [list $forward_buffer]
+set forward_nets [list $feed]
+$forward_port disconnect
+set repeaters [expr {int(ceil(($top_y - $bottom_y) / $core_port_step))}]
+for {set stage 1} {$stage <= $repeaters} {incr stage} {
+  set y [expr {$top_y - $stage * ($top_y - $bottom_y) / $repeaters}]
+  set feed [clock_buffer clock_core_port_$stage $trunk_buffer [list $forward_x $y] $feed]
+  lappend forward_cells [$block findInst clock_core_port_$stage]
+  lappend forward_nets $feed
+}
+$forward_port connect $feed
+foreach object [concat $forward_cells $forward_nets] {
+  $object setDoNotTouch 1
+}
+puts [format "cts: %s fed by %s and %d repeaters from %.1f to %.1f um at x %.1f um" $core_clock_port \
+  [$forward_buffer getName] $repeaters $top_y $bottom_y $forward_x]
 detailed_placement
 
 # trees below the taps
@@ -271,6 +304,16 @@ report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $repor
 # Every port gets a buffer of its own. Hold is repaired in both modes, so
 # shift paths get their hold buffers from the shift clocking.
 buffer_ports -inputs -outputs
+
+# Port nets are held from here on. A setup repair at global route once took
+# out the buffer under app_valid and left a gate on the port, which the
+# sign-off port check fails.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design_with_case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -91,13 +91,15 @@ set ref_track_keepout 1.2
 
 # floorplan: ports
 # South ports go in this order from west to east, alternating between M5 and
-# M7, centred on the spine. ref_clk comes in from the north, straight above
-# the PLL's REF pin.
+# M7, centred on the spine. clk_core stands between the ACK and append
+# groups, near the middle of the row. ref_clk comes in from the north,
+# straight above the PLL's REF pin.
 set port_layers {M5 M7}
 set port_step 0.096
 set port_depth 0.3
 set port_groups {
   ack_valid ack_ready ack_desc
+  clk_core
   app_valid app_ready app_conn app_kind app_slot app_record
   loss_valid loss_ready loss_report
   axil_awvalid axil_awready axil_awaddr axil_wvalid axil_wready axil_wdata axil_wstrb

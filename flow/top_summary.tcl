@@ -30,6 +30,23 @@ proc slice_facing_registers {} {
   dict values $registers
 }
 
+# Registers on the ACK, append and loss port paths, which the port budgets
+# and the clk_core lead count from
+proc port_path_registers {} {
+  set ports {ack_* app_* loss_*}
+  set cells [concat \
+    [get_fanout -from [get_ports -filter "direction == input" $ports] -flat -only_cells -endpoints_only] \
+    [get_fanin -to [get_ports -filter "direction == output" $ports] -flat -only_cells -startpoints_only]]
+  set registers {}
+  foreach cell $cells {
+    if {[string match $::clock_gate_pattern [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "name == CLK"] {
+      dict set registers [get_full_name $pin] $pin
+    }
+  }
+  dict values $registers
+}
+
 proc pll_clock_load {} {
   set pin [get_pins [get_full_name [get_cells -filter "ref_name == $::pll_master" *]]/$::pll_clock_pin]
   with_output_to_variable text [list report_net -digits 3 [get_nets -of_objects $pin]]
@@ -102,6 +119,14 @@ proc write_top_summary {path} {
       [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]]
     puts $summary [format "clock_skew_%s_ps %.1f" $corner \
       [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
+
+    set port_times [lmap pin [port_path_registers] { clock_pin_arrival $pin $corner }]
+    set mean_port [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+    set forward_time [clock_pin_arrival [get_ports $::core_clock_port] $corner]
+    puts $summary [format "port_path_registers %d" [llength $port_times]]
+    puts $summary [format "port_path_mean_%s_ps %.1f" $corner $mean_port]
+    puts $summary [format "clk_core_pin_%s_ps %.1f" $corner $forward_time]
+    puts $summary [format "clk_core_lead_%s_ps %.1f" $corner [expr {$mean_port - $forward_time}]]
   }
   puts $summary [format "pll_clock_load_ff %.2f" [pll_clock_load]]
   close $summary

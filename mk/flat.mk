@@ -14,7 +14,7 @@ FLAT_FIGURES := unannotated_nets \
   hold_worst_slack_ps hold_tns_ps hold_violating_endpoints \
   removal_worst_slack_ps removal_tns_ps removal_violating_endpoints \
   pll_ref_transition_ps
-FLAT_FUNC_FIGURES := pll_clock_load_ff cross_slice_skew_ps
+FLAT_FUNC_FIGURES := pll_clock_load_ff cross_slice_skew_ps clk_core_lead_ps
 FLAT_EXPECTED := $(foreach session,$(FLAT_SESSIONS),$(foreach figure,$(FLAT_FIGURES) \
   $(if $(filter func_%,$(session)),$(FLAT_FUNC_FIGURES)),$(figure):$(session)))
 
@@ -52,8 +52,8 @@ flat-timing: $(FLAT)/summary.txt
 	        if (failed) { print "flat timing FAILED"; exit 1 } print "flat timing passed" }' $<
 
 # The checks must catch a slice SPEF without its clock nets, a slow clock into
-# one slice copy, and extra wire on the PLL's nets. Each case passes only when
-# its check fails, and for that reason.
+# one slice copy, extra wire on the PLL's nets, and a slow route to clk_core.
+# Each case passes only when its check fails, and for that reason.
 FLAT_BAD := $(FLAT)/bad
 
 $(FLAT_BAD)/rack_slice_no_clock_nets.spef: tests/cases/flat_strip_clock_nets.tcl $(SLICE_FINAL)/rack_slice.spef
@@ -67,6 +67,10 @@ $(FLAT_BAD)/rack_top_slow_clock.v: tests/cases/flat_slow_slice_clock.tcl $(TOP_F
 $(FLAT_BAD)/rack_top_heavy_pll_nets.spef: tests/cases/flat_heavy_pll_nets.tcl $(TOP_FINAL)/rack_top.spef
 	mkdir -p $(@D)
 	tclsh $< $(TOP_FINAL)/rack_top.spef $@ u_clocking.u_pll
+
+$(FLAT_BAD)/rack_top_slow_core_chain.v: tests/cases/flat_slow_core_chain.tcl $(TOP_FINAL)/rack_top.v
+	mkdir -p $(@D)
+	tclsh $< $(TOP_FINAL)/rack_top.v $@ $(FLAT_BAD)/slow_chain.txt
 
 $(FLAT_BAD)/annotation/func_ss_figures.txt: flat_slice_spef = $(FLAT_BAD)/rack_slice_no_clock_nets.spef
 $(FLAT_BAD)/annotation/func_ss_figures.txt: $(FLAT_BAD)/rack_slice_no_clock_nets.spef scripts/flat_timing.tcl \
@@ -83,8 +87,12 @@ $(FLAT_BAD)/pll/func_ff_figures.txt: flat_top_spef = $(FLAT_BAD)/rack_top_heavy_
 $(FLAT_BAD)/pll/func_ff_figures.txt: $(FLAT_BAD)/rack_top_heavy_pll_nets.spef scripts/flat_timing.tcl $(FLAT_LAYOUT)
 	$(call run,$(FLAT_BAD)/logs/pll.log,$(flat_command))
 
+$(FLAT_BAD)/lead/func_ss_figures.txt: flat_top_netlist = $(FLAT_BAD)/rack_top_slow_core_chain.v
+$(FLAT_BAD)/lead/func_ss_figures.txt: $(FLAT_BAD)/rack_top_slow_core_chain.v scripts/flat_timing.tcl $(FLAT_LAYOUT)
+	$(call run,$(FLAT_BAD)/logs/lead.log,$(flat_command))
+
 flat-timing-bad: $(FLAT_BAD)/annotation/func_ss_figures.txt $(FLAT_BAD)/skew/func_ss_figures.txt \
-  $(FLAT_BAD)/pll/func_ff_figures.txt
+  $(FLAT_BAD)/pll/func_ff_figures.txt $(FLAT_BAD)/lead/func_ss_figures.txt
 	@grep "^FAIL unannotated_nets " $(FLAT_BAD)/annotation/func_ss_figures.txt
 	@if ! grep -q " u_slice_[0-9]*/clknet_" $(FLAT_BAD)/annotation/func_ss_unannotated.txt; then \
 	  echo "the check did not name the stripped clock nets"; exit 1; \
@@ -99,3 +107,5 @@ flat-timing-bad: $(FLAT_BAD)/annotation/func_ss_figures.txt $(FLAT_BAD)/skew/fun
 	@grep "^FAIL pll_clock_load_ff " $(FLAT_BAD)/pll/func_ff_figures.txt
 	@grep "^FAIL pll_ref_transition_ps " $(FLAT_BAD)/pll/func_ff_figures.txt
 	@echo "the checks caught the load on the PLL's clock and reference nets"
+	@grep "^FAIL clk_core_lead_ps " $(FLAT_BAD)/lead/func_ss_figures.txt
+	@echo "the check caught $$(wc -l < $(FLAT_BAD)/slow_chain.txt) weak buffers on the route to clk_core"

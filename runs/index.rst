@@ -297,3 +297,15 @@ for the figures in the README.
      - top 15,737; slice 32,540 (synthesized)
      - not read
      - reset-copies.rst
+   * - top-clk-core
+     - top
+     - routed, finished, GDS on the 5156ac6 slice views (run 2); flat
+       timing; sign-off timing groups
+     - 0 (+51.9 sign-off, +53.1 flat)
+     - 0
+     - +10.3 sign-off at FF, both modes; flat +7.7
+     - 3 global-route edges, none after detailed routing
+     - 0 router markers
+     - 32,892
+     - not read
+     - top-clk-core.rst

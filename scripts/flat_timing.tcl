@@ -201,6 +201,43 @@ if {$mode eq "func"} {
   close $table
   figure cross_slice_skew_ps \
     [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]] <=100
+
+  # clk_core lead over the port registers
+  # The chip builds each neighbour's tree from clk_core to match this lead, so
+  # at SS it must leave at least 100 ps for the neighbour's own tree. At the
+  # other corners it is reported and only has to be positive.
+  set ports {ack_* app_* loss_*}
+  set cells [concat \
+    [get_fanout -from [get_ports -filter "direction == input" $ports] -flat -only_cells -endpoints_only] \
+    [get_fanin -to [get_ports -filter "direction == output" $ports] -flat -only_cells -startpoints_only]]
+  set port_times {}
+  foreach cell $cells {
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_macro]} continue
+    foreach pin [get_pins -of_objects $cell -filter "name == CLK"] {
+      with_output_to_variable text {report_arrival -digits 3 $pin}
+      if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising core_clk arrival at [get_full_name $pin]"
+      }
+      lappend port_times [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $port_times] == 0} {
+    error "no register on the ACK, append or loss ports"
+  }
+  # The port is the source of core_fwd_clk, whose arrival there is the
+  # latency from the PLL pin, like core_clk's at the registers.
+  with_output_to_variable text {report_arrival -digits 3 [get_ports clk_core]}
+  if {![regexp {\(core_fwd_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising core_fwd_clk arrival at clk_core"
+  }
+  set pin_time [expr {($early + $late) / 2}]
+  set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+  set lead [open $out/${tag}_clk_core.txt w]
+  puts $lead [format "port registers %d, mean arrival %.1f ps" [llength $port_times] $port_mean]
+  puts $lead [format "clk_core pin %.1f ps, lead %.1f ps" $pin_time [expr {$port_mean - $pin_time}]]
+  close $lead
+  figure clk_core_lead_ps [format %.1f [expr {$port_mean - $pin_time}]] \
+    [expr {$corner eq "ss" ? ">=100" : ">=0"}]
 }
 
 # figures

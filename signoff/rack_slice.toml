@@ -53,6 +53,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["copy_clear_n"]
+to = ["u_reset_copy.stage"]
+modes = ["func"]
+reason = "the reset copy's clear, low only while the PLL is out of lock and the clock stopped; the copy asserts without an edge and releases on the clock"
+
 # Supply feed points: every crossing of a top M7 strap with a slice M6 strap
 # of the same net carries a via array, so each is a feed point. The points
 # are generated from the routed DEFs into the included feed file.

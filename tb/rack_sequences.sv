@@ -625,7 +625,7 @@ class rack_bench;
     return 0;
   endfunction
 
-  // the loop: one pass per core clock edge (every edge of clk_axil)
+  // the loop: one pass per rising edge of clk_core
 
   // an ACK and an append presented together once both ports are ready
   bit      pair_waiting = 0;
@@ -652,7 +652,7 @@ class rack_bench;
     pair_ack = ack;
     pair_append = request;
     pair_waiting = 1;
-    while (pair_waiting || pins.ack_valid || pins.app_valid) @(pins.clk_axil);
+    while (pair_waiting || pins.ack_valid || pins.app_valid) @(posedge pins.clk_core);
   endtask
 
   // control outputs must be known once reset has acted
@@ -697,19 +697,17 @@ class rack_bench;
     end
   endtask
 
-  // In test mode clk_axil is ref_clk itself, so only its rising edges are core edges.
-  bit test_clocking = 0;
-
+  // clk_axil toggles on rising core edges, and in test mode it rises with
+  // every one, so an AXI edge is one after which clk_axil reads high.
   task cycle_loop();
     forever begin
-      if (test_clocking) @(posedge pins.clk_axil);
-      else @(pins.clk_axil);
+      @(posedge pins.clk_core);
       last_edge_time = $realtime;
-      axil_edge = (pins.clk_axil === 1'b1);
       cycle++;
       if (core_reset_held) core_reset_edges++;
-      if (axil_reset_held && axil_edge) axil_reset_edges++;
       #0.1;
+      axil_edge = (pins.clk_axil === 1'b1);
+      if (axil_reset_held && axil_edge) axil_reset_edges++;
       if (axil_edge) axi_observe();
       loss_observe();
       ports_observe();
@@ -739,10 +737,7 @@ class rack_bench;
   endfunction
 
   task edges(int count);
-    repeat (count) begin
-      if (test_clocking) @(posedge pins.clk_axil);
-      else @(pins.clk_axil);
-    end
+    repeat (count) @(posedge pins.clk_core);
   endtask
 
   function int axi_start(bit write, bit [15:0] address, bit [31:0] data = 0, bit [3:0] strobe = 4'hF);
@@ -756,7 +751,7 @@ class rack_bench;
   endfunction
 
   task axi_wait(int ticket);
-    while (axi_finished <= ticket) @(pins.clk_axil);
+    while (axi_finished <= ticket) @(posedge pins.clk_core);
   endtask
 
   task axi_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
@@ -824,7 +819,7 @@ class rack_bench;
     meeting = 1;
     meeting_conn = ack.conn;
     ack_fifo.push_back(ack);
-    while (ack_fifo.size() > 0 || pins.ack_valid) @(pins.clk_axil);
+    while (ack_fifo.size() > 0 || pins.ack_valid) @(posedge pins.clk_core);
     edges(delay);
     app_fifo.push_back(request);
     flush();
@@ -836,7 +831,7 @@ class rack_bench;
   task flush();
     int guard = 0;
     while (ack_fifo.size() > 0 || app_fifo.size() > 0 || pins.ack_valid || pins.app_valid || axi_queue.size() > 0 || axi_state != AXI_IDLE) begin
-      @(pins.clk_axil);
+      @(posedge pins.clk_core);
       guard++;
       if (guard > 200000) begin
         sb.fail("stimulus not accepted");
@@ -857,7 +852,7 @@ class rack_bench;
     flush();
     loss_mode = 0;
     start = cycle;
-    while (cycle - start < 200 || cycle - last_event_cycle < idle || cycle - last_report_cycle < 100) @(pins.clk_axil);
+    while (cycle - start < 200 || cycle - last_event_cycle < idle || cycle - last_report_cycle < 100) @(posedge pins.clk_core);
     sb.quiet_all();
     loss_mode = saved_mode;
   endtask
@@ -927,7 +922,7 @@ class rack_bench;
   task wait_accepted(bit timed = 1);
     int guard = 0;
     while ((pins.ack_valid || pins.app_valid) && guard < 2000) begin
-      @(pins.clk_axil);
+      @(posedge pins.clk_core);
       guard++;
     end
     if (pins.ack_valid || pins.app_valid) sb.fail("ACK or append not accepted after the reset");
@@ -1019,7 +1014,7 @@ class rack_bench;
       refill_due[c] = cycle;
     end
     while (!rings_full(first, count) && guard < 100000) begin
-      @(pins.clk_axil);
+      @(posedge pins.clk_core);
       guard++;
     end
     if (!rings_full(first, count)) sb.fail("rings not filled");
@@ -1432,7 +1427,7 @@ class rack_bench;
     for (int k = 0; k < 64; k++) ack_fifo.push_back(single_sack(162 + 8 * (k % 4), 0, 63 - k / 4));
     edges(60);
     queue_records(154, 8, tick_now(), 1);
-    while (app_fifo.size() > 0 || pins.app_valid) @(pins.clk_axil);
+    while (app_fifo.size() > 0 || pins.app_valid) @(posedge pins.clk_core);
     edges(100);
     axi_read(connection_address(154, REG_RING), data, resp);
     if (ack_fifo.size() == 0)
@@ -1553,7 +1548,7 @@ class rack_bench;
     edges(60);
     queue_records(214, 1, tick_now(), 1);
     queue_records(222, 4, tick_now(), 1);
-    while (app_fifo.size() > 0 || pins.app_valid) @(pins.clk_axil);
+    while (app_fifo.size() > 0 || pins.app_valid) @(posedge pins.clk_core);
     axi_read(connection_address(222, REG_RING), data, resp);
     if (ack_fifo.size() == 0)
       sb.fail("RING read of connection 222 answered only after the walks of slice 6 were all accepted");
@@ -1633,7 +1628,7 @@ class rack_bench;
         app_fifo.push_back(request);
         sent++;
       end else begin
-        @(pins.clk_axil);
+        @(posedge pins.clk_core);
       end
     end
     flush();
@@ -1906,7 +1901,7 @@ class rack_bench;
   task wait_issued(int ticket);
     int guard = 0;
     while ((axi_started <= ticket || axi_state != AXI_RESPONSE) && axi_finished <= ticket && guard < 10000) begin
-      @(pins.clk_axil);
+      @(posedge pins.clk_core);
       guard++;
     end
   endtask
@@ -1921,7 +1916,7 @@ class rack_bench;
     ticket = axi_start(0, connection_address(IDLE_CONN, REG_SND_UNA));
     wait_issued(ticket);
     edges(delay);
-    @(pins.clk_axil);
+    @(posedge pins.clk_core);
     #0.15;
     drop_stimulus();
     pins.loss_ready = 1'b0;
@@ -2060,6 +2055,7 @@ class rack_bench;
   endtask
 
   task test_pll();
+    longint stopped_cycle;
     watchdog_us = 80.0;
     power_up();
     start_traffic(0, 40, 50);
@@ -2067,7 +2063,7 @@ class rack_bench;
     edges(1000);
 
     // lock lost in mid-traffic: both domains reset, the clocks stop
-    @(pins.clk_axil);
+    @(posedge pins.clk_core);
     #0.15;
     drop_stimulus();
     pins.loss_ready = 1'b0;
@@ -2081,7 +2077,9 @@ class rack_bench;
     if (pins.ack_ready !== 1'b0 || pins.app_ready !== 1'b0 || pins.loss_valid !== 1'b0)
       sb.fail($sformatf("lock lost: ack_ready %b app_ready %b loss_valid %b, all must fall at once",
                         pins.ack_ready, pins.app_ready, pins.loss_valid));
+    stopped_cycle = cycle;
     #(200.0 * period_ns);
+    if (cycle != stopped_cycle) sb.fail($sformatf("clk_core ran %0d edges out of lock", cycle - stopped_cycle));
     rack_pll_control::unlock_request = 1'b0;
     note("lock requested");
 
@@ -2118,7 +2116,7 @@ class rack_bench;
     bit [28:0] tick;
 
     // both resets held while the clocking changes over
-    @(pins.clk_axil);
+    @(posedge pins.clk_core);
     #0.15;
     drop_stimulus();
     pins.rst_n = 1'b0;
@@ -2132,18 +2130,17 @@ class rack_bench;
     scratch_model = 0;
     test_mode_request = 1;
     #(4.0 * period_ns);
-    test_clocking = 1;
 
-    // clk_axil follows ref_clk. The samples are timed from ref_clk's known phase
+    // clk_axil and clk_core follow ref_clk. The samples are timed from ref_clk's known phase
     // (rising half a period after each whole period) instead of reading it here,
     // for the same simulator reason as test_mode.
     #(period_ns - $realtime + period_ns * $floor($realtime / period_ns) + 1.0);
     for (int i = 0; i < 32; i++) begin
-      if (pins.clk_axil !== 1'(i % 2)) mismatches++;
+      if (pins.clk_axil !== 1'(i % 2) || pins.clk_core !== 1'(i % 2)) mismatches++;
       #(period_ns / 2.0);
     end
     if (mismatches > 0) begin
-      sb.fail($sformatf("test mode: clk_axil missed %0d of 32 ref_clk edges", mismatches));
+      sb.fail($sformatf("test mode: clk_axil or clk_core missed %0d of 32 ref_clk edges", mismatches));
       $display("%0d errors", sb.errors);
       $display("BENCH FAIL");
       $finish;
@@ -2153,7 +2150,6 @@ class rack_bench;
     // back to func, then traffic as after any power-up
     test_mode_request = 0;
     #(2.0 * period_ns);
-    test_clocking = 0;
     power_up();
     for (int c = 16; c < 24; c++) open_connection(c, random_word(), (c % 2) ? 20'd2 : 20'd0);
     tick = tick_now();
@@ -2493,7 +2489,7 @@ class rack_bench;
   task quiet_connection(int conn);
     paused[conn] = 1;
     while (cycle - last_ack_cycle[conn] < AGE || cycle - last_append_cycle[conn] < AGE
-           || (pins.ack_valid && ack_current.conn == conn) || (pins.app_valid && app_current.conn == conn)) @(pins.clk_axil);
+           || (pins.ack_valid && ack_current.conn == conn) || (pins.app_valid && app_current.conn == conn)) @(posedge pins.clk_core);
   endtask
 
   task test_mixed();
@@ -2656,7 +2652,7 @@ class rack_bench;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 20; k++) ack_fifo.push_back(single_sack(slice + 8 * (2 + k % 10), 0, 62));
       ack_fifo.push_back(single_sack(slice, 3, 50));
-      while (ack_fifo.size() > 0 || pins.ack_valid) @(pins.clk_axil);
+      while (ack_fifo.size() > 0 || pins.ack_valid) @(posedge pins.clk_core);
       queue_records(slice, 3, tick_now(), 1);
       settle();
       check_read(connection_address(slice, REG_RING));
@@ -2669,7 +2665,7 @@ class rack_bench;
     settle();
     for (int c = 96; c < 104; c++) begin
       ack_fifo.push_back(single_sack(c, 0, SLOTS - 1));
-      while (ack_fifo.size() > 0 || pins.ack_valid) @(pins.clk_axil);
+      while (ack_fifo.size() > 0 || pins.ack_valid) @(posedge pins.clk_core);
       edges(c - 96);
       axi_write(connection_address(c, REG_RING), 32'h0);
       check_read(connection_address(c, REG_RING));
