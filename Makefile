@@ -80,7 +80,7 @@ $(SLICE)/1_floorplan.odb: $(SLICE)/stamps/floorplan.sha256
 	$(call run,$(SLICE)/logs/1_floorplan.log,$(SLICE_ENV) FLOW_NETLIST=$(SLICE)/synth/rack_slice.v \
 	  $(PNR_RUN) flow/floorplan.tcl)
 
-$(SLICE)/stamps/place.sha256: $(SLICE)/1_floorplan.odb flow/place.tcl $(SLICE_FLOW) FORCE
+$(SLICE)/stamps/place.sha256: $(SLICE)/1_floorplan.odb flow/place.tcl flow/spares.tcl $(SLICE_FLOW) FORCE
 	$(stamp)
 
 $(SLICE)/2_place.odb: $(SLICE)/stamps/place.sha256
@@ -90,10 +90,11 @@ $(SLICE)/2_place.odb: $(SLICE)/stamps/place.sha256
 $(SLICE)/2_place.def $(SLICE)/2_place.v: $(SLICE)/2_place.odb ;
 
 # clock tree, routing and finish: both corners from the tree on
-SLICE_TIMING := flow/summary.tcl
+SLICE_TIMING := flow/summary.tcl flow/spares.tcl
 
 cts-slice: $(SLICE)/3_cts.odb
 route-slice: $(SLICE)/4_route.odb
+eco-slice: $(SLICE)/4_eco.odb
 finish-slice: $(SLICE)/final/rack_slice.gds
 
 $(SLICE)/stamps/cts.sha256: $(SLICE)/2_place.odb flow/cts.tcl $(SLICE_TIMING) $(SLICE_FLOW) FORCE
@@ -108,14 +109,23 @@ $(SLICE)/stamps/route.sha256: $(SLICE)/3_cts.odb flow/route.tcl $(SLICE_TIMING) 
 $(SLICE)/4_route.odb: $(SLICE)/stamps/route.sha256
 	$(call run,$(SLICE)/logs/4_route.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/3_cts.odb $(PNR_RUN) flow/route.tcl)
 
+# ECO on the routed database: repair on extracted parasitics, changed nets rerouted
+.PHONY: eco-slice
+
+$(SLICE)/stamps/eco.sha256: $(SLICE)/4_route.odb flow/eco.tcl flow/eco_common.tcl $(SLICE_TIMING) $(SLICE_FLOW) FORCE
+	$(stamp)
+
+$(SLICE)/4_eco.odb: $(SLICE)/stamps/eco.sha256
+	$(call run,$(SLICE)/logs/4_eco.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/4_route.odb $(PNR_RUN) flow/eco.tcl)
+
 # finish: database, DEF, netlist and parasitics, then the GDS streamed from the DEF
 SLICE_FINAL := $(SLICE)/final
 
-$(SLICE)/stamps/finish.sha256: $(SLICE)/4_route.odb flow/finish.tcl $(SLICE_TIMING) $(SLICE_FLOW) FORCE
+$(SLICE)/stamps/finish.sha256: $(SLICE)/4_eco.odb flow/finish.tcl $(SLICE_TIMING) $(SLICE_FLOW) FORCE
 	$(stamp)
 
 $(SLICE)/5_final.odb: $(SLICE)/stamps/finish.sha256
-	$(call run,$(SLICE)/logs/5_finish.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/4_route.odb $(PNR_RUN) flow/finish.tcl)
+	$(call run,$(SLICE)/logs/5_finish.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/4_eco.odb $(PNR_RUN) flow/finish.tcl)
 
 $(SLICE_FINAL)/rack_slice.def $(SLICE_FINAL)/rack_slice.v $(SLICE_FINAL)/rack_slice.spef: $(SLICE)/5_final.odb ;
 

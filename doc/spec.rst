@@ -1123,6 +1123,93 @@ so capture cycles see the reset ports directly. The two-flop synchronizer that b
 removal in shift are repaired at the top from the clock tree on, with the
 shift constraints loaded as a second mode.
 
+Spare cells and ECOs
+====================
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later metal-only ECO. A group
+has ten cells: a ``TIELOx1``, two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``,
+one ``AO22x1`` and two ``SDFHx1``. The library has no mux cell, so the
+``AO22x1`` with one of the group's inverters on its select serves as a 2:1
+mux. Every input of a group is tied low by the group's own tie cell, and
+every output is left open.
+
+The groups are centred on a grid over the standard-cell area. They go in
+after the legal placement, each cell into the free sites nearest its
+group's point, so that no other cell moves. A cell may stand up to half a
+pitch from the point in either direction, and a group that does not fit
+there, clear of the keep-outs, is dropped. The figures are those of the
+placed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 10 10 16
+
+   * - Level
+     - Pitch (x by y)
+     - Area
+     - Groups
+     - Cells
+     - Share of cells
+   * - ``rack_slice``
+     - 21 by 24 um
+     - the whole core, off the macros and their halos (1.62 um east and
+       west, 0.54 um north and south)
+     - 40
+     - 400
+     - 1.0% of 38,972
+   * - ``rack_top``
+     - 18 by 44 um
+     - the spine between the slice columns, off the PLL ring, the 8 um
+       strip south of it and the rows north of it
+     - 36
+     - 360
+     - 1.0% of 35,057
+
+With the eight slices, the subsystem holds 3,560 spare cells, 712 of them
+flip-flops.
+
+The spares are made after the chains are stitched, so no spare is on a
+chain, and they are fixed in place. Gates and tie cells are dont_touch, so
+no repair resizes or removes them, but the flip-flops are not, because the
+tree builder stops on a dont_touch sink. A spare flip-flop must still be clocked, or timing
+would see an unclocked register. It takes the clock net with the most clock
+pins: in the slice that is the output of the root clock gate, so the spares
+stop with the rest of the slice when it idles, and at the top it is the core
+clock mux output, whose sinks the trunk hands to the nearest row tap. With D,
+SI and SE tied low a spare flip-flop holds 0 in every mode.
+
+The stage summaries report the spares as ``spare_cells``, apart from
+``cells``. The floorplan check and the scan chain trace of the scan shift
+check also count spare flip-flops apart, and each fails when any other scan
+flip-flop is on no chain. The layout check holds the routed slice to its
+53% utilization without the spares, which take another 0.27% of the core as
+a reserve for ECOs.
+
+ECO stage
+---------
+
+At each level an ECO stage follows detailed routing, and the finish stage
+starts from its database (``4_eco.odb``). It extracts the routed database and
+times it at SS and FF, at the top in both modes. Only a check that misses is
+repaired: negative setup slack in any scene, negative hold slack, or a slew,
+capacitance or fanout violation with the held ports freed. Each is repaired
+as at global route, with the level's margins. New and resized cells are then
+legalized with every other cell locked, the nets whose pins changed lose
+their wires, and the incremental global route and the router lay them again.
+In the slice, hold is read with the scan enable free, as it is repaired.
+
+``reports/4_eco.txt`` records the cells added, removed, resized and moved,
+the nets rerouted, the router violations, each slack before and after, and
+the run time. Where nothing misses, every count is zero and the stage still
+writes its database.
+
+We do not run the repairs on a design that meets its checks. The hold repair
+would then pad every endpoint that meets hold by less than the margin, which
+in the slice came to 850 buffers and 157 resized cells.
+
 Power and IR drop
 =================
 

@@ -3,6 +3,7 @@
 source $::env(FLOW_SETTINGS)
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -97,6 +98,16 @@ repair_design
 set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup
 detailed_placement
+
+# spares, off the macros and their halos, in the free sites
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - round($macro_halo_x * $dbu)}] [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]]
+}
+place_spares [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $keepouts
 global_connect
 estimate_parasitics -placement
 
@@ -118,6 +129,7 @@ foreach net {VDD VSS} {
 
 # cells, area and the SLVT share
 set cells 0
+set spares 0
 set slvt 0
 set cell_area 0.0
 set tap_area 0.0
@@ -129,6 +141,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[spare_cell $inst]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr spares
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -149,6 +164,7 @@ if {[file size $reports/2_place_setup.txt] > 0} {
 write_db $build/2_place.odb
 write_def $build/2_place.def
 write_verilog -remove_cells [list $tap_master] $build/2_place.v
+report_spares $reports/2_place_spares.txt
 
 # reports: timing at SS with ideal clocks
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/2_place_setup_paths.txt
@@ -157,6 +173,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/2_place_h
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set summary [open $reports/2_place_summary.txt w]
 puts $summary [format "cells %d" $cells]
+puts $summary [format "spare_cells %d" $spares]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "core_um %.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]

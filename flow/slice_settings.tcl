@@ -108,6 +108,14 @@ set place_density 0.62
 set lane_index_regexp {^g_lane\\?\[(\d+)\\?\]\.}
 set lane_reach 5.0
 
+# placement: spares
+# Groups of spare gates and flip-flops for metal-only ECOs, about 1% of the
+# cells. The library has no mux, so the AO22 with one of the group's
+# inverters on its select stands in for one.
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_recipe {INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
+set spare_pitch {21.0 24.0}
+
 # scan
 set scan_chains 4
 set scan_strips 4

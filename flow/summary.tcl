@@ -1,5 +1,7 @@
 # Stage summary: cells, area, timing at both corners and the clock tree
 
+source flow/spares.tcl
+
 # Clock arrivals are those of the rising-edge flip-flops, as the port budgets
 # take them. The register files are left out.
 proc clock_figures {clock} {
@@ -30,6 +32,7 @@ proc write_summary {path} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set spares 0
   set slvt 0
   set buffers 0
   set cell_area 0.0
@@ -43,6 +46,9 @@ proc write_summary {path} {
     } elseif {$type in {CORE_SPACER CORE_FEEDTHRU} || [string match FILLER* [$master getName]]
               || [string match DECAP* [$master getName]]} {
       continue
+    } elseif {[spare_cell $inst]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr spares
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
@@ -59,6 +65,7 @@ proc write_summary {path} {
 
   set summary [open $path w]
   puts $summary [format "cells %d" $cells]
+  puts $summary [format "spare_cells %d" $spares]
   puts $summary [format "buffers %d" $buffers]
   puts $summary [format "cell_area_um2 %.1f" $cell_area]
   puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]

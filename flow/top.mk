@@ -23,7 +23,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan.sha256
 	$(call run,$(TOP)/logs/1_floorplan.log,$(TOP_ENV) FLOW_NETLIST=$(TOP)/synth/rack_top.v \
 	  $(PNR_RUN) flow/top_floorplan.tcl)
 
-$(TOP)/stamps/place.sha256: $(TOP)/1_floorplan.odb $(TOP_VIEW_FILES) flow/top_place.tcl $(TOP_FLOW) FORCE
+$(TOP)/stamps/place.sha256: $(TOP)/1_floorplan.odb $(TOP_VIEW_FILES) flow/top_place.tcl flow/spares.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 
 $(TOP)/2_place.odb: $(TOP)/stamps/place.sha256
@@ -50,14 +50,16 @@ $(TOP)/reports/2_place.png: $(TOP)/stamps/picture.sha256
 
 # clock tree, routing and finish: both corners from the tree on, with the
 # slice's and the PLL's views of each
-TOP_BACKEND := flow/top_backend_settings.tcl flow/top_summary.tcl flow/top_modes.tcl constraints/rack_top.shift.sdc $(TOP_FLOW)
+TOP_BACKEND := flow/top_backend_settings.tcl flow/top_summary.tcl flow/spares.tcl flow/top_modes.tcl \
+  constraints/rack_top.shift.sdc $(TOP_FLOW)
 TOP_CORNER_VIEWS := $(foreach view,$(TOP_VIEWS),$(basename $(view))_ss.lib $(basename $(view))_ff.lib)
 TOP_FINAL := $(TOP)/final
 
-.PHONY: cts-top route-top finish-top
+.PHONY: cts-top route-top eco-top finish-top
 
 cts-top: $(TOP)/3_cts.odb
 route-top: $(TOP)/4_route.odb
+eco-top: $(TOP)/4_eco.odb
 finish-top: $(TOP_FINAL)/rack_top.gds
 
 $(TOP)/stamps/cts.sha256: $(TOP)/2_place.odb $(TOP_CORNER_VIEWS) flow/top_cts.tcl $(TOP_BACKEND) FORCE
@@ -72,11 +74,17 @@ $(TOP)/stamps/route.sha256: $(TOP)/3_cts.odb flow/top_route.tcl $(TOP_BACKEND) F
 $(TOP)/4_route.odb: $(TOP)/stamps/route.sha256
 	$(call run,$(TOP)/logs/4_route.log,$(TOP_ENV) FLOW_DB=$(TOP)/3_cts.odb $(PNR_RUN) flow/top_route.tcl)
 
-$(TOP)/stamps/finish.sha256: $(TOP)/4_route.odb flow/top_finish.tcl $(TOP_BACKEND) FORCE
+$(TOP)/stamps/eco.sha256: $(TOP)/4_route.odb flow/top_eco.tcl flow/eco_common.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+
+$(TOP)/4_eco.odb: $(TOP)/stamps/eco.sha256
+	$(call run,$(TOP)/logs/4_eco.log,$(TOP_ENV) FLOW_DB=$(TOP)/4_route.odb $(PNR_RUN) flow/top_eco.tcl)
+
+$(TOP)/stamps/finish.sha256: $(TOP)/4_eco.odb flow/top_finish.tcl $(TOP_BACKEND) FORCE
 	$(stamp)
 
 $(TOP)/5_final.odb: $(TOP)/stamps/finish.sha256
-	$(call run,$(TOP)/logs/5_finish.log,$(TOP_ENV) FLOW_DB=$(TOP)/4_route.odb $(PNR_RUN) flow/top_finish.tcl)
+	$(call run,$(TOP)/logs/5_finish.log,$(TOP_ENV) FLOW_DB=$(TOP)/4_eco.odb $(PNR_RUN) flow/top_finish.tcl)
 
 $(TOP_FINAL)/rack_top.def $(TOP_FINAL)/rack_top.v $(TOP_FINAL)/rack_top.spef: $(TOP)/5_final.odb ;
 

@@ -3,6 +3,7 @@
 source $::env(FLOW_SETTINGS)
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -155,6 +156,28 @@ unset_case_analysis [get_ports $case_ports]
 repair_design
 set_case_analysis 0 [get_ports $case_ports]
 detailed_placement
+
+# spares on the spine, between the slice columns, in the free sites
+set spine_x0 [expr {1e9}]
+set spine_x1 0
+set keepouts {}
+foreach index [dict keys $slices] {
+  set box [[dict get $slices $index] getBBox]
+  if {$index % 2 == 0} {
+    set spine_x0 [expr {min($spine_x0, [$box xMax])}]
+  } else {
+    set spine_x1 [expr {max($spine_x1, [$box xMin])}]
+  }
+}
+# The keep-out runs from the PLL ring to the north edge, to leave the rows
+# round ref_clk and its buffer free.
+lappend keepouts [list [expr {[$pll_box xMin] - $ring}] [expr {[$pll_box yMin] - $ring}] \
+  [expr {[$pll_box xMax] + $ring}] [[$block getDieArea] yMax]]
+foreach box [$region getBoundaries] {
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+place_spares [list $spine_x0 [$core yMin] $spine_x1 [$core yMax]] $keepouts
 global_connect
 estimate_parasitics -placement
 
@@ -177,6 +200,7 @@ foreach net {VDD VSS VDDPLL VSSPLL} {
 write_db $build/2_place.odb
 write_def $build/2_place.def
 write_verilog -remove_cells [list $tap_master] $build/2_place.v
+report_spares $reports/2_place_spares.txt
 
 # timing at SS: ideal clocks, placement parasitics, the slices' timing views
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/2_place_setup_paths.txt
@@ -205,6 +229,7 @@ foreach row [$block getRows] {
   }
 }
 set cells 0
+set spares 0
 set flip_flops 0
 set cell_area 0.0
 set spine_area 0.0
@@ -221,6 +246,12 @@ foreach inst [$block getInsts] {
     if {$in_spine} { set spine_tap_area [expr {$spine_tap_area + $area}] }
     continue
   }
+  if {[spare_cell $inst]} {
+    incr spares
+    set cell_area [expr {$cell_area + $area}]
+    if {$in_spine} { set spine_area [expr {$spine_area + $area}] }
+    continue
+  }
   incr cells
   if {[$inst findITerm SI] ne "NULL"} {
     incr flip_flops
@@ -231,6 +262,7 @@ foreach inst [$block getInsts] {
 
 set summary [open $reports/2_place_summary.txt w]
 puts $summary [format "cells %d" $cells]
+puts $summary [format "spare_cells %d" $spares]
 puts $summary [format "scan_flip_flops %d" $flip_flops]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "row_utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area) / $row_area}]]

@@ -125,6 +125,13 @@ set ref_clock_buffer BUFx12_ASAP7_75t_L
 # it within the 1 ns bound from LOCK.
 set pll_side_depth 8.0
 
+# placement: spares
+# The same groups as in the slice, about 1% of the cells, on the spine alone
+# and clear of the PLL ring and the strip beside it.
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_recipe {INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
+set spare_pitch {18.0 44.0}
+
 # scan
 # Chain k starts at scan_in[k], runs through slice k's own four chains, which
 # the RTL already links, and then through a share of the top's flip-flops to

@@ -1,5 +1,7 @@
 # Top stage summary: cells, timing at both corners, the tree at the slices and the PLL load
 
+source flow/spares.tcl
+
 proc clock_pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -59,11 +61,16 @@ proc pll_clock_load {} {
 proc write_top_summary {path} {
   set block [ord::get_db_block]
   set cells 0
+  set spares 0
   set buffers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     if {[string match FILLER* [$master getName]]} continue
+    if {[spare_cell $inst]} {
+      incr spares
+      continue
+    }
     incr cells
     if {[string match BUF* [$master getName]]} {
       incr buffers
@@ -87,6 +94,7 @@ proc write_top_summary {path} {
 
   set summary [open $path w]
   puts $summary [format "cells %d" $cells]
+  puts $summary [format "spare_cells %d" $spares]
   puts $summary [format "buffers %d" $buffers]
   foreach scene [lmap scene [sta::scenes] { $scene name }] {
     set setup [worst_slack -max -scene $scene]

@@ -309,3 +309,15 @@ for the figures in the README.
      - 32,892
      - not read
      - top-clk-core.rst
+   * - spares-eco
+     - both
+     - spare cells and the ECO stage, both levels to GDS; slice sign-off
+       timing and layout groups
+     - +41.6 (slice flow), +52.2 (sign-off); +40.4 (top flow)
+     - 0
+     - +7.1 (slice flow, FF), +4.5 (slice sign-off, FF), +3.4 (top flow, FF)
+     - none
+     - 0 router markers
+     - slice 38,972 and 400 spares; top 35,057 and 360 spares
+     - 6,174 (slice, spares included)
+     - spares-eco.rst

@@ -390,6 +390,9 @@ def check_scan(layout, lef, settings, report):
 
     flops = {name for name, item in components.items()
              if item[0] in lef and "SI" in lef[item[0]]["pins"]}
+    # spare flip-flops belong on no chain
+    spares = {name for name in flops if name.replace("\\", "").startswith("spare_")}
+    flops -= spares
     plain = [name for name, item in components.items() if re.match(r"DFF", item[0])]
     chains = int(settings["scan_chains"])
     sync_patterns = [glob_pattern(pattern) for pattern in tcl_list(settings["sync_first_stage_patterns"])]
@@ -428,8 +431,11 @@ def check_scan(layout, lef, settings, report):
     missing = flops - set(seen)
     if missing:
         problems.append(f"{len(missing)} scan flip-flops on no chain, such as {sorted(missing)[0]}")
+    chained_spares = spares & set(seen)
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flip-flops on a chain, such as {sorted(chained_spares)[0]}")
     report.result("scan", problems, f"{chains} chains of {', '.join(str(length) for length in lengths)} flip-flops, "
-                  f"all {len(flops)} scan flip-flops on exactly one")
+                  f"all {len(flops)} scan flip-flops on exactly one, {len(spares)} spare flip-flops on none")
 
 
 def main():

@@ -590,17 +590,24 @@ def check_slice_utilization(slice_layout, lef, report):
         return
     core = bounds(slice_layout.rows)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
-    for master_name, x, y, orient in slice_layout.components.values():
+    used = spares = 0.0
+    for name, (master_name, x, y, orient) in slice_layout.components.items():
         master = lef[master_name]
-        if kind(master) in ("cell", "tap", "block"):
-            used += master["size"][0] * master["size"][1]
+        if kind(master) not in ("cell", "tap", "block"):
+            continue
+        area = master["size"][0] * master["size"][1]
+        # spare cells are an ECO reserve on top of the target
+        if name.replace("\\", "").startswith("spare_"):
+            spares += area
+        else:
+            used += area
     value = used / core_area
     target, tolerance = TARGETS["utilization"], TARGETS["utilization_tolerance"]
     passed = abs(value - target) <= tolerance + EPSILON
     report.result("slice_utilization", passed,
                   f"{100 * value:.2f}% of the {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core, "
-                  f"cells, taps and macros (limit {100 * target:.0f}% within {100 * tolerance:.0f} points)")
+                  f"cells, taps and macros, and {100 * spares / core_area:.2f}% of spare cells apart "
+                  f"(limit {100 * target:.0f}% within {100 * tolerance:.0f} points)")
 
 
 # top level

@@ -8,6 +8,7 @@ import sys
 SCAN_CELL = re.compile(r"SDFH")
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"(INV|CKINV)")
+SPARE = re.compile(r"spare_")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -128,6 +129,19 @@ class Layout:
         return self.net_of("PIN", port)
 
 
+def scan_cells(layout):
+    """Scan cells of one layout, and apart from them the spare flip-flops,
+    which stay off the chains."""
+    cells = spares = 0
+    for instance, master in layout.masters.items():
+        if SCAN_CELL.match(master):
+            if SPARE.match(unescape(instance)):
+                spares += 1
+            else:
+                cells += 1
+    return cells, spares
+
+
 def trace(layout, net, blocks, limit=100000):
     """Walks back from a net to the input port that feeds it, through scan
     cells, buffers, inverters and hardened blocks. Returns the port and the
@@ -200,11 +214,17 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    total = sum(1 for master in top.masters.values() if SCAN_CELL.match(master))
+    total, spares = scan_cells(top)
     for master, block in blocks.items():
-        per_block = sum(1 for name in block.masters.values() if SCAN_CELL.match(name))
-        total += per_block * sum(1 for name in top.masters.values() if name == master)
-    print(f"chains hold {sum(lengths)} of the layout's {total} scan cells")
+        copies = sum(1 for name in top.masters.values() if name == master)
+        per_block, block_spares = scan_cells(block)
+        total += per_block * copies
+        spares += block_spares * copies
+    print(f"chains hold {sum(lengths)} of the layout's {total} scan cells, "
+          f"besides {spares} spare flip-flops off the chains")
+    if sum(lengths) != total:
+        print(f"FAIL {total - sum(lengths)} scan cells are on no chain")
+        return 1
 
     with open(args.svh, "w") as out:
         out.write(f"localparam int CHAINS = {args.chains};\n")
