@@ -11,6 +11,7 @@
     "rtl/rack_append_queue.sv",
     "rtl/rack_append_unit.sv",
     "rtl/rack_ring_pointers.sv",
+    "rtl/rack_newest_time.sv",
     "rtl/rack_sequencer.sv",
     "rtl/rack_walk_control.sv",
     "rtl/rack_compare_lane.sv",
@@ -68,6 +69,7 @@
       "+test=malformed +period_ns=10",
       "+test=backpressure +period_ns=10",
       "+test=dsack +period_ns=10",
+      "+test=ageing +period_ns=10",
       "+test=core_reset +period_ns=10",
       "+test=axil_reset +period_ns=10",
       "+test=pll +period_ns=10",

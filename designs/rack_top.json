@@ -11,6 +11,7 @@
     "rtl/rack_append_queue.sv",
     "rtl/rack_append_unit.sv",
     "rtl/rack_ring_pointers.sv",
+    "rtl/rack_newest_time.sv",
     "rtl/rack_sequencer.sv",
     "rtl/rack_walk_control.sv",
     "rtl/rack_compare_lane.sv",
@@ -74,6 +75,7 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=dsack",
+      "+test=ageing",
       "+test=core_reset",
       "+test=axil_reset",
       "+test=pll",

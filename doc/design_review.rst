@@ -232,9 +232,34 @@ Later review
        outstanding, a stale RACK time makes fresh retransmissions look older
        and in-flight records are declared lost.
      - serious
-     - Open. The block has no time base. A sweep with a tick count is the
-       candidate fix, and the weakness is listed.
-     - dsack run (stated behaviour against the model)
+     - Fixed. Each connection keeps the send time of its last applied append
+       or rewrite, and a send time more than 2^27 ticks older than it, or
+       newer, is stale. A stale RACK time counts as invalid and unsacked
+       stale records are declared lost. What stays uncovered is listed in the
+       specification.
+     - ageing run (outages of 3, 6, 10, 17 and 20 s), dsack run
+   * - CH-2
+     - After a 10 s outage slots 0 and 1 are rewritten and the ACK also
+       covers an original sent before the outage. With the RACK time cleared,
+       that original's send time becomes it, and the fresh slot 1 compares as
+       224.4 million ticks older and is declared lost. The same happens when
+       a stale and a fresh record are delivered in one walk, and at 17 s with
+       5.6 million ticks.
+     - serious
+     - Fixed. A stale record is never a RACK candidate, and an unsacked
+       stale record is declared lost.
+     - ageing run (stale originals delivered alone and in one walk with
+       fresh records, at 3, 6, 10, 17 and 20 s)
+   * - CH-4
+     - After a 6 s outage an append to a full ring carries a fresh send time.
+       If it moved the newest send time before being dropped as malformed,
+       the records would turn stale and the next walk would declare them
+       lost.
+     - minor
+     - Fixed. Only an append that is written and a rewrite that is applied
+       set the newest send time, from the shared record write path.
+     - ageing run (a dropped append, a rewrite with a different ``end_seq``
+       and one of a slot not outstanding, each 6 s on, then a walk)
    * - R2-3
      - An append overtakes an accepted ACK of its connection that waits in
        the top's ACK intake for slice credit, finds the ring full and is

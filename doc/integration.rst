@@ -221,11 +221,14 @@ Known limitations
 
    * - Limitation
      - Effect
-   * - stale RACK time after a long outage
-     - After a path outage of more than 2^28 ticks (8.6 s) with records
-       outstanding, fresh retransmissions look older than the stored RACK
-       time and in-flight records can be declared lost. The block has no time
-       base. A sweep with a tick count is the candidate fix.
+   * - send times after a long outage
+     - Each connection judges its send times against the send time of its
+       last applied append or rewrite, so the transmit engine must give its
+       current time and never go backwards. A connection that sends nothing
+       for more than 2^27 ticks (4.3 s) and only receives ACKs leaves its
+       oldest records to the retransmit timer. An outage within 2^21 ticks
+       (67 ms) below a whole number of send-time wraps (17.18 s) can still
+       make a fresh retransmission look lost.
    * - delivered retransmissions
      - They never advance the RACK time, because the block has neither the
        ACK's time nor an echoed timestamp (RFC 8985 section 6.2 step 2).

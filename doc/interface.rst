@@ -254,6 +254,14 @@ An append stores the record as given. A rewrite takes ``end_seq`` for its
 match and applies ``send_time``, ``retx`` and ``lost``, and its ``sacked``
 bit is not read.
 
+``send_time`` must be the current time of the transmit engine, so that the
+send times of one connection never go backwards from one append or rewrite to
+the next. The send time of the last applied append or rewrite is the
+connection's newest send time, and the specification's section on stale send
+times judges every other time against it. A record that was given a later
+send time than one appended or rewritten after it can count as stale, and the
+next walk then declares it lost unless it is sacked.
+
 ACK descriptor
 --------------
 
@@ -395,6 +403,9 @@ state word becomes ``snd_una`` = wdata, ``rack_valid`` 0, ``reo_base`` 0,
 every other field 0. ``open`` is set, ``head`` and ``count`` become 0 and the
 rescan-pending bit is cleared. ``REORDER`` then reads 0x0010_0000.
 
+``RACK`` bit 31 shows ``rack_valid`` as stored. A RACK time that has gone
+stale still reads as valid until the next walk of its connection commits.
+
 Bits not listed read 0. ``REORDER``, ``SND_UNA`` and ``RACK`` read 0 while the
 connection is closed, because the state macros are not reset and would
 otherwise read as unknown after power-up. Connection and slice registers ignore
@@ -502,6 +513,11 @@ Requests that meet
      - Each is applied whole, one after the other, in sequencer order. Which
        goes first is free when they arrive close together. A rewrite never
        clears ``sacked``.
+   * - append or rewrite and walk of one connection, as to send times
+     - A walk judges staleness against the newest send time of the appends
+       and rewrites applied before its state read, the same appends whose
+       records it sees. An append dropped as malformed and a rewrite that is
+       not applied leave the newest send time as it was.
    * - two ACKs of one connection back to back
      - Walked in the order accepted. The second starts after the first's
        record and state writes have landed and sees all of them, at the

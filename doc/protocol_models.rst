@@ -53,9 +53,11 @@ number and was sent one tick after the record before it, so the record at
 window position ``q`` ends at ``snd_una + q + 1`` and has that send time. A
 retransmission is newer than every original. Sequence values are kept
 relative to ``snd_una``, and a RACK time of 1 or less, which can neither
-declare a loss nor beat a new candidate, counts as invalid. The receiver may
-send any ACK at any time, so an ACK message carries only its connection. Its
-cumulative ACK (below ``snd_una``, or from ``snd_una`` to one beyond the last
+declare a loss nor beat a new candidate, counts as invalid. Send times in the
+model never lie 2^27 ticks apart, so none is ever stale, and the rule of the
+specification's section Stale send times is checked by the bench alone. The
+receiver may send any ACK at any time, so an ACK message carries only its
+connection. Its cumulative ACK (below ``snd_una``, or from ``snd_una`` to one beyond the last
 record) and its block (none, a DSACK, or a SACK block over one record) are
 chosen when the walk compares. In the same way an append becomes a plain
 append or a rewrite of a lost record at the head of its queue.

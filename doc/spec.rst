@@ -122,7 +122,8 @@ so opening a connection writes the whole word.
 
 Each connection also has a rescan-pending bit in flip-flops, cleared by reset
 and by opening or closing the connection. Its use is described under
-`Report reservation and rescan`_.
+`Report reservation and rescan`_. The newest send time of each connection is
+kept in flip-flops as well, as described under `Stale send times`_.
 
 Walking an ACK
 ==============
@@ -270,7 +271,8 @@ in the order given. ``h`` and ``n`` are the connection's ``head`` and
 register for its first read, which is also its state read, and ``S`` is the
 state word it reads. The head cannot move at that edge, because the interlock
 holds back every other operation of the connection. The count may have been
-raised by appends. Position ``q`` (0 to ``n-1``) is slot ``(h+q) mod 64``,
+raised by appends. ``stale(t)`` is the test of `Stale send times`_, made
+against the newest send time held at that same edge. Position ``q`` (0 to ``n-1``) is slot ``(h+q) mod 64``,
 holding record ``rec(q)`` with end ``end(q)``. Its start is
 ``start(0) = S.snd_una`` and ``start(q) = end(q-1)``.
 
@@ -301,7 +303,8 @@ For every position ``q``:
 * ``delivered = cumacked or sack_hit``, and ``newly = delivered and not
   rec(q).sacked``.
 * The sacked-now bit of the slot is ``sack_hit and not cumacked``.
-* A record with ``newly`` set and ``retx`` clear is a RACK candidate.
+* A record with ``newly`` set, ``retx`` clear and a send time that is not
+  stale is a RACK candidate.
 
 The newest candidate is found in RACK order. Record (``t1``, ``e1``) is newer
 than (``t2``, ``e2``) when ``ts_diff(t1, t2) > 0``, or when ``t1 = t2`` and
@@ -337,9 +340,11 @@ These updates are made in this order, and each sees the ones before it.
    ``retired``. The count is lowered as a difference at the end of the walk,
    because appends may have raised it in the meantime. ``n - retired`` below
    ignores those appends.
-3. If there is a candidate, the RACK time becomes the newer of the stored one
-   (only if ``rack_valid``) and the newest candidate, and ``rack_valid`` is
-   set. If ``n - retired`` is 0, ``rack_valid`` is cleared.
+3. If ``rack_valid`` is set and ``rack_ts`` is stale, ``rack_valid`` is
+   cleared. Then, if there is a candidate, the RACK time becomes the newer of
+   the stored one (only if ``rack_valid``) and the newest candidate, and
+   ``rack_valid`` is set. If ``n - retired`` is 0, ``rack_valid`` is
+   cleared.
 4. If ``round_armed`` is set and ``round_slot`` is no longer outstanding
    against the new head and ``n - retired``, ``round_armed`` is cleared.
 5. If ``dsack`` is 1, ``sack_count`` is at least 1 and ``round_armed`` is
@@ -360,9 +365,10 @@ Pass 2 visits the same positions and skips the cumulatively acknowledged
 records. For each other record:
 
 * ``sacked_final = rec.sacked or sacked_now[slot]``.
-* ``lose = not sacked_final and not rec.lost and rack_valid and
-  ts_diff(rack_ts, rec.send_time) > reo_wnd``. The compare is signed, and a
-  record sent after the RACK time is never lost.
+* ``lose = not sacked_final and not rec.lost and ((rack_valid and
+  ts_diff(rack_ts, rec.send_time) > reo_wnd) or stale(rec.send_time))``. The
+  compare is signed, and a fresh record sent after the RACK time is never
+  lost.
 * If the walk holds a reservation, a record that meets ``lose`` is written
   with ``lost`` set and its slot is set in the mask. Without a reservation
   nothing is declared lost and no lost bit is written. If any record met
@@ -406,7 +412,9 @@ not, the rewrite is malformed and reads nothing. Otherwise the slot is read
 and its stored ``end_seq`` compared with ``app_record.end_seq``. If they
 differ, the rewrite is malformed. If they match, it writes ``send_time``,
 ``retx`` and ``lost`` from ``app_record``. The write is masked to bits 61:32,
-so the stored ``sacked`` and ``end_seq`` are never written.
+so the stored ``sacked`` and ``end_seq`` are never written. An append that is
+written and a rewrite that is applied also set the connection's newest send
+time, in the cycle their record is written.
 
 Configuration accesses to connection registers also run through the
 sequencer, in order with the connection's walks. A read sees the state
@@ -446,12 +454,13 @@ stages at 8 lanes are:
    * - S1
      - the macro data is registered in the lanes
    * - S2
-     - pass 1 compare
+     - pass 1 compare, and the staleness of each record and of the stored
+       RACK time
    * - S3 to S5
      - max tree, three levels
    * - S6
      - the newest RACK time is accumulated, and pass 2 subtracts the record's
-       send time from it
+       send time from it and checks it for staleness
    * - S7
      - pass 2 loss decision
    * - S8
@@ -682,17 +691,127 @@ Configuration accesses, a close included, are sequencer operations and wait
 for the connection's interlock like any other. A close applied at once would
 let a walk in flight commit into an empty, closed ring.
 
-Time wrap and stale RACK time
------------------------------
+Stale send times
+----------------
 
-Send times wrap every 2^29 ticks (17.2 s), and ``ts_diff`` is correct for times
-less than 2^28 ticks (8.6 s) apart. The RACK time is cleared when its
-connection is opened and when the last outstanding record retires. An idle
-connection therefore never compares a new send time with an old RACK time. A
-connection whose path stays down for more than 2^28 ticks with records
-outstanding keeps its stale RACK time. Fresh retransmissions then look older
-than it and in-flight records can be declared lost. The block has no time base
-with which to age the RACK time. This is a known weakness.
+Send times wrap every 2^29 ticks (17.2 s), and ``ts_diff`` is correct for
+times less than 2^28 ticks (8.6 s) apart. The RACK time is cleared when its
+connection is opened and when the last outstanding record retires, so an idle
+connection never compares a new send time with an old RACK time.
+
+A connection whose path goes down with records outstanding is another matter.
+Its RACK time and its unacknowledged originals keep their old send times,
+while its retransmissions and new records carry the current time. After a
+10 s outage (312.5 million ticks) a fresh retransmission compares as 224.4
+million ticks older than the old RACK time and is declared lost again. An old
+original delivered after the outage can also become the RACK time and make
+fresh records look lost.
+
+The block has no time base, but every append and rewrite carries the current
+send time of its connection. Each connection therefore keeps the send time of
+its last applied append or rewrite as its newest send time. A send time ``t``
+is stale when ``ts_diff(newest, t)`` is negative or at least 2^27 ticks
+(4.3 s). A stale RACK time counts as invalid, a stale record is never a RACK
+candidate, and an unsacked stale record is declared lost, because it has gone
+unacknowledged for at least 2^27 ticks. `Walk rules`_ gives each rule in its
+place.
+
+We keep only the top 8 bits of the newest send time, in units of 2^21 ticks
+(67 ms), and make the test on those bits alone. With ``d = (newest[28:21] -
+t[28:21]) mod 256``, ``t`` is stale when ``d`` is 64 or more. This moves the
+2^27 boundary by less than 2^21 ticks (1.6% of it) and lets a send time up to
+2^21 ticks ahead of the newest one pass as fresh. Neither matters at the scale
+of an outage, and 8 bits cost 256 flip-flops a slice where the full time
+would cost 928. These flip-flops have no reset, and opening a connection
+leaves its newest send time alone. A newly opened ring is empty and its RACK
+time invalid, so the first applied append writes the newest send time before
+anything is judged against it.
+
+Appends dropped as malformed and rewrites that are not applied (slot not
+outstanding or ``end_seq`` different) leave the newest send time alone. The
+transmit engine must give each connection's send times in order. A record
+whose send time is later than that of a record appended or rewritten after it
+is stale as soon as its top 8 bits lie ahead of those of the newest send
+time, and the next walk then declares it lost unless it is sacked.
+
+Example
+~~~~~~~
+
+A connection holds slots 0 to 4, sent at ticks 100 to 104, with a reordering
+window of 20 ticks. Slot 4 has been SACKed, so the RACK time is 104. The path
+goes down, and 10 s later slots 0 and 1 are retransmitted at ticks
+312,500,100 and 312,500,101. The newest send time is now 312,500,101. The
+next ACK acknowledges slot 0 cumulatively.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 26 32
+
+   * - Time
+     - Send time
+     - ``ts_diff(newest, t)``
+     - Outcome
+   * - RACK time
+     - 104
+     - -224,370,915
+     - stale, ``rack_valid`` cleared
+   * - slot 1, retransmitted
+     - 312,500,101
+     - 0
+     - kept
+   * - slots 2 and 3, originals
+     - 102 and 103
+     - about -224.4 million
+     - stale, declared lost
+
+Without the rule, slot 1 would compare as 224.4 million ticks older than the
+RACK time and be declared lost again. Slot 0 is a retransmission, so its
+delivery does not set the RACK time, which stays invalid. A later SACK of
+slot 2, an original sent before the outage, leaves it invalid too, because a
+stale record is no candidate. The first fresh original that is delivered sets
+the RACK time again.
+
+Where the compares sit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The newest send time is written in the cycle the record is written, from
+the shared write path. A walk samples it into its context on
+the edge where it leaves the operation register, together with ``head`` and
+``count``, so it judges staleness against exactly the appends whose records it
+sees. The compares are 8 bits wide, and none of them feeds the max tree or
+the 32-bit compares of pass 1:
+
+* In S2 the walk control tests the stored RACK time, which the state read put
+  in a register in S1, and clears the accumulator's valid bit before the
+  first accumulation in S6.
+* In S2 each lane tests its record's send time beside the 32-bit compares of
+  pass 1. The result adds one input to the last gate of the candidate flag.
+* In S6 each lane tests the pass 2 send time from its delay line and
+  registers the result beside ``age``. S7 ORs it into the loss decision.
+
+The rule adds 280 flip-flops to a slice: 256 for the newest send times, 16
+in the two walk contexts and one a lane.
+
+What the rule leaves uncovered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A connection that sends nothing for more than 2^27 ticks and then only
+  receives ACKs keeps its newest send time, so nothing becomes stale. Its old
+  times are compared only with one another, which is correct, but a record
+  that has waited that long is not declared lost by its age. The retransmit
+  timer outside the block has to recover it. The records become stale with
+  the connection's next applied append or rewrite.
+* After an outage of a whole number of wraps plus ``x`` ticks, new send times
+  look ``x`` ticks later than the old ones. For ``x`` from 2^27 up to about
+  2^29 - 2^21 the old times are stale as above. For a smaller ``x`` they just
+  look ``x`` ticks old, which is harmless: after 20 s (``x`` = 88.1 million
+  ticks) the old records look 2.8 s old and the ordinary rule declares them
+  lost once a fresh record is delivered. Within 2^21 ticks below a whole
+  number of wraps (17.18 s, 34.36 s and so on), old times can look up to 2^21
+  ticks newer than new ones and still pass as fresh. A fresh retransmission
+  can then be declared lost against the old RACK time.
+* The ``RACK`` register shows the stored ``rack_valid``. A stale RACK time
+  still reads as valid until the next walk of its connection commits.
 
 Because a delivered retransmission never advances the RACK time, losses that
 only retransmissions would reveal are found later, by the next delivered
@@ -1361,6 +1480,14 @@ with the limits of the interface document's section on resets.
    * - ``dsack``
      - several DSACKs within one round, persistence, send times jumping by
        more than 2^28 ticks and across the 2^29 wrap
+   * - ``ageing``
+     - outages of 3, 6, 10, 17 and 20 s with records outstanding, stale
+       originals delivered after the outage alone and in one walk with fresh
+       records, a dropped append and two rewrites not applied after an
+       outage, and two walks of one connection behind a walk of a connection
+       10 s older in the same slice, each checked against stated outcomes as
+       well as the model, and every connection walked after one of its slice
+       has sent 10 s later
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with a register read outstanding, then
        traffic and an access in the first cycle after the reset ends. Then

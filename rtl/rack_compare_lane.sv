@@ -28,6 +28,7 @@ module rack_compare_lane
   input  logic [3:0]           block_enable,
   input  logic [31:0]          block_left [4],
   input  logic [31:0]          block_right [4],
+  input  logic [NEWEST_W-1:0]  compare_newest,
   output logic [31:0]          record_end,
 
   output logic                 result_cumacked,
@@ -39,6 +40,7 @@ module rack_compare_lane
 
   // pass 2 compare
   input  logic [TS_W-1:0]      rack_ts,
+  input  logic [NEWEST_W-1:0]  newest,
   input  logic                 vector_bit,
   input  logic                 rack_valid,
   input  logic [23:0]          reorder_window,
@@ -65,6 +67,7 @@ module rack_compare_lane
   logic cumacked;
   logic [3:0] block_hit;
   logic sack_hit;
+  logic send_stale;
   logic result_sacked;
   logic result_lost;
   logic [HOLD_W-1:0] hold [DELAY + 1];
@@ -72,6 +75,7 @@ module rack_compare_lane
   logic held_sacked;
   logic held_lost;
   logic [TS_W-1:0] age;
+  logic stale;
   logic sacked_final;
   logic stored_sacked;
   logic stored_lost;
@@ -110,6 +114,10 @@ module rack_compare_lane
 
   assign sack_hit = |block_hit;
 
+  // Staleness takes 8 bits of the send time and sits beside the 32-bit compares, so it
+  // adds only one input to the candidate's last gate.
+  assign send_stale = ts_stale(compare_newest, send_time);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_cumacked <= 1'b0;
@@ -120,7 +128,7 @@ module rack_compare_lane
       result_cumacked <= compare_valid && cumacked;
       result_before <= compare_valid && ack_difference[31];
       result_sacked_now <= compare_valid && sack_hit && !cumacked;
-      result_candidate <= compare_valid && (cumacked || sack_hit) && !record[REC_SACKED] && !record[REC_RETX];
+      result_candidate <= compare_valid && (cumacked || sack_hit) && !record[REC_SACKED] && !record[REC_RETX] && !send_stale;
     end
   end
 
@@ -145,6 +153,7 @@ module rack_compare_lane
   // pass 2, first stage: age against the final RACK time
   always_ff @(posedge lane_clk) begin
     age <= rack_ts - held_ts;
+    stale <= ts_stale(newest, held_ts);
     sacked_final <= held_sacked || vector_bit;
     stored_sacked <= held_sacked;
     stored_lost <= held_lost;
@@ -152,7 +161,7 @@ module rack_compare_lane
 
   // pass 2, second stage: loss decision and write-back
   assign late = !age[TS_W-1] && (age[TS_W-2:0] > {{(TS_W-25){1'b0}}, reorder_window});
-  assign lose = position_open && !sacked_final && !stored_lost && rack_valid && late;
+  assign lose = position_open && !sacked_final && !stored_lost && ((rack_valid && late) || stale);
   assign lost_next = stored_lost || (lose && declare);
 
   always_ff @(posedge clk) begin

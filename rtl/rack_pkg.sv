@@ -95,4 +95,16 @@ package rack_pkg;
     return ts_after(ts_a, ts_b) || ((ts_a == ts_b) && seq_lt(end_b, end_a));
   endfunction
 
+  // newest send time of a connection, top bits only
+  localparam int NEWEST_LSB = 21;
+  localparam int NEWEST_W = TS_W - NEWEST_LSB;
+
+  // A send time is stale when its top bits lie 64 or more units behind the newest, or ahead
+  // of it, which only a wrap of the send-time counter can give.
+  function automatic logic ts_stale(input logic [NEWEST_W-1:0] newest, input logic [TS_W-1:0] t);
+    logic [NEWEST_W-1:0] difference;
+    difference = newest - t[TS_W-1:NEWEST_LSB];
+    return difference[NEWEST_W-1:NEWEST_W-2] != 2'b00;
+  endfunction
+
 endpackage

@@ -325,6 +325,7 @@ module rack_slice
   logic loss_entry_free;
   logic config_taken;
   logic ack_dropped;
+  logic [NEWEST_W-1:0] op_newest;
 
   rack_sequencer u_sequencer (
     .clk(root_clk),
@@ -402,6 +403,7 @@ module rack_slice
   logic [3:0] compare_block_enable;
   logic [31:0] compare_left [4];
   logic [31:0] compare_right [4];
+  logic [NEWEST_W-1:0] compare_newest;
   logic [31:0] lane_record_end [LANES];
   logic [LANES-1:0] lane_cumacked;
   logic [LANES-1:0] lane_before;
@@ -413,6 +415,7 @@ module rack_slice
   logic [TS_W-1:0] tree_ts;
   logic [31:0] tree_end;
   logic [TS_W-1:0] lane_rack_ts;
+  logic [NEWEST_W-1:0] lane_newest;
   logic [LANES-1:0] lane_vector_bits;
   logic lane_rack_valid;
   logic [23:0] lane_reorder_window;
@@ -438,6 +441,7 @@ module rack_slice
     .op_payload(op_payload),
     .op_issue(op_issue),
     .op_hold(op_hold),
+    .op_newest(op_newest),
     .ring_head(ring_head),
     .ring_count(ring_count),
     .ring_open(ring_open),
@@ -487,6 +491,7 @@ module rack_slice
     .compare_block_enable(compare_block_enable),
     .compare_left(compare_left),
     .compare_right(compare_right),
+    .compare_newest(compare_newest),
     .lane_record_end(lane_record_end),
     .lane_cumacked(lane_cumacked),
     .lane_before(lane_before),
@@ -495,6 +500,7 @@ module rack_slice
     .tree_ts(tree_ts),
     .tree_end(tree_end),
     .lane_rack_ts(lane_rack_ts),
+    .lane_newest(lane_newest),
     .lane_vector_bits(lane_vector_bits),
     .lane_rack_valid(lane_rack_valid),
     .lane_reorder_window(lane_reorder_window),
@@ -535,6 +541,17 @@ module rack_slice
   assign shared_bank = rewrite_write ? rewrite_bank : append_bank;
   assign shared_address = rewrite_write ? rewrite_address : append_address;
   assign shared_record = rewrite_write ? rewrite_record : app_head_record;
+
+  // Newest send time, written with the record on the shared path. The path never carries a
+  // dropped append or a rewrite that was not applied.
+  rack_newest_time u_newest_time (
+    .clk(root_clk),
+    .write_valid(shared_valid),
+    .write_conn(shared_address[BANK_ADDR_W-1:2]),
+    .write_time(shared_record[REC_TS_LSB +: TS_W]),
+    .read_conn(op_conn),
+    .read_time(op_newest)
+  );
 
   rack_record_array #(
     .LANES(LANES)
@@ -593,6 +610,7 @@ module rack_slice
       .block_enable(compare_block_enable),
       .block_left(compare_left),
       .block_right(compare_right),
+      .compare_newest(compare_newest),
       .record_end(lane_record_end[l]),
       .result_cumacked(lane_cumacked[l]),
       .result_before(lane_before[l]),
@@ -601,6 +619,7 @@ module rack_slice
       .result_ts(lane_ts[l]),
       .result_end(lane_end[l]),
       .rack_ts(lane_rack_ts),
+      .newest(lane_newest),
       .vector_bit(lane_vector_bits[l]),
       .rack_valid(lane_rack_valid),
       .reorder_window(lane_reorder_window),

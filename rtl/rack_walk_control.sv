@@ -22,6 +22,7 @@ module rack_walk_control
   input  logic [SACK_W-1:LCONN_W] op_payload,
   output logic                    op_issue,
   output logic                    op_hold,
+  input  logic [NEWEST_W-1:0]     op_newest,
 
   // ring pointers
   input  logic [SLOT_W-1:0]       ring_head [LOCAL_CONNS],
@@ -83,6 +84,7 @@ module rack_walk_control
   output logic [3:0]              compare_block_enable,
   output logic [31:0]             compare_left [4],
   output logic [31:0]             compare_right [4],
+  output logic [NEWEST_W-1:0]     compare_newest,
   input  logic [31:0]             lane_record_end [LANES],
   input  logic [LANES-1:0]        lane_cumacked,
   input  logic [LANES-1:0]        lane_before,
@@ -95,6 +97,7 @@ module rack_walk_control
 
   // lanes, pass 2
   output logic [TS_W-1:0]         lane_rack_ts,
+  output logic [NEWEST_W-1:0]     lane_newest,
   output logic [LANES-1:0]        lane_vector_bits,
   output logic                    lane_rack_valid,
   output logic [23:0]             lane_reorder_window,
@@ -356,6 +359,7 @@ module rack_walk_control
   logic [6:0] walk_lost [2];
   logic [1:0] walk_undeclared;
   logic [1:0] walk_discard;
+  logic [NEWEST_W-1:0] walk_newest [2];
 
   assign walk_discard = walk_below | walk_beyond;
 
@@ -587,6 +591,7 @@ module rack_walk_control
         walk_rescan[w] <= op_rescan;
         walk_dsack[w] <= op_dsack && (op_sack_count != '0);
         walk_cum_ack[w] <= op_payload[SACK_CUM_LSB +: 32];
+        walk_newest[w] <= op_newest;
       end
 
       // state read lands
@@ -598,6 +603,11 @@ module rack_walk_control
         if (walk_rescan[w]) begin
           walk_cum_ack[w] <= state_read_data[ST_SND_UNA_LSB +: 32];
         end
+      end
+
+      // a stale RACK time counts as invalid
+      if (walk_t2_first && (w2 == 1'(w)) && ts_stale(walk_newest[w], acc_ts[w])) begin
+        acc_valid[w] <= 1'b0;
       end
 
       // once compared, the cumulative ACK register keeps the new snd_una
@@ -662,6 +672,8 @@ module rack_walk_control
     carry_end <= lane_record_end[LANES-1];
   end
 
+  assign compare_newest = walk_newest[t2.wid];
+
   assign lane_load = t1.valid;
   assign lane_carry_end = carry_end;
 
@@ -685,6 +697,7 @@ module rack_walk_control
 
   assign p2a_base = group_base(tp2a.group);
   assign lane_rack_ts = acc_ts[tp2a.wid];
+  assign lane_newest = walk_newest[tp2a.wid];
   assign p2a_threshold = 9'(walk_retired[tp2a.wid]) + 9'(walk_offset[tp2a.wid]) - 9'(tp2a.step) * 9'(LANES);
 
   always_comb begin

@@ -321,3 +321,16 @@ for the figures in the README.
      - slice 38,972 and 400 spares; top 35,057 and 360 spares
      - 6,174 (slice, spares included)
      - spares-eco.rst
+   * - stale-send-times
+     - slice
+     - placement on the frozen outline, working tree on 679b1e2 with the
+       stale send-time rule (the same run without it: +12.6 ps, 35,753
+       cells)
+     - +39.6
+     - 0
+     - +29.9 (ideal clocks)
+     - none
+     - n/a
+     - 37,347
+     - 6,057
+     - stale-send-times.rst

@@ -96,3 +96,42 @@ synthesized netlists came out byte for byte as before, so no layout changed.
 From three random starts and from all ones, the 44 runs of each netlist
 passed outside the sign-off command before the whole runs repeated the
 check (runs signoff-whole).
+
+Changes after the first full pass
+---------------------------------
+
+Three cases of the later review changed the design after freeze, each with a
+review finding as its reason, a directed test that failed on the frozen RTL
+and passes on the change, and a record of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Change
+     - Reason
+     - Record
+   * - ``clk_core`` output with ``core_fwd_clk``, from the core root on a
+       route of its own (``rack_clock_buffer``, ``rack_clocking``,
+       ``rack_top``)
+     - R2-1, CH-1: no core-rate clock at the ACK, append and loss boundary
+     - top-clk-core.rst
+   * - newest applied send time per connection, stale RACK times invalid,
+       stale records never RACK candidates and lost when unsacked
+       (``rack_newest_time``, ``rack_walk_control``, ``rack_compare_lane``,
+       ``rack_slice``, ``rack_pkg``)
+     - R2-2, CH-2, CH-4: a stale RACK time or a stale original after a path
+       outage
+     - stale-send-times.rst
+   * - reset copies of every synchronizer output, cleared without an edge on
+       loss of lock, handshake outputs gated by the synchronizer and the
+       copy, the slice's copy cleared by ``copy_clear_n``
+       (``rack_reset_copy``, ``rack_clocking``, ``rack_reg_port``,
+       ``rack_top``, ``rack_slice``)
+     - R2-6, CH-3: asynchronous assertion into flip-flops with synchronous
+       reset, and copies that cannot act while the lock gate stops the clock
+     - reset-copies.rst
+
+The frozen outline stays: the slice's floorplan keeps the core of
+167.724 x 119.880 um and the top is built around it, so the changes raise the
+slice's utilization rather than its size.

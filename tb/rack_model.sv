@@ -95,6 +95,16 @@ package rack_model_pkg;
     return difference[28] ? int'(difference) - (1 << 29) : int'(difference);
   endfunction
 
+  // Only the top 8 bits of the newest send time are kept, in units of 2^21 ticks. A time is
+  // stale when its top bits lie at least 64 units behind the newest or anywhere ahead of it.
+  localparam int NEWEST_LSB = 21;
+
+  function automatic bit ts_stale(bit [28:0] newest, bit [28:0] t);
+    bit [7:0] difference;
+    difference = newest[28:NEWEST_LSB] - t[28:NEWEST_LSB];
+    return difference[7:6] != 2'b00;
+  endfunction
+
   function automatic bit rack_newer(bit [28:0] ts_a, bit [31:0] end_a, bit [28:0] ts_b, bit [31:0] end_b);
     return (ts_diff(ts_a, ts_b) > 0) || ((ts_a == ts_b) && seq_lt(end_b, end_a));
   endfunction
@@ -176,6 +186,9 @@ package rack_model_pkg;
     bit        round_armed;
     bit [7:0]  loss_count;
 
+    // send time of the last applied append or rewrite; the design keeps its top 8 bits
+    bit [28:0] newest;
+
     // malformed inputs of this connection since the last core reset
     int        malformed;
 
@@ -187,6 +200,7 @@ package rack_model_pkg;
       pending = 0;
       state_known = 0;
       malformed = 0;
+      newest = 0;
       foreach (ring[s]) ring[s] = '0;
       clear_state(0);
     endfunction
@@ -223,6 +237,7 @@ package rack_model_pkg;
       other.round_armed = round_armed;
       other.loss_count = loss_count;
       other.malformed = malformed;
+      other.newest = newest;
       return other;
     endfunction
 
@@ -231,6 +246,7 @@ package rack_model_pkg;
       if (open != other.open || head != other.head || count != other.count) return 0;
       if (pending != other.pending || malformed != other.malformed) return 0;
       if (state_known != other.state_known) return 0;
+      if (newest[28:NEWEST_LSB] != other.newest[28:NEWEST_LSB]) return 0;
       for (int q = 0; q < count; q++) begin
         if (ring[slot_of(q)] != other.ring[slot_of(q)]) return 0;
       end
@@ -254,6 +270,12 @@ package rack_model_pkg;
 
     function bit [6:0] room();
       return 7'(SLOTS) - count;
+    endfunction
+
+    // An opened ring is empty, so the first applied append sets the newest send time before
+    // anything is judged against it, and opening leaves it alone.
+    function bit stale(bit [28:0] t);
+      return ts_stale(newest, t);
     endfunction
 
     function bit [23:0] reorder_window();
@@ -330,6 +352,7 @@ package rack_model_pkg;
       end
       ring[slot_of(count)] = record;
       count++;
+      newest = record.send_time;
       return 1;
     endfunction
 
@@ -344,6 +367,7 @@ package rack_model_pkg;
       stored.retx = record.retx;
       stored.send_time = record.send_time;
       ring[slot] = stored;
+      newest = record.send_time;
       return 1;
     endfunction
 
@@ -408,7 +432,7 @@ package rack_model_pkg;
         end
         cumacked[slot] = is_cumacked;
         sacked_now[slot] = sack_hit && !is_cumacked;
-        if ((is_cumacked || sack_hit) && !record.sacked && !record.retx) begin
+        if ((is_cumacked || sack_hit) && !record.sacked && !record.retx && !stale(record.send_time)) begin
           if (!candidate_found || rack_newer(record.send_time, record.end_seq, candidate_ts, candidate_end)) begin
             candidate_ts = record.send_time;
             candidate_end = record.end_seq;
@@ -432,6 +456,7 @@ package rack_model_pkg;
       head = 6'(old_head + retired);
       count = 7'(n - retired);
       left_over = n - retired;
+      if (rack_valid && stale(rack_ts)) rack_valid = 0;
       if (candidate_found) begin
         if (!rack_valid || !rack_newer(rack_ts, rack_end, candidate_ts, candidate_end)) begin
           rack_ts = candidate_ts;
@@ -461,7 +486,7 @@ package rack_model_pkg;
         slot = 6'(old_head + q);
         record = ring[slot];
         sacked_final = record.sacked || sacked_now[slot];
-        lose = !sacked_final && !record.lost && rack_valid && (ts_diff(rack_ts, record.send_time) > int'(window));
+        lose = !sacked_final && !record.lost && ((rack_valid && (ts_diff(rack_ts, record.send_time) > int'(window))) || stale(record.send_time));
         if (lose) result.any_lose = 1;
         record.sacked = sacked_final;
         if (lose && reservation) begin

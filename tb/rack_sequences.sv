@@ -1854,7 +1854,7 @@ class rack_bench;
     settle();
     check_dsack_conns();
 
-    // the same jump with a record still outstanding keeps the stale RACK time
+    // the same jump with a record still outstanding ages out the stale RACK time
     reopen_dsack_conns(20'd4);
     foreach (dsack_conns[i]) queue_records(dsack_conns[i], 6, tick, 1);
     settle();
@@ -1882,6 +1882,166 @@ class rack_bench;
     foreach (dsack_conns[i]) ack_fifo.push_back(single_sack(dsack_conns[i], 0, 23));
     settle();
     foreach (dsack_conns[i]) check_connection(dsack_conns[i]);
+  endtask
+
+  // stale send times after an outage
+
+  // outages of 3, 6, 10, 17 and 20 s in 32 ns ticks; 6 to 17 s leave the old times stale
+  int unsigned ageing_outages[5] = '{32'd93_750_000, 32'd187_500_000, 32'd312_500_000, 32'd531_250_000, 32'd625_000_000};
+  bit ageing_stale[5] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
+
+  // one slice each, so the walks of one step overlap
+  int ageing_alone[5] = '{160, 161, 162, 163, 164};
+  int ageing_fresh[5] = '{165, 166, 167, 168, 169};
+  int ageing_full = 170;
+  int ageing_short = 171;
+
+  // both in slice 2
+  int ageing_old = 178;
+  int ageing_late = 186;
+
+  function void expect_record(int conn, bit [5:0] slot, bit outstanding, bit lost, string step);
+    rack_connection state = sb.view(conn);
+    if (state.outstanding(slot) != outstanding || state.ring[slot].lost != lost)
+      sb.fail($sformatf("conn %0d %s: slot %0d outstanding %0d lost %0d, expected %0d and %0d",
+                        conn, step, slot, state.outstanding(slot), state.ring[slot].lost, outstanding, lost));
+  endfunction
+
+  function void expect_rack(int conn, bit valid, bit [28:0] tick, string step);
+    rack_connection state = sb.view(conn);
+    if (state.rack_valid != valid || (valid && state.rack_ts != tick))
+      sb.fail($sformatf("conn %0d %s: RACK time %0d valid %0d, expected %0d valid %0d",
+                        conn, step, state.rack_ts, state.rack_valid, tick, valid));
+  endfunction
+
+  task test_ageing();
+    bit [28:0] tick;
+    bit [28:0] resumed[5];
+    bit [28:0] late;
+    watchdog_us = 60.0;
+    power_up();
+    tick = tick_now();
+
+    // five records, the last SACKed for the RACK time, then the outage
+    foreach (ageing_alone[k]) begin
+      open_connection(ageing_alone[k], random_word(), 20'd20);
+      open_connection(ageing_fresh[k], random_word(), 20'd20);
+      queue_records(ageing_alone[k], 5, tick, 1);
+      queue_records(ageing_fresh[k], 5, tick, 1);
+      resumed[k] = tick + 29'(ageing_outages[k]);
+    end
+    settle();
+    foreach (ageing_alone[k]) begin
+      ack_fifo.push_back(single_sack(ageing_alone[k], 0, 4));
+      ack_fifo.push_back(single_sack(ageing_fresh[k], 0, 4));
+    end
+    settle();
+
+    // slots 0 and 1 retransmitted after the outage, and one new record on the second set
+    foreach (ageing_alone[k]) begin
+      queue_rewrite(ageing_alone[k], 0, resumed[k]);
+      queue_rewrite(ageing_alone[k], 1, resumed[k] + 29'd1);
+      queue_rewrite(ageing_fresh[k], 0, resumed[k]);
+      queue_rewrite(ageing_fresh[k], 1, resumed[k] + 29'd1);
+      queue_records(ageing_fresh[k], 1, resumed[k] + 29'd2, 0);
+    end
+    settle();
+
+    // ACK of the retransmitted slot 0, and a stale original SACKed with a fresh one
+    foreach (ageing_alone[k]) begin
+      ack_fifo.push_back(ack_from(sb.view(ageing_alone[k]), 1));
+      ack_fifo.push_back(with_block(single_sack(ageing_fresh[k], 0, 2), sb.view(ageing_fresh[k]), 5, 5));
+    end
+    settle();
+    foreach (ageing_alone[k]) begin
+      expect_record(ageing_alone[k], 1, 1, 0, "after the ACK of slot 0");
+      expect_record(ageing_alone[k], 2, 1, ageing_stale[k], "after the ACK of slot 0");
+      expect_record(ageing_alone[k], 3, 1, ageing_stale[k], "after the ACK of slot 0");
+      expect_rack(ageing_alone[k], !ageing_stale[k], tick + 29'd4, "after the ACK of slot 0");
+      expect_record(ageing_fresh[k], 0, 1, 0, "after the mixed walk");
+      expect_record(ageing_fresh[k], 1, 1, 0, "after the mixed walk");
+      expect_record(ageing_fresh[k], 3, 1, 1, "after the mixed walk");
+      expect_rack(ageing_fresh[k], 1, resumed[k] + 29'd2, "after the mixed walk");
+    end
+
+    // the stale original slot 2 delivered alone
+    foreach (ageing_alone[k]) ack_fifo.push_back(single_sack(ageing_alone[k], 0, 1));
+    settle();
+    foreach (ageing_alone[k]) begin
+      expect_record(ageing_alone[k], 1, 1, 0, "after the stale SACK");
+      expect_rack(ageing_alone[k], !ageing_stale[k], tick + 29'd4, "after the stale SACK");
+    end
+
+    // the first fresh original sets the RACK time again
+    foreach (ageing_alone[k]) queue_records(ageing_alone[k], 1, resumed[k] + 29'd2, 0);
+    settle();
+    foreach (ageing_alone[k]) ack_fifo.push_back(single_sack(ageing_alone[k], 0, 4));
+    settle();
+    foreach (ageing_alone[k]) begin
+      expect_record(ageing_alone[k], 1, 1, 0, "after the fresh SACK");
+      expect_record(ageing_alone[k], 3, 1, 1, "after the fresh SACK");
+      expect_rack(ageing_alone[k], 1, resumed[k] + 29'd2, "after the fresh SACK");
+    end
+
+    // a dropped append and two rewrites not applied, all with a send time 6 s on
+    open_connection(ageing_full, random_word(), 20'd20);
+    open_connection(ageing_short, random_word(), 20'd20);
+    queue_records(ageing_full, 64, tick, 1);
+    queue_records(ageing_short, 3, tick, 1);
+    settle();
+    late = tick + 29'(ageing_outages[1]);
+    queue_records(ageing_full, 1, late, 0);
+    queue_rewrite(ageing_full, 3, late);
+    app_fifo[app_fifo.size() - 1].record.end_seq += 32'd1;
+    queue_rewrite(ageing_short, 10, late);
+    settle();
+    ack_fifo.push_back(single_sack(ageing_full, 0, 10));
+    ack_fifo.push_back(single_sack(ageing_short, 0, 2));
+    settle();
+    expect_record(ageing_full, 0, 1, 0, "after the dropped inputs");
+    expect_record(ageing_full, 9, 1, 0, "after the dropped inputs");
+    expect_rack(ageing_full, 1, tick + 29'd10, "after the dropped inputs");
+    expect_record(ageing_short, 0, 1, 0, "after the dropped inputs");
+    expect_rack(ageing_short, 1, tick + 29'd2, "after the dropped inputs");
+
+    // the second walk of the late connection reuses the walk context that the old one left
+    open_connection(ageing_old, random_word(), 20'd20);
+    open_connection(ageing_late, random_word(), 20'd20);
+    queue_records(ageing_old, 2, tick, 1);
+    queue_records(ageing_late, 2, resumed[2], 1);
+    settle();
+    ack_fifo.push_back(single_sack(ageing_old, 0, 1));
+    ack_fifo.push_back(single_sack(ageing_late, 0, 1));
+    settle();
+    ack_fifo.push_back(ack_from(sb.view(ageing_old), 0));
+    ack_fifo.push_back(ack_from(sb.view(ageing_late), 0));
+    ack_fifo.push_back(ack_from(sb.view(ageing_late), 0));
+    settle();
+    expect_rack(ageing_late, 1, resumed[2] + 29'd1, "after two walks behind an old one");
+
+    foreach (ageing_alone[k]) begin
+      check_connection(ageing_alone[k]);
+      check_connection(ageing_fresh[k]);
+    end
+    check_connection(ageing_full);
+    check_connection(ageing_short);
+    check_connection(ageing_old);
+    check_connection(ageing_late);
+
+    // every connection's own newest send time: one old record each, then a record 10 s on
+    // in local connection 31 of each slice, which must leave every other connection fresh
+    for (int c = 0; c < CONNECTIONS; c++) open_connection(c, random_word(), 20'd0);
+    for (int c = 0; c < CONNECTIONS; c++) queue_records(c, 1, tick, 0);
+    settle();
+    for (int c = 248; c < CONNECTIONS; c++) queue_records(c, 1, resumed[2], 0);
+    settle();
+    for (int c = 0; c < 248; c++) ack_fifo.push_back(ack_from(sb.view(c), 0));
+    settle();
+
+    // an old record in local connection 30 must leave connection 31 fresh
+    for (int c = 240; c < 248; c++) queue_records(c, 1, tick, 0);
+    settle();
+    for (int c = 248; c < CONNECTIONS; c++) ack_fifo.push_back(ack_from(sb.view(c), 0));
   endtask
 
   // resets in mid-traffic
@@ -2715,6 +2875,7 @@ class rack_bench;
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "dsack": test_dsack();
+      "ageing": test_ageing();
       "core_reset": test_core_reset();
       "axil_reset": test_axil_reset();
       "pll": test_pll();
