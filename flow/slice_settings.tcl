@@ -126,6 +126,9 @@ set case_ports {test_mode scan_en}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_flop_pattern {DFFHQN*}
+# The reset copy clears without a clock edge on loss of lock, which no scan
+# flip-flop of the kit can, so it stays off the chains. Test mode bypasses it.
+set unscanned_flop_patterns {u_reset_copy.*}
 set sync_first_stage_patterns {*.meta *stage\[0\]*}
 
 # clock tree

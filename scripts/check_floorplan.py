@@ -13,7 +13,8 @@ CHECKS = ("utilization", "outline", "macros", "keepouts", "pins", "layers", "sca
 # the targets, written once here; the settings and the layout are held to them
 TARGETS = {
     "utilization": 0.53,
-    "utilization_tolerance": 0.01,
+    "frozen_core": (167.724, 119.880),
+    "utilization_ceiling": 0.57,
     "aspect": 1.4,
     "aspect_tolerance": 0.02,
     "pin_edge": "left",
@@ -167,21 +168,33 @@ class Report:
 
 
 def check_utilization(layout, lef, settings, report):
+    # The outline was sized for the target at RTL freeze and is a locked goal
+    # since, so later RTL raises the utilization inside it up to the ceiling
+    # at which the floorplan stops. Spare cells count apart.
     core = core_box(layout, settings)
     area = 0.0
-    for master_name, status, x, y, orient in layout["components"].values():
+    spare_area = 0.0
+    for name, (master_name, status, x, y, orient) in layout["components"].items():
         master = lef.get(master_name)
         if master:
-            area += master["size"][0] * master["size"][1]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    value = area / core_area
+            if name.replace("\\", "").startswith("spare_"):
+                spare_area += master["size"][0] * master["size"][1]
+            else:
+                area += master["size"][0] * master["size"][1]
+    width, height = core[2] - core[0], core[3] - core[1]
+    value = area / (width * height)
     problems = []
     target = TARGETS["utilization"]
-    if abs(value - target) > TARGETS["utilization_tolerance"]:
-        problems.append(f"utilization {100 * value:.2f}%, target {100 * target:.0f}% within a point")
+    frozen_width, frozen_height = TARGETS["frozen_core"]
+    if abs(width - frozen_width) > 1e-3 or abs(height - frozen_height) > 1e-3:
+        problems.append(f"core {width:.3f} x {height:.3f} um, not the frozen {frozen_width} x {frozen_height} um")
     if abs(float(settings["core_utilization"]) - target) > 1e-9:
         problems.append(f"settings aim at {settings['core_utilization']}, target {target}")
-    report.result("utilization", problems, f"{100 * value:.2f}% of the core")
+    if value > TARGETS["utilization_ceiling"]:
+        problems.append(f"utilization {100 * value:.2f}%, over the {100 * TARGETS['utilization_ceiling']:.0f}% ceiling")
+    report.result("utilization", problems,
+                  f"{100 * value:.2f}% of the frozen core sized at {100 * target:.0f}%, spare cells "
+                  f"{100 * spare_area / (width * height):.2f}% more")
 
 
 def check_outline(layout, settings, report):
@@ -393,7 +406,9 @@ def check_scan(layout, lef, settings, report):
     # spare flip-flops belong on no chain
     spares = {name for name in flops if name.replace("\\", "").startswith("spare_")}
     flops -= spares
-    plain = [name for name, item in components.items() if re.match(r"DFF", item[0])]
+    unscanned = [glob_pattern(pattern) for pattern in tcl_list(settings["unscanned_flop_patterns"])]
+    plain = [name for name, item in components.items() if re.match(r"DFF", item[0])
+             and not any(re.fullmatch(pattern, name.replace("\\", "")) for pattern in unscanned)]
     chains = int(settings["scan_chains"])
     sync_patterns = [glob_pattern(pattern) for pattern in tcl_list(settings["sync_first_stage_patterns"])]
     seen = {}
