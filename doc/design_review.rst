@@ -238,28 +238,6 @@ Later review
        stale records are declared lost. What stays uncovered is listed in the
        specification.
      - ageing run (outages of 3, 6, 10, 17 and 20 s), dsack run
-   * - CH-2
-     - After a 10 s outage slots 0 and 1 are rewritten and the ACK also
-       covers an original sent before the outage. With the RACK time cleared,
-       that original's send time becomes it, and the fresh slot 1 compares as
-       224.4 million ticks older and is declared lost. The same happens when
-       a stale and a fresh record are delivered in one walk, and at 17 s with
-       5.6 million ticks.
-     - serious
-     - Fixed. A stale record is never a RACK candidate, and an unsacked
-       stale record is declared lost.
-     - ageing run (stale originals delivered alone and in one walk with
-       fresh records, at 3, 6, 10, 17 and 20 s)
-   * - CH-4
-     - After a 6 s outage an append to a full ring carries a fresh send time.
-       If it moved the newest send time before being dropped as malformed,
-       the records would turn stale and the next walk would declare them
-       lost.
-     - minor
-     - Fixed. Only an append that is written and a rewrite that is applied
-       set the newest send time, from the shared record write path.
-     - ageing run (a dropped append, a rewrite with a different ``end_seq``
-       and one of a slot not outstanding, each 6 s on, then a walk)
    * - R2-3
      - An append overtakes an accepted ACK of its connection that waits in
        the top's ACK intake for slice credit, finds the ring full and is
@@ -303,6 +281,9 @@ Later review
 Review of the changes
 =====================
 
+The changes after the first full pass (core clock at the boundary, stale send
+times, reset copies) were reviewed against the requirements in the same way.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 9 29 22
@@ -327,6 +308,18 @@ Review of the changes
      - flat timing (``clk_core_lead_ps`` at SS, TT and FF, at least 100 ps
        at SS, and its bad case ``lead``), port budgets in the slack check
        at SS and FF (run top-clk-core)
+   * - CH-2
+     - After a 10 s outage slots 0 and 1 are rewritten and the ACK also
+       covers an original sent before the outage. With the RACK time cleared,
+       that original's send time becomes it, and the fresh slot 1 compares as
+       224.4 million ticks older and is declared lost. The same happens when
+       a stale and a fresh record are delivered in one walk, and at 17 s with
+       5.6 million ticks.
+     - serious
+     - Fixed. A stale record is never a RACK candidate, and an unsacked
+       stale record is declared lost.
+     - ageing run (stale originals delivered alone and in one walk with
+       fresh records, at 3, 6, 10, 17 and 20 s)
    * - CH-3
      - A synchronous reset copy cannot act while the lock gate stops the
        clock. A slice register read waits, its answer has reached the AXI
@@ -345,3 +338,13 @@ Review of the changes
        held. Before the fix it failed with ``axil_rvalid`` and ``axil_bvalid``
        high during the outage and a response with no access outstanding
        after relock
+   * - CH-4
+     - After a 6 s outage an append to a full ring carries a fresh send time.
+       If it moved the newest send time before being dropped as malformed,
+       the records would turn stale and the next walk would declare them
+       lost.
+     - minor
+     - Fixed. Only an append that is written and a rewrite that is applied
+       set the newest send time, from the shared record write path.
+     - ageing run (a dropped append, a rewrite with a different ``end_seq``
+       and one of a slot not outstanding, each 6 s on, then a walk)
