@@ -1402,45 +1402,143 @@ and 16, choosing whichever came nearer the plan's slice estimate. At the
 1,111 ps clock the slice came to 32,494 cells at 8 lanes and 49,516 at 16, so
 ``LANES`` is 8, and the top instantiates the slice with no parameter override.
 
-The table gives the plan's figures beside those of the first synthesis and
-placement in the flow. The slack figures rest on the register files' typical
-view (see `Verification`_) and, for the top, on the slices' placement-stage
-timing views, so they are estimates.
+The plan's estimates (27,000 cells a slice and 14,000 in the top, about
+230,000 in all) counted the logic and its flip-flops. The routed design holds
+about 370,000 placed cells, because scan, the clock tree, hold and port
+buffers and timing repair come on top, and the top's 10,000-odd hold buffers
+keep the spine paths to the slices' port registers. The planned size is
+therefore corrected to 42,000 cells a slice and 35,000 in the top, with the
+locked ceilings (54,000 and 28,000 synthesized) judged on the synthesized
+netlists, where the slice has 33,455 cells and the top 15,729.
+
+The table counts the routed netlists of the layouts of the closure work (run
+signoff-closure) by class, with scripts/cell_budget.py. Every scan flip-flop
+carries its own scan mux, so scan adds no cells of its own beyond the chain
+wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
 
-   * - Figure
-     - Plan
-     - Measured at placement
-   * - ``rack_slice`` cells after synthesis
-     - 27,000
-     - 32,397, with 8,497 flip-flops
-   * - ``rack_slice`` cells placed
-     -
-     - 35,480
-   * - ``rack_slice`` utilization
-     -
-     - 53.25%
-   * - ``rack_slice`` SLVT share
-     -
-     - 11.5% of cells
-   * - ``rack_slice`` worst setup slack
-     -
-     - +29.9 ps
-   * - ``rack_top`` cells after synthesis
-     - 14,000
-     - 15,716
-   * - ``rack_top`` cells placed
-     -
-     - 21,648, with 7,587 scan flip-flops
-   * - ``rack_top`` cell area
-     -
-     - 3,904 um2
-   * - ``rack_top`` worst setup slack
-     -
-     - +78.7 ps
+   * - Class
+     - One slice
+     - Top
+     - All (8 slices and the top)
+   * - flip-flops
+     - 8,777
+     - 7,600
+     - 77,816
+   * - clock gates
+     - 33
+     - 75
+     - 339
+   * - clock tree
+     - 769
+     - 994
+     - 7,146
+   * - logic
+     - 23,801
+     - 8,044
+     - 198,452
+   * - timing repair
+     - 4,074
+     - 2,853
+     - 35,445
+   * - slew and load repair
+     - 251
+     - 2,513
+     - 4,521
+   * - hold buffers
+     - 3,211
+     - 12,013
+     - 37,701
+   * - port buffers
+     - 543
+     - 602
+     - 4,946
+   * - tie cells
+     - 37
+     - 20
+     - 316
+   * - spare cells
+     - 400
+     - 360
+     - 3,560
+   * - total
+     - 41,896
+     - 35,074
+     - 370,242
+
+The flip-flops by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flops by unit
+     - Level
+     - Count
+   * - u_ack_queue
+     - slice
+     - 2,448
+   * - g_lane[*]
+     - slice
+     - 2,096
+   * - u_walk_control
+     - slice
+     - 1,411
+   * - u_ports
+     - slice
+     - 537
+   * - u_ring_pointers
+     - slice
+     - 480
+   * - u_max_tree
+     - slice
+     - 434
+   * - u_loss_queue
+     - slice
+     - 341
+   * - u_sequencer
+     - slice
+     - 339
+   * - u_append_queue
+     - slice
+     - 311
+   * - u_newest_time
+     - slice
+     - 256
+   * - u_records
+     - slice
+     - 88
+   * - u_config_unit
+     - slice
+     - 18
+   * - u_append_unit
+     - slice
+     - 17
+   * - u_reset_copy
+     - slice
+     - 1
+   * - g_row[*]
+     - top
+     - 3,568
+   * - u_loss_merge
+     - top
+     - 2,896
+   * - u_ack_intake
+     - top
+     - 645
+   * - u_app_intake
+     - top
+     - 199
+   * - u_reg_port
+     - top
+     - 192
+   * - u_cfg_channel
+     - top
+     - 86
+   * - u_clocking
+     - top
+     - 14
 
 Verification
 ============
