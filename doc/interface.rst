@@ -593,7 +593,7 @@ pins are on the spine-facing edge, on M4 and M6.
      - in
      - 1
      - core reset from the top's reset copy, into the slice's own copy, so
-       the slice enters and leaves reset one edge after the top
+       the slice enters and leaves reset two edges after the top
    * - ``copy_clear_n``
      - in
      - 1

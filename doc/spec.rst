@@ -984,7 +984,7 @@ second settles it.
      - ``core_clk``
      - the top's core logic and the ``rst_n`` pin of every slice
    * - slice
-     - the top's core copy, then ``u_reset_copy`` in each slice (1)
+     - the top's core copy, then ``u_reset_copy`` in each slice (2)
      - ``clk``, ahead of the root gate
      - the slice's logic
    * - AXI
@@ -1006,7 +1006,7 @@ copies (``LOCK`` high, or test mode) and falls only on loss of lock. A clear
 from ``rst_n`` itself would carry every core reset through the register's
 clear arc to the slice's data inputs, a path that timing analysis leaves out,
 so an assertion near an edge could again reach some flip-flops a cycle before
-others. The slice enters and leaves reset one edge after the top.
+others. The slice enters and leaves reset two edges after the top.
 
 The divider has no copy because its synchronizer is cleared by loss of lock
 alone, which is the one case below where an asynchronous assertion is allowed.

@@ -52,14 +52,15 @@ module rack_slice
   // Reset port register
 
   // The reset is registered at the edge like every other input, so the fan-out tree starts
-  // inside the slice. This register is the slice's reset copy of the top's core copy. Only
+  // inside the slice. These two registers are the slice's reset copy of the top's core copy,
+  // two deep so that the release of the clear below settles before it reaches the logic. Only
   // copy_clear_n, low while the PLL is out of lock and the clock stopped, clears it between
   // edges. The rst_n pin reaches its data input alone, because a clear from rst_n would carry
   // every core reset to the slice's data inputs on a path that timing analysis leaves out.
   logic rst_n_q;
 
   rack_reset_copy #(
-    .STAGES(1)
+    .STAGES(2)
   ) u_reset_copy (
     .clk(clk),
     .clear_n(copy_clear_n),

@@ -131,3 +131,10 @@ so every core reset reached the slice's data inputs on an untimed path, the
 hazard the change set out to remove. The clear now comes from a pin of its
 own, ``copy_clear_n``, which is the clear of the top's copies and falls only
 on loss of lock, and ``rst_n`` reaches only the copy's data input.
+
+The sign-off crossing check then held the slice's one-flop copy to the
+structure of a reset synchronizer, whose first stage may feed nothing but
+its second: the copy's release of ``copy_clear_n`` is asynchronous too. The
+slice's copy is now two flip-flops deep, so the slice enters and leaves
+reset two edges after the top, one edge before the first ACK, append or
+configuration request can reach a slice port register.

@@ -57,7 +57,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 [[crossing]]
 scheme = "reset"
 from = ["copy_clear_n"]
-to = ["u_reset_copy.stage"]
+to = ["u_reset_copy.stage*"]
 modes = ["func"]
 reason = "the reset copy's clear, low only while the PLL is out of lock and the clock stopped; the copy asserts without an edge and releases on the clock"
 
