@@ -334,3 +334,15 @@ for the figures in the README.
      - 37,347
      - 6,057
      - stale-send-times.rst
+   * - top-ir-feed (b5dd927 on the layouts of 5156ac6)
+     - top
+     - power and IR of the sign-off command, then what-if runs of its IR
+       script
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top-ir-feed.rst
