@@ -158,6 +158,17 @@ $(SLICE_VIEWS)/rack_slice.gds: $(SLICE_FINAL)/rack_slice.gds
 	mkdir -p $(@D)
 	cp $< $@
 
+# routed slice for the README
+.PHONY: picture-slice-routed
+picture-slice-routed: $(SLICE)/reports/5_final.png
+
+$(SLICE)/stamps/picture_routed.sha256: $(SLICE_FINAL)/rack_slice.def flow/picture.tcl FORCE
+	$(stamp)
+
+$(SLICE)/reports/5_final.png: $(SLICE)/stamps/picture_routed.sha256
+	$(call run,$(SLICE)/logs/5_final_picture.log,PICTURE_DEF=$(SLICE_FINAL)/rack_slice.def PICTURE_PNG=$@ PICTURE_WIDTH=700 \
+	  $(OPENROAD_RUN) flow/picture.tcl)
+
 $(SLICE)/stamps/picture.sha256: $(SLICE)/2_place.def flow/picture.tcl FORCE
 	$(stamp)
 

@@ -12,4 +12,5 @@ foreach view [expr {[info exists ::env(FLOW_VIEWS)] ? $::env(FLOW_VIEWS) : ""}] 
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
