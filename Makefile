@@ -25,11 +25,13 @@ all: place-slice synth-top
 
 # Stage stamps: a stage is redone when the content of its inputs changes. The
 # stamp holds a hash of the inputs and is rewritten only when that hash moves,
-# so new file dates alone (a fresh checkout) redo nothing.
+# so new file dates alone (a fresh checkout) redo nothing. make signoff runs
+# two makes side by side that both look at every stamp, so each writes its own
+# temporary file.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) | sha256sum > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv $$new $@; fi
 endef
 
 # $(call run,log,command): run a step into its log, with its time
