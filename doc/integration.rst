@@ -186,31 +186,109 @@ in the block's LEF. The block routes up to M7.
 Hand-off views
 ==============
 
+``make handoff`` builds every view from the final layouts into
+``build/handoff/``, and ``make handoff-check`` reads them back. The folder's
+``MANIFEST.txt`` gives the commit, whether the tree was clean, the sha256 of
+every file and the check that covers it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 12 26 38 24
 
    * - View
+     - Files
      - Contents
+     - Checked by
    * - GDS
-     - the block with its slices merged, the PLL left as a reference to
-       ``rack_pll`` for the chip to fill with the analog team's layout
+     - ``gds/rack_top.gds``
+     - the block with the slice layout merged at all eight copies. The PLL
+       stays an empty cell ``rack_pll`` for the chip to fill with the analog
+       team's layout. The register files are empty cells too, because the
+       kit has no layout for them
+     - read back: one top cell, eight slice copies with shapes, one empty
+       ``rack_pll``
    * - LEF
-     - the block's abstract with pins, the PLL keep-out and routing
-       blockages, and the PLL's own LEF
+     - ``lef/rack_top.lef``, ``lef/rack_pll.lef``
+     - the block's abstract: pins, M1 to M7 blocked over the whole block
+       (which covers the PLL and its ring), and M8, M9 and Pad blocked over
+       the PLL and its 6 um ring. The PLL's own LEF
+     - trial top: every port of the netlist meets a LEF pin, and every
+       routing layer is blocked over the PLL and its ring
    * - Liberty
-     - one file per corner, slow (SS, 0.63 V, 100 C) and fast (FF), and the
-       PLL's slow, typical and fast files
+     - ``lib/rack_top_ss.lib``, ``_tt``, ``_ff``, and ``lib/rack_pll_ss.lib``,
+       ``_tt``, ``_ff``
+     - one model of the block a corner, each written in a run with only that
+       corner loaded, from the func SDC without its port drivers. The PLL's
+       views for the same corners
+     - trial top at each corner: every port meets a Liberty pin, and
+       ``report_checks`` runs on the model
    * - netlist
-     - the flat Verilog netlist of the block with its slices
+     - ``netlist/rack_top.v``
+     - the routed netlists of ``rack_slice`` and ``rack_top`` in one file.
+       The register files and the PLL are cells with Liberty views
+     - flat timing from the hand-off files: every leaf cell links to a
+       Liberty cell
    * - SPEF
-     - extracted parasitics per corner, for the top and the slice
+     - ``spef/rack_top_ss.spef``, ``_tt``, ``_ff``,
+       ``spef/rack_slice_ss.spef``, ``_tt``, ``_ff``, ``spef/spef_paths.txt``
+     - parasitics extracted from each level's final database, one run a
+       corner. ``spef_paths.txt`` lists the slice copies ``u_slice_0`` to
+       ``u_slice_7``, and each reads the slice file with ``read_spef -path``
+     - flat timing: every driver with loads annotated
    * - SDC
-     - one file per mode, func and shift
+     - ``sdc/rack_top.func.sdc``, ``sdc/rack_top.shift.sdc``
+     - the block's constraints by mode. Every exception, case analysis and
+       clock on an inner pin has its reason in a comment beside it
+     - func read by the flat timing
    * - budgets
-     - the slice port budgets, in the Nailsea-RACK interface document
+     - ``budgets/rack_slice.func.sdc``, ``budgets/rack_slice.shift.sdc``
+     - the slice's own constraints, which the slice port budgets in the
+       interface document come from
+     - copies of the files that the slice's layout reads
 
-The Makefile builds all of them from a clean checkout.
+The flat timing of ``make handoff-check`` reads the hand-off netlist, the top
+SPEF, the slice SPEF once for each copy and the func SDC at each corner, and
+must give the worst setup and hold slack of the project's own flat timing
+(``make flat-timing``) within 1 ps. On the final layouts of commit c92f4ec
+it gave the following figures (ps), and ``make handoff-check-bad`` saw it fail
+on a table without ``u_slice_5`` (42,142 drivers of that copy unannotated)
+and the trial top fail on an abstract without ``loss_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup, hand-off
+     - Setup, flat timing
+     - Hold, hand-off
+     - Hold, flat timing
+   * - SS
+     - 1.29
+     - 1.3
+     - 29.50
+     - 29.5
+   * - TT
+     - 156.61
+     - 156.6
+     - 16.51
+     - 16.5
+   * - FF
+     - 222.76
+     - 222.8
+     - 5.91
+     - 5.9
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+carry the same resistance and capacitance, and the corners differ only in
+their cell delays. The block's Liberty gives its pins with their capacitance
+and limits, but no timing arcs. Every port is timed against a clock made
+inside the block (``core_clk`` from the PLL, ``axil_fwd_clk`` at
+``clk_axil``), which a timing model of the block cannot hold. Chip-level
+timing of the ports must therefore use the budgets in the interface document,
+or the netlist with its SPEF and the block's SDC. The SDC sources the
+sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets each port
+budget against the register nearest the mean clock arrival.
 
 Known limitations
 =================

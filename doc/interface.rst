@@ -703,33 +703,55 @@ Slice port budgets
 
 Each hop between a spine register and a slice port register is one
 register-to-register cycle of 1.111 ns. The budgets below split that cycle
-between the two levels, against the mean arrival of the clock at the port
-registers.
+between the two levels. They are the slice's constraints (the files
+``rack_slice.func.sdc`` and ``rack_slice.shift.sdc``, which the hand-off
+folder carries as well), and the top was built against them. Input and
+output delays count from the mean arrival of the slice clock at the slice's
+port registers, so a pin's budget does not move with the depth of the
+slice's tree.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Ports
-     - Input delay
-     - Output delay
+   * - Ports (func, ``core_clk`` at 1.111 ns)
+     - Input delay, max / min
+     - Output delay, max / min
      - Left inside the slice
-   * - every data input, ``wake`` and ``rst_n``
-     - 0.650 ns
+   * - ``rst_n``, ``wake``, ``ack_valid``, ``ack_desc``, ``app_valid``,
+       ``app_conn``, ``app_kind``, ``app_slot``, ``app_record``,
+       ``loss_credit``, ``cfg_valid``, ``cfg_write``, ``cfg_slice_reg``,
+       ``cfg_conn``, ``cfg_reg``, ``cfg_wdata``, ``scan_in``
+     - 0.650 / 0 ns
      -
      - 0.426 ns, pin to port register
-   * - every data output
+   * - ``ack_credit``, ``app_credit``, ``loss_valid``, ``loss_report``,
+       ``cfg_resp_valid``, ``cfg_rdata``, ``scan_out``
      -
-     - 0.600 ns
+     - 0.600 / 0 ns
      - 0.476 ns, port register to pin
-   * - ``test_mode``
-     - static
+   * - ``copy_clear_n``
+     - at most 1.000 ns from the pin, no hold or removal check
      -
      -
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in shift
-     - 4.000 ns
-     - 4.000 ns
-     - 5.965 ns of the 10 ns shift period
+   * - ``test_mode``, ``scan_en``
+     - held at 0
+     -
+     -
+
+Clock uncertainty is 35 ps for setup and 8 ps for hold. The constraints
+drive every input, ``clk`` and ``copy_clear_n`` included, with
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. The slice's timing
+views for the top are written without those drivers.
+
+``copy_clear_n`` falls only while the PLL is out of lock, after the lock gate
+has stopped the clock, so it is bounded like the top's asynchronous inputs
+and has no hold check. ``scan_out`` keeps the functional budget, which holds
+each chain's last register near the pins.
+
+In shift the slice clock is ``ref_clk`` at 10 ns. Every input and output
+above then has 4.000 ns outside and 0 minimum, which leaves the slice
+5.965 ns. ``test_mode``, ``scan_en`` and ``copy_clear_n`` are held at 1.
 
 Northbound, the top's side of a hop needs about 290 ps: the spine register's
 clock to output (90 ps), some 30 um of spine wire forking to both slices of
