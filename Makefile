@@ -291,7 +291,8 @@ layouts: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.gds
 # run comes before the top's, whose levels check reads its report.
 SIGNOFF_FULL_JOBS ?= 10
 SIGNOFF_LEVEL_CHECKS := signoff-full-slice signoff-full-top
-SIGNOFF_OWN_CHECKS := bump-sources-bad flat-timing flat-timing-bad scan-shift scan-shift-bad reset-xcheck \
+SIGNOFF_OWN_CHECKS := bump-sources-bad flat-timing flat-timing-bad handoff-check:flat-timing handoff-check-bad \
+  scan-shift scan-shift-bad reset-xcheck \
   reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad
 
 signoff:
