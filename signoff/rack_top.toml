@@ -82,6 +82,13 @@ reason = "both resets and PLL lock clear the reset synchronizers asynchronously,
 
 [[crossing]]
 scheme = "other"
+from = ["u_clocking.u_pll.LOCK"]
+to = ["u_slice_*.copy_clear_n"]
+modes = ["func"]
+reason = "each slice's reset copy clear, low while the PLL is out of lock and its clock stopped; inside the slice it reaches only the two-stage reset copy, which the slice's own run checks as a reset crossing"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n", "rst_axil_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers and copies are bypassed, and the tester drives both resets as data on ref_clk"

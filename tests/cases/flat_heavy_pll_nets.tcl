@@ -1,9 +1,9 @@
-# Copy of the top SPEF with five times the wire capacitance on the PLL's clock
+# Copy of the top SPEF with ten times the wire capacitance on the PLL's clock
 # and reference nets, for flat-timing-bad
 # Usage: tclsh flat_heavy_pll_nets.tcl IN.spef OUT.spef PLL_INSTANCE
 
 lassign $argv source target pll
-set factor 5.0
+set factor 10.0
 set spef_name [string map {. \\.} $pll]
 
 set in [open $source r]
