@@ -911,8 +911,12 @@ Capture cycles use the shift clocking with ``scan_en`` low. Their paths are
 the functional ones, timed at 1.111 ns in func. They are not a mode of
 their own. Note that ``test_mode`` holds every clock gate open, so a register
 that only loads on a valid transfer loads on every capture edge. Traffic at
-the ports in ``test_mode`` is therefore not functional, and the bench checks
-only the clocking there, with both resets held.
+the ports in ``test_mode`` is therefore not functional in general. Register
+accesses made one at a time still complete, because every register on their
+path then reloads the value it already holds. The bench checks the clocking
+in ``test_mode`` with both resets held, and then ``rst_n`` pulses one edge
+long with the AXI reset released, reading back afterwards that every slice
+was reset.
 
 Resets
 ------
@@ -1566,7 +1570,8 @@ with the limits of the interface document's section on resets.
      - walks from every head value 0 to 63, full windows that wrap into the
        head's group, back-to-back short walks of different connections in one
        slice with different SACK patterns, alternating lost and sacked slots
-       over a full window
+       over a full window, and every slice's ACK queue kept full, with
+       four-block ACKs over 32 records
    * - ``rewrite``
      - rewrites after SACK, late rewrites after slot reuse, a SACKed original
        after a rewrite
@@ -1604,7 +1609,9 @@ with the limits of the interface document's section on resets.
        losses of lock, with loss reports and ACKs in flight and a slice read
        in the slices, a read answer held at the port or a write response held
        at the port. Then ``test_mode``, where ``clk_core`` and ``clk_axil``
-       must follow ``ref_clk``
+       must follow ``ref_clk``, and four pulses of ``rst_n`` one edge long,
+       each shortly after an ACK to a closed connection of slice 0, must
+       close the connections and clear ``MALFORMED`` in every slice
    * - ``hazards``
      - appends and ACKs of one connection in the same cycle, an append behind
        an ACK waiting for credit, configuration accesses and opening and

@@ -101,3 +101,164 @@ never seen. Mutant 99 (already caught) is now recorded as hung in the
 hazards run rather than caught in walks, because under it the hazards run's
 scoreboard grows past its history limit and runs into the command's CPU
 limit. It still counts as caught.
+
+Mutants after the closure changes
+=================================
+
+The slice's reset copy is now two flip-flops deep (commit 1e29147). The last
+mutant runs before that change left the top at 25 of 30 drawn, below the bar
+of 26, and the slice at 27 of 30, with 18 of 20 control mutants at both
+levels. Two cases were added to existing runs, so the bench still has twelve
+runs. Both come from the interface document and check a promised outcome
+against the model.
+
+New cases
+---------
+
+- walks run: every slice gets sixteen ACKs back to back over 32 records of
+  16 bytes on connections 64 to 127, enough to keep its ACK queue full, so
+  every entry is written and offered. The first eight repeat ``snd_una``.
+  Each of the second eight has four SACK blocks, and block 2 covers one
+  record at a different odd position, so the record after it is still
+  unsacked and older than the RACK time and must be reported lost.
+- pll run: in ``test_mode``, where each domain follows its reset pin, four
+  ``rst_n`` pulses one edge long with the AXI reset released. Each comes 0
+  to 3 edges after an ACK to a closed connection of slice 0 was taken, so
+  the pulses meet it at different stages in the slice, from its port
+  registers on. After every pulse ``MALFORMED`` must read 0 in all slices,
+  and after the first ``SND_UNA`` of the connections opened before it must
+  read 0, as for a closed connection. The reset guard takes no release
+  delay in ``test_mode``, because the synchronizers and copies are bypassed
+  there.
+
+Verdicts
+--------
+
+Before is the last run on the RTL ahead of commit 1e29147, after is the run
+on the current RTL with the new cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - top 16, ACK queue entry 5 of slice 5: bit 204 (``right_2`` bit 4)
+       stuck at 1 in the offer mux
+     - survived
+     - caught in the walks run (connection 117 reports mask 0x3fe7ffdb,
+       0x3ff7ffdb due)
+   * - top 8, slice 7: ``config_request`` stuck at 1 in the root clock
+       enable
+     - survived
+     - survives, no port can see it
+   * - top 14, ACK intake: ``head_valid && head_slice == 3`` stuck at 0 in
+       ``holds_slice``
+     - survived
+     - survives, no port can see it
+   * - top 21, slice 0's ``wake``: the ``!core_rst_n`` term stuck at 0
+     - survived
+     - survives, no port can see it
+   * - top 27, clock divider: ``rst_n && !divided`` stuck at 1 in
+       ``rise_next``
+     - survived
+     - survives, no port can see it
+   * - slice 18, reset copy: pin A of the test-mode inverter stuck at 0
+     - survived
+     - caught in the pll run (``MALFORMED`` reads 1 and ``SND_UNA`` keeps
+       its value after a pulse)
+   * - slice 21, slice ports: the reset of ``ack_valid_q`` lost
+     - survived
+     - caught in the pll run (slice 0 ``MALFORMED`` reads 1, 0 due)
+   * - slice 3, compare lane 5: the valid term of ``result_before`` stuck
+       at 1
+     - survived
+     - survives, as explained above
+   * - slice control 91, walk control: ``config_commit`` inverted in the
+       read data
+     - survived
+     - survives, as explained above
+   * - slice control 101, compare lane 3: ``stored_sacked`` stuck at 0
+     - survived
+     - survives, no port can see it
+
+Why the new survivors stay:
+
+- Top 8: the root clock of slice 7 never stops. The gate only saves power.
+  Its enable is high whenever a port register, queue, walk or configuration
+  access holds work, and with no work every register behind it reloads the
+  value it holds.
+- Top 14: ``holds_slice[3]`` of the ACK intake feeds nothing. Slices 2 to 7
+  take their wake from the spine, so only bits 0 and 1 are read.
+- Top 21: the term raises slice 0's ``wake`` while the top is in reset. The
+  slice enters reset two edges after the top, and from then on its root gate
+  is held open by its own reset. The term can only open the gate for the
+  one edge in between, and there a slice with work keeps it open anyway,
+  while an idle slice loads what it holds.
+- Top 27: the core side of the register port takes a request on the first
+  core edge after the AXI domain raises it, one core cycle before the next
+  rising ``clk_axil`` edge. The request and its data are stable over both
+  edges and the outstanding flag blocks a second take, so a slice access
+  only leaves one core cycle earlier. The interface gives these accesses no
+  fixed latency and leaves their order against ACKs free. While the divider
+  is in reset, so is the core domain, and ``core_up`` holds every take off.
+- Slice 101: the lane enables a write-back for every record that was
+  already sacked and writes the flags that it read (sacked set, lost as
+  stored), so the record does not change. Appends and rewrites are kept off
+  the banks by the walk's token mask, not by the lane's write enable, so no
+  other write is delayed or displaced.
+
+Runs
+----
+
+Sign-off runs with ``--only`` on the working tree of commit c92f4ec with the
+new cases, one at a time with ``-j 4`` on a machine shared with layout runs:
+
+.. code-block:: sh
+
+   signoff run signoff/rack_top.toml --only lock,design,bench --out build/bench-top -j 4
+   signoff run signoff/rack_top.toml --only lock,design,bench,mutants --out build/mut-top -j 4
+   signoff run signoff/rack_slice.toml --only lock,design,bench --out build/bench-slice -j 4
+   signoff run signoff/rack_slice.toml --only lock,design,bench,mutants --out build/mut-slice -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Checks
+     - Result
+     - Time
+   * - top
+     - lock, design, bench
+     - all pass, every run ends in BENCH PASS
+     - 87 s
+   * - top
+     - lock, design, bench, mutants
+     - all pass; mutants 26 of 30, control 20 of 20
+     - 23.2 min
+   * - slice
+     - lock, design, bench
+     - all pass, every run ends in BENCH PASS
+     - 69 s
+   * - slice
+     - lock, design, bench, mutants
+     - all pass; mutants 29 of 30, control 18 of 20 (one more proved
+       equivalent and replaced)
+     - 11.7 min
+
+An earlier pair of mutant runs on the same cases gave the same verdicts in
+19.0 and 12.7 minutes. Mutant 4 of the slice is recorded as hung in one and
+caught in the other, which counts the same.
+
+The walks run grows from 45 to 52 us of simulated time and the pll run from
+21 to 31 us. The twelve runs took 29.9 s together on a lightly loaded
+machine. With the machine fully loaded they took 44 to 51 s, and the sign-off
+command noted that they were over 40 s. Run back to back under that load, the
+bench of c92f4ec took 37.3 s and the new one 43.8 s.
+
+Not run: coverage, and the bench on the synthesized and routed netlists, so
+the one-edge resets in ``test_mode`` have not been seen on a netlist. The
+bench of c92f4ec was not run against the current RTL, so the Before column
+comes from the runs on the RTL ahead of commit 1e29147. Each newly caught
+mutant fails inside the new case (at 51.4 us in the walks run, and after
+the first pulse in the pll run).

@@ -1312,6 +1312,39 @@ class rack_bench;
     end
     settle();
     for (int c = 0; c < 64; c += 9) check_connection(c);
+
+    // full ACK queues, 32 records of 16 bytes on connections 64 to 127
+    tick = tick_now();
+    for (int c = 64; c < 128; c++) begin
+      open_connection(c, random_word() & ~32'h1F, 0);
+      for (int q = 0; q < 32; q++) begin
+        append_t request = '0;
+        next_seq[c] += 32'd16;
+        request.conn = 8'(c);
+        request.record.end_seq = next_seq[c];
+        request.record.send_time = tick + 29'(q);
+        app_fifo.push_back(request);
+      end
+    end
+    settle();
+
+    // Sixteen ACKs a slice back to back keep its queue full, so every entry is
+    // written. The first eight only repeat snd_una. Each of the second eight
+    // has four blocks, and block 2 covers one record of a different odd
+    // position, so the record after that block must still be reported lost.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 8; k++) ack_fifo.push_back(ack_from(sb.view(64 + slice + 8 * k), 0));
+      for (int k = 0; k < 8; k++) begin
+        int c = 64 + slice + 8 * k;
+        bit [63:0] positions = '0;
+        positions[2] = 1'b1;
+        positions[5] = 1'b1;
+        positions[7 + 2 * k] = 1'b1;
+        positions[30] = 1'b1;
+        ack_fifo.push_back(ack_with_runs(sb.view(c), 0, positions));
+      end
+    end
+    settle();
   endtask
 
   // position of the record that only a 2^31 edge covers, in lane (c + c / 8) mod 8
@@ -2307,6 +2340,51 @@ class rack_bench;
     end
     edges(16);
 
+    // Each domain follows rst_n directly in test mode, so a pulse one edge long
+    // must reset the top and every slice. Each pulse comes 0 to 3 edges after an
+    // ACK to a closed connection of slice 0 was taken, and must drop that ACK
+    // wherever it is, so MALFORMED reads 0 afterwards.
+    pins.rst_axil_n = 1'b1;
+    axil_reset_held = 0;
+    pins.rst_n = 1'b1;
+    core_reset_held = 0;
+    wait_running();
+    for (int c = 0; c < SLICES; c++) open_connection(c, random_word(), 0);
+    for (int delay = 0; delay < 4; delay++) begin
+      ack_t ack = '0;
+      ack.conn = 8'(SLICES * (delay + 1));
+      ack.cum_ack = random_word();
+      ack_fifo.push_back(ack);
+      while (ack_fifo.size() > 0 || pins.ack_valid) @(posedge pins.clk_core);
+      edges(delay);
+      #0.15;
+      pins.rst_n = 1'b0;
+      core_reset_held = 1;
+      core_reset_edges = 0;
+      sb.core_reset();
+      traffic_clear();
+      @(posedge pins.clk_core);
+      #0.15;
+      pins.rst_n = 1'b1;
+      core_reset_held = 0;
+      wait_running();
+      check_malformed_all();
+      if (delay == 0)
+        for (int c = 0; c < SLICES; c++) check_read(connection_address(c, REG_SND_UNA));
+    end
+
+    // both resets held again for the change back
+    pins.rst_n = 1'b0;
+    pins.rst_axil_n = 1'b0;
+    core_reset_held = 1;
+    axil_reset_held = 1;
+    core_reset_edges = 0;
+    axil_reset_edges = 0;
+    sb.core_reset();
+    traffic_clear();
+    scratch_model = 0;
+    edges(16);
+
     // back to func, then traffic as after any power-up
     test_mode_request = 0;
     #(2.0 * period_ns);
@@ -2325,7 +2403,7 @@ class rack_bench;
   // After a reset ends (rst_n or rst_axil_n rising with the PLL locked, or the
   // first core edge after relock) the synchronizer and then the reset copy must
   // both release before any ready or valid may rise: 3 + 2 core edges, or
-  // 2 + 2 rising clk_axil edges.
+  // 2 + 2 rising clk_axil edges. Test mode bypasses both, so there is no hold.
   localparam int CORE_RELEASE_EDGES = 5;
   localparam int AXIL_RELEASE_EDGES = 4;
 
@@ -2341,8 +2419,8 @@ class rack_bench;
   function void guard_update();
     bit core_now = pins.rst_n !== 1'b1 || lock_lost;
     bit axil_now = pins.rst_axil_n !== 1'b1 || lock_lost;
-    if (core_down && !core_now) core_hold = CORE_RELEASE_EDGES;
-    if (axil_down && !axil_now) axil_hold = AXIL_RELEASE_EDGES;
+    if (core_down && !core_now) core_hold = test_mode_request ? 0 : CORE_RELEASE_EDGES;
+    if (axil_down && !axil_now) axil_hold = test_mode_request ? 0 : AXIL_RELEASE_EDGES;
     if ((core_now && !core_down) || (axil_now && !axil_down)) ->guard_on;
     core_down = core_now;
     axil_down = axil_now;
