@@ -257,7 +257,7 @@ signoff-full-slice: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_
 	python3 scripts/feed_points.py $(TOP_FINAL)/rack_top.def $(SLICE_FINAL)/rack_slice.def \
 	  > $(BUILD)/signoff/rack_slice.feed.toml
 	cmp $(BUILD)/signoff/rack_slice.feed.toml signoff/rack_slice.feed.toml
-	signoff run signoff/rack_slice.toml -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_slice.txt 2>&1; \
+	signoff run signoff/rack_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_slice.txt 2>&1; \
 	  tail -n 40 $(BUILD)/signoff/rack_slice.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_slice.txt
 
@@ -268,7 +268,7 @@ signoff-full-top: $(TOP_FINAL)/rack_top.gds
 	python3 scripts/bump_sources.py $(TOP_FINAL)/rack_top.def flow/top_settings.tcl $(PLL_LEF) \
 	  > $(BUILD)/signoff/rack_top.sources.toml
 	cmp $(BUILD)/signoff/rack_top.sources.toml signoff/rack_top.sources.toml
-	signoff run signoff/rack_top.toml -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_top.txt 2>&1; \
+	signoff run signoff/rack_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_top.txt 2>&1; \
 	  tail -n 60 $(BUILD)/signoff/rack_top.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_top.txt
 
@@ -290,6 +290,8 @@ layouts: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.gds
 # all, so the two streams run side by side once the layouts stand. The slice's
 # run comes before the top's, whose levels check reads its report.
 SIGNOFF_FULL_JOBS ?= 10
+# --release for the release runs, where nothing may stay open
+SIGNOFF_FLAGS ?=
 SIGNOFF_LEVEL_CHECKS := signoff-full-slice signoff-full-top
 SIGNOFF_OWN_CHECKS := bump-sources-bad flat-timing flat-timing-bad handoff-check:flat-timing handoff-check-bad \
   scan-shift scan-shift-bad reset-xcheck \
