@@ -8,18 +8,19 @@ rack_slice,bench_load_end_ns,31883.3
 rack_slice,bench_load_start_ns,20772.2
 rack_slice,bench_mean_window,62.8
 rack_slice,bench_traffic_end_ns,34106.7
-rack_slice,cell_area_um2,6131.81
+rack_slice,cell_area_um2,6455.28
 rack_slice,core_area_um2,20106.8
 rack_slice,die_area_um2,20732.6
-rack_slice,excepted_endpoints,0
-rack_slice,exceptions,4
+rack_slice,excepted_endpoints,4
+rack_slice,exceptions,7
 rack_slice,hold_slack_ns,0.008159
+rack_slice,max_delays_ns,1
 rack_slice,period_ns,1.111
 rack_slice,power_mw,72.2572
 rack_slice,setup_slack_ns,0.068833
-rack_slice,synth_cells,32336
-rack_slice,timed_endpoints,39458
-rack_slice,wire_length_um,382991
+rack_slice,synth_cells,33304
+rack_slice,timed_endpoints,40580
+rack_slice,wire_length_um,391311
 rack_top,bench_ack_rate_mpps,314.9
 rack_top,bench_consecutive_ack_rate_mpps,411.3
 rack_top,bench_cycles,10000
