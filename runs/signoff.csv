@@ -30,15 +30,16 @@ rack_top,bench_load_end_ns,31883.3
 rack_top,bench_load_start_ns,20772.2
 rack_top,bench_mean_window,62.8
 rack_top,bench_traffic_end_ns,34106.7
-rack_top,cell_area_um2,4937.55
+rack_top,cell_area_um2,5054.19
 rack_top,core_area_um2,224657
 rack_top,die_area_um2,226797
-rack_top,excepted_endpoints,50
+rack_top,excepted_endpoints,74
 rack_top,exceptions,9
-rack_top,hold_slack_ns,0.012127
+rack_top,hold_slack_ns,0.014414
 rack_top,max_delays_ns,1
 rack_top,period_ns,10
-rack_top,setup_slack_ns,0.064188
-rack_top,synth_cells,15706
-rack_top,timed_endpoints,37574
-rack_top,wire_length_um,550200
+rack_top,power_mw,591.075
+rack_top,setup_slack_ns,0.010154
+rack_top,synth_cells,15730
+rack_top,timed_endpoints,37594
+rack_top,wire_length_um,551244
