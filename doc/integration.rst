@@ -319,3 +319,14 @@ Known limitations
      - Both domains are reset, every ready and valid output falls at once, and
        ``clk_core`` and ``clk_axil`` stop until lock returns. An access in
        progress on the register port gets no response.
+   * - core to AXI timing
+     - The thinnest setup margin of the block is +1.3 ps at SS, in flat
+       timing, on the paths from core registers into the AXI domain's read
+       data. The AXI registers' clock arrives about 240 ps after the core
+       registers' at SS, so these paths carry the hold buffers that FF
+       needs.
+   * - block timing view
+     - The block's Liberty has no timing arcs, because every port is timed
+       against a clock made inside the block. Chip timing of the ports uses
+       the budgets of the interface document, or the netlist with its SPEF
+       and the block's SDC.

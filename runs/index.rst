@@ -346,3 +346,28 @@ for the figures in the README.
      - n/a
      - n/a
      - top-ir-feed.rst
+   * - closure-layouts (layouts of 1e29147)
+     - both
+     - both levels to GDS, then make signoff: slice FAIL on record alone;
+       top FAIL on crossings, the stale IR pending row, mutants (old
+       bench), levels and record; own checks pass after two fixes
+     - +57.9 (slice sign-off), +10.2 (top sign-off), +1.3 (flat, SS)
+     - 0
+     - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
+     - none
+     - 0 router violations; DRC passes at both levels
+     - slice 41,127; top 34,423
+     - 6,455 (slice), 5,054 (top)
+     - closure-layouts.rst
+   * - bench-mutants, closure (c92f4ec with the new cases)
+     - both
+     - two directed cases; sign-off lock, design, bench and mutants at both
+       levels: top 26 of 30, slice 29 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-mutants.rst
