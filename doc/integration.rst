@@ -52,33 +52,34 @@ delay.
      - Port registers, mean
      - Lead
    * - SS
-     - 355.0 ps
-     - 684.8 ps
-     - 329.8 ps
+     - 373.6 ps
+     - 652.9 ps
+     - 279.3 ps
    * - TT
-     - 259.5 ps
-     - 493.3 ps
-     - 233.8 ps
+     - 271.4 ps
+     - 470.9 ps
+     - 199.5 ps
    * - FF
-     - 205.9 ps
-     - 384.8 ps
-     - 178.8 ps
+     - 214.1 ps
+     - 367.5 ps
+     - 153.5 ps
 
 Times are from the PLL's ``CLK`` pin, from flat timing of both levels with
-extracted parasitics and 5 fF on the pin. The port registers are the 874
+extracted parasitics and 5 fF on the pin (final layouts, run
+make-signoff-clean). The port registers are the 875
 registers that take the ACK, append and loss inputs or drive their outputs.
 A heavier load makes the pin later and the lead shorter, so the chip should
 buffer ``clk_core`` right at the pin.
 
 Take the ACK parser as an example. It abuts the south edge, and its own tree
-takes about 100 ps at SS, so the chip adds about 230 ps of delay between the
+takes about 100 ps at SS, so the chip adds about 180 ps of delay between the
 ``clk_core`` pin and the root of the parser's tree. The parser then launches
 at our mean register arrival and has the whole 445 ps ACK input delay for its
 output path and the wire to our pins.
 
 The transmit engine sits across the die, so its branch from ``clk_core``
 includes that crossing. The crossing, its repeaters and the engine's own tree
-must fit inside the lead (329.8 ps at SS), and the chip pads the branch up to
+must fit inside the lead (279.3 ps at SS), and the chip pads the branch up to
 it. The data's crossing back to our append pins then comes out of the 610 ps
 append input delay. The retransmit scheduler is clocked in the same way as
 the parser.

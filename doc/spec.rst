@@ -527,8 +527,9 @@ eight slices take one every 2 cycles, 450 million a second at 900 MHz when ACKs
 spread evenly over the slices. With every head unaligned the figure is 400
 million. Real traffic is not evenly spread at every moment, which the 8-entry
 ACK queue with its out-of-order start absorbs. The sustained rate must reach
-the line rate. The workload run measures 329.7 million a second under its
-uniform traffic and 386.1 million with consecutive connection numbers.
+the line rate. The workload run measures 314.9 million a second under its
+uniform traffic and 411.3 million with consecutive connection numbers (run
+make-signoff-clean).
 
 Spine, queues and credits
 =========================
@@ -1282,14 +1283,14 @@ placed layouts.
        west, 0.54 um north and south)
      - 40
      - 400
-     - 1.0% of 38,972
+     - 1.0% of 40,727
    * - ``rack_top``
      - 18 by 44 um
      - the spine between the slice columns, off the PLL ring, the 8 um
        strip south of it and the rows north of it
      - 36
      - 360
-     - 1.0% of 35,057
+     - 1.1% of 34,063
 
 With the eight slices, the subsystem holds 3,560 spare cells, 712 of them
 flip-flops.
@@ -1408,15 +1409,15 @@ and 16, choosing whichever came nearer the plan's slice estimate. At the
 
 The plan's estimates (27,000 cells a slice and 14,000 in the top, about
 230,000 in all) counted the logic and its flip-flops. The routed design holds
-about 370,000 placed cells, because scan, the clock tree, hold and port
-buffers and timing repair come on top, and the top's 10,000-odd hold buffers
+about 363,000 placed cells, because scan, the clock tree, hold and port
+buffers and timing repair come on top, and the top's 11,000-odd hold buffers
 keep the spine paths to the slices' port registers. The planned size is
-therefore corrected to 42,000 cells a slice and 35,000 in the top, with the
+therefore corrected to 41,000 cells a slice and 34,500 in the top, with the
 locked ceilings (54,000 and 28,000 synthesized) judged on the synthesized
-netlists, where the slice has 33,455 cells and the top 15,729.
+netlists, where the slice has 33,304 cells and the top 15,730.
 
-The table counts the routed netlists of the layouts of the closure work (run
-signoff-closure) by class, with scripts/cell_budget.py. Every scan flip-flop
+The table counts the routed netlists of the final layouts (run
+make-signoff-clean) by class, with scripts/cell_budget.py. Every scan flip-flop
 carries its own scan mux, so scan adds no cells of its own beyond the chain
 wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
 
@@ -1428,37 +1429,37 @@ wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
      - Top
      - All (8 slices and the top)
    * - flip-flops
-     - 8,777
+     - 8,778
      - 7,600
-     - 77,816
+     - 77,824
    * - clock gates
      - 33
      - 75
      - 339
    * - clock tree
-     - 769
-     - 994
-     - 7,146
+     - 442
+     - 986
+     - 4,522
    * - logic
-     - 23,801
-     - 8,044
-     - 198,452
+     - 23,547
+     - 8,052
+     - 196,428
    * - timing repair
-     - 4,074
-     - 2,853
-     - 35,445
+     - 4,251
+     - 3,421
+     - 37,429
    * - slew and load repair
-     - 251
-     - 2,513
-     - 4,521
+     - 189
+     - 2,056
+     - 3,568
    * - hold buffers
-     - 3,211
-     - 12,013
-     - 37,701
+     - 2,931
+     - 11,250
+     - 34,698
    * - port buffers
-     - 543
-     - 602
-     - 4,946
+     - 519
+     - 603
+     - 4,755
    * - tie cells
      - 37
      - 20
@@ -1468,9 +1469,9 @@ wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
      - 360
      - 3,560
    * - total
-     - 41,896
-     - 35,074
-     - 370,242
+     - 41,127
+     - 34,423
+     - 363,439
 
 The flip-flops by unit:
 
@@ -1521,7 +1522,7 @@ The flip-flops by unit:
      - 17
    * - u_reset_copy
      - slice
-     - 1
+     - 2
    * - g_row[*]
      - top
      - 3,568
