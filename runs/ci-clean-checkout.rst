@@ -85,3 +85,40 @@ coverage at both levels) taking 680 s of it.
    * - early sign-off of the top's netlist
      - passed
      - 156 s
+
+Closure commit 47bb261
+----------------------
+
+``.ci/run`` ran in a fresh clone of commit 47bb261, started with an empty
+environment apart from ``PATH`` and with ``HOME`` an empty folder. It passed
+all 8 checks in 28.4 minutes, while the top's whole run of the clean-checkout
+sign-off shared the machine. The later commits change only documents and run
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - lock, design, bench, mutants and coverage at both levels
+     - passed (top mutants 26 of 30, slice 29 of 30)
+     - 882 s
+   * - slice synthesis, floorplan, scan and placement
+     - passed
+     - 68 s
+   * - equivalence of the placed slice with the RTL
+     - passed
+     - 23 s
+   * - early sign-off of the placed slice
+     - passed (PARTIAL, nothing failed)
+     - 314 s
+   * - floorplan check, and its bad-input case
+     - passed
+     - 5 s
+   * - top synthesis
+     - passed
+     - 291 s
+   * - early sign-off of the top's netlist
+     - passed
+     - 117 s
