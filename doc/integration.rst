@@ -250,8 +250,9 @@ every file and the check that covers it.
 The flat timing of ``make handoff-check`` reads the hand-off netlist, the top
 SPEF, the slice SPEF once for each copy and the func SDC at each corner, and
 must give the worst setup and hold slack of the project's own flat timing
-(``make flat-timing``) within 1 ps. On the final layouts of commit c92f4ec
-it gave the following figures (ps), and ``make handoff-check-bad`` saw it fail
+(``make flat-timing``) within 1 ps. On the final layouts of commit 6e89f35
+(run make-signoff-clean) it gave the following figures (ps), and
+``make handoff-check-bad`` saw it fail
 on a table without ``u_slice_5`` (42,142 drivers of that copy unannotated)
 and the trial top fail on an abstract without ``loss_valid``.
 

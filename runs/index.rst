@@ -371,3 +371,27 @@ for the figures in the README.
      - n/a
      - n/a
      - bench-mutants.rst
+   * - ci-clean-checkout (47bb261)
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       8 of 8 checks pass in 28.4 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst
+   * - make-signoff-clean (6e89f35), release 1.0
+     - both
+     - ``make signoff`` from a clean checkout with the release bars, in one
+       go (161 minutes): SIGNOFF PASS at both levels, 13 of 13 own checks
+     - +57.9 (slice sign-off), +10.2 (top sign-off), +1.3 (flat, SS)
+     - 0
+     - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
+     - none
+     - 0 at both levels
+     - slice 41,127; top 34,423; 363,439 in all
+     - 6,455 (slice), 5,054 (top)
+     - make-signoff-clean.rst, release-1.0.rst
