@@ -13,6 +13,7 @@ FLAT_FIGURES := unannotated_nets \
   recovery_worst_slack_ps recovery_tns_ps recovery_violating_endpoints \
   hold_worst_slack_ps hold_tns_ps hold_violating_endpoints \
   removal_worst_slack_ps removal_tns_ps removal_violating_endpoints \
+  input_max_slack_ps input_min_slack_ps output_max_slack_ps output_min_slack_ps \
   pll_ref_transition_ps
 FLAT_FUNC_FIGURES := pll_clock_load_ff cross_slice_skew_ps clk_core_lead_ps
 FLAT_EXPECTED := $(foreach session,$(FLAT_SESSIONS),$(foreach figure,$(FLAT_FIGURES) \

@@ -144,6 +144,23 @@ foreach side {max min} {
   }
 }
 
+# port paths
+# The worst slack from the data inputs and to the outputs, in every path
+# group. These paths alone depend on where the port budgets count from.
+foreach {name side direction} {input_max max -from input_min min -from output_max max -to output_min min -to} {
+  if {$direction eq "-from"} {
+    set ports [all_inputs -no_clocks]
+  } else {
+    set ports [all_outputs]
+  }
+  set slacks [lmap end [find_timing_paths $direction $ports -path_delay $side -group_path_count 1 \
+    -endpoint_path_count 1] { expr {[$end slack] * 1e12} }]
+  if {[llength $slacks] == 0} {
+    error "no $side path $direction a port"
+  }
+  figure ${name}_slack_ps [format %.1f [tcl::mathfunc::min {*}$slacks]] >=0
+}
+
 # worst paths
 # Recovery and removal paths come in their own path group.
 set paths $out/${tag}_paths.txt
