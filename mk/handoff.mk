@@ -3,6 +3,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_RUNS := $(BUILD)/handoff_runs
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 HANDOFF_SLICE_COPIES := 8
 
 HANDOFF_FILES := $(HANDOFF)/gds/rack_top.gds \
@@ -11,10 +12,10 @@ HANDOFF_FILES := $(HANDOFF)/gds/rack_top.gds \
   $(HANDOFF)/netlist/rack_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/rack_top_$(corner).spef $(HANDOFF)/spef/rack_slice_$(corner).spef) \
   $(HANDOFF)/spef/spef_paths.txt \
-  $(HANDOFF)/sdc/rack_top.func.sdc $(HANDOFF)/sdc/rack_top.shift.sdc \
-  $(HANDOFF)/budgets/rack_slice.func.sdc $(HANDOFF)/budgets/rack_slice.shift.sdc
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF)/sdc/rack_top.$(mode).$(corner).sdc $(HANDOFF)/budgets/rack_slice.$(mode).$(corner).sdc))
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-check-bad-spef handoff-check-bad-pin
+.PHONY: handoff handoff-check handoff-check-bad handoff-check-bad-spef handoff-check-bad-pin handoff-check-bad-sdc
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -28,14 +29,6 @@ $(HANDOFF)/lef/rack_pll.lef: $(PLL_LEF)
 	cp $< $@
 
 $(HANDOFF)/lib/rack_pll_%.lib: ip/rack_pll/rack_pll_%.lib
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/budgets/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -82,6 +75,28 @@ $(HANDOFF)/lib/rack_top_%.lib: $(HANDOFF)/spef/rack_top_%.spef $(HANDOFF_VIEW_IN
 
 $(HANDOFF)/lef/rack_top.lef $(HANDOFF_KEEPOUT): $(HANDOFF)/lib/rack_top_ss.lib ;
 
+# Constraints of each mode and corner, each its own run, with the reference
+# register of every port budget written out. The block's are read with the
+# hand-off netlist and SPEF, the slice's with the slice's own.
+handoff_mode = $(word 1,$(subst ., ,$(1)))
+handoff_corner = $(word 2,$(subst ., ,$(1)))
+
+$(HANDOFF)/sdc/rack_top.%.sdc: $(HANDOFF)/netlist/rack_top.v $(HANDOFF)/spef/spef_paths.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/rack_top_$(corner).spef $(HANDOFF)/spef/rack_slice_$(corner).spef) \
+  constraints/rack_top.func.sdc constraints/rack_top.shift.sdc flow/handoff_sdc.tcl $(TOOL_FILES)
+	$(call run,$(HANDOFF_RUNS)/logs/sdc_top_$*.log,SDC_DESIGN=rack_top SDC_CORNER=$(call handoff_corner,$*) \
+	  SDC_IN=constraints/rack_top.$(call handoff_mode,$*).sdc SDC_OUT=$@ SDC_NETLIST=$(HANDOFF)/netlist/rack_top.v \
+	  SDC_SPEF=$(HANDOFF)/spef/rack_top_$(call handoff_corner,$*).spef SDC_SPEF_PATHS=$(HANDOFF)/spef/spef_paths.txt \
+	  SDC_PLL_LIB=ip/rack_pll/rack_pll_$(call handoff_corner,$*).lib $(PNR_RUN) flow/handoff_sdc.tcl)
+
+$(HANDOFF)/budgets/rack_slice.%.sdc: $(SLICE_FINAL)/rack_slice.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/rack_slice_$(corner).spef) \
+  constraints/rack_slice.func.sdc constraints/rack_slice.shift.sdc flow/handoff_sdc.tcl $(TOOL_FILES)
+	$(call run,$(HANDOFF_RUNS)/logs/sdc_slice_$*.log,SDC_DESIGN=rack_slice SDC_CORNER=$(call handoff_corner,$*) \
+	  SDC_IN=constraints/rack_slice.$(call handoff_mode,$*).sdc SDC_OUT=$@ SDC_NETLIST=$(SLICE_FINAL)/rack_slice.v \
+	  SDC_SPEF=$(HANDOFF)/spef/rack_slice_$(call handoff_corner,$*).spef \
+	  SDC_PLL_LIB=ip/rack_pll/rack_pll_$(call handoff_corner,$*).lib $(PNR_RUN) flow/handoff_sdc.tcl)
+
 # The manifest is written on every run, because it records the state of the tree.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py $(HANDOFF) --out $@
@@ -90,19 +105,23 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 # checks
 
 HANDOFF_CHECK_TOLERANCE_PS := 1
-HANDOFF_CHECK_ITEMS := netlist_cells spef_copies annotation setup_worst_slack_ps hold_worst_slack_ps \
-  linked_cells liberty_pins lef_pins pll_keepout report_checks
-HANDOFF_CHECK_EXPECTED := $(foreach corner,$(HANDOFF_CORNERS),$(foreach item,$(HANDOFF_CHECK_ITEMS),$(item):$(corner))) \
+HANDOFF_FLAT_ITEMS := netlist_cells spef_copies annotation setup_worst_slack_ps hold_worst_slack_ps \
+  input_max_slack_ps input_min_slack_ps output_max_slack_ps output_min_slack_ps
+HANDOFF_TRIAL_ITEMS := linked_cells liberty_pins lef_pins pll_keepout report_checks
+HANDOFF_FLAT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_CHECK_EXPECTED := $(foreach run,$(HANDOFF_FLAT_RUNS),$(foreach item,$(HANDOFF_FLAT_ITEMS),$(item):$(run))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach item,$(HANDOFF_TRIAL_ITEMS),$(item):$(corner))) \
   top_cell:gds slice_merged:gds pll_reference:gds
 
-# Flat timing of func at one corner from the hand-off netlist, SPEF and SDC,
+# Flat timing of one mode and corner from the hand-off netlist, SPEF and SDC,
 # against the same session of the project's flat timing check
-handoff_check = CHECK_CORNER=$(1) CHECK_VIEWS=$(HANDOFF) CHECK_OUT=$(2) CHECK_SPEF_PATHS=$(3) \
-  CHECK_FLAT_FIGURES=$(FLAT)/func_$(1)_figures.txt CHECK_TOLERANCE_PS=$(HANDOFF_CHECK_TOLERANCE_PS) \
+handoff_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_VIEWS=$(HANDOFF) CHECK_OUT=$(3) CHECK_SPEF_PATHS=$(4) \
+  CHECK_SDC=$(or $(5),$(HANDOFF)/sdc/rack_top.$(1).$(2).sdc) \
+  CHECK_FLAT_FIGURES=$(FLAT)/$(1)_$(2)_figures.txt CHECK_TOLERANCE_PS=$(HANDOFF_CHECK_TOLERANCE_PS) \
   $(PNR_RUN) scripts/handoff_check.tcl
 
-$(HANDOFF_RUNS)/flat/func_%_results.txt: $(FLAT)/func_%_figures.txt scripts/handoff_check.tcl $(HANDOFF_FILES)
-	$(call run,$(HANDOFF_RUNS)/logs/flat_$*.log,$(call handoff_check,$*,$(@D),$(HANDOFF)/spef/spef_paths.txt))
+$(HANDOFF_RUNS)/flat/%_results.txt: $(FLAT)/%_figures.txt scripts/handoff_check.tcl $(HANDOFF_FILES)
+	$(call run,$(HANDOFF_RUNS)/logs/flat_$*.log,$(call handoff_check,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@D),$(HANDOFF)/spef/spef_paths.txt))
 
 # Trial top around the block, read with its abstract and one corner's Liberty
 # and nothing else
@@ -122,8 +141,8 @@ $(HANDOFF_RUNS)/gds.txt: $(HANDOFF)/gds/rack_top.gds scripts/handoff_gds.py
 	$(call run,$(HANDOFF_RUNS)/logs/gds.log,HANDOFF_GDS=$< HANDOFF_GDS_REPORT=$@ \
 	  HANDOFF_SLICE_COPIES=$(HANDOFF_SLICE_COPIES) $(KLAYOUT_RUN) scripts/handoff_gds.py)
 
-HANDOFF_RESULTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/flat/func_$(corner)_results.txt \
-  $(HANDOFF_RUNS)/trial/rack_top_$(corner).txt) $(HANDOFF_RUNS)/gds.txt
+HANDOFF_RESULTS := $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_RUNS)/flat/$(run)_results.txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/trial/rack_top_$(corner).txt) $(HANDOFF_RUNS)/gds.txt
 
 # Every expected result must stand exactly once, parsed and passing.
 handoff-check: $(HANDOFF)/MANIFEST.txt $(HANDOFF_RESULTS)
@@ -138,9 +157,9 @@ handoff-check: $(HANDOFF)/MANIFEST.txt $(HANDOFF_RESULTS)
 	        if (failed) { print "hand-off check FAILED"; exit 1 } print "hand-off check passed" }' \
 	  $(HANDOFF_RUNS)/summary.txt
 
-# The checks must catch a slice copy whose SPEF is not read, and a pin cut
-# from the abstract. Each case passes only when its check fails, and for that
-# reason.
+# The checks must catch a slice copy whose SPEF is not read, a pin cut from
+# the abstract, and port budgets that count from the wrong point. Each case
+# passes only when its check fails, and for that reason.
 HANDOFF_BAD := $(HANDOFF_RUNS)/bad
 HANDOFF_BAD_COPY := u_slice_5
 HANDOFF_BAD_PIN := loss_valid
@@ -152,11 +171,11 @@ $(HANDOFF_BAD)/spef_paths.txt: $(HANDOFF)/spef/spef_paths.txt
 
 $(HANDOFF_BAD)/spef/func_ss_results.txt: $(HANDOFF_BAD)/spef_paths.txt $(FLAT)/func_ss_figures.txt \
   scripts/handoff_check.tcl $(HANDOFF_FILES)
-	$(call run,$(HANDOFF_BAD)/logs/spef.log,$(call handoff_check,ss,$(@D),$<))
+	$(call run,$(HANDOFF_BAD)/logs/spef.log,$(call handoff_check,func,ss,$(@D),$<))
 
 handoff-check-bad-spef: $(HANDOFF_BAD)/spef/func_ss_results.txt
-	@grep "^FAIL spef_copies ss .*no SPEF for: $(HANDOFF_BAD_COPY)$$" $<
-	@grep "^FAIL annotation ss " $<
+	@grep "^FAIL spef_copies func_ss .*no SPEF for: $(HANDOFF_BAD_COPY)$$" $<
+	@grep "^FAIL annotation func_ss " $<
 	@awk '$$2 !~ /^$(HANDOFF_BAD_COPY)\// { print "unannotated outside $(HANDOFF_BAD_COPY): " $$0; bad = 1 } \
 	  END { if (NR == 0 || bad) exit 1 }' $(HANDOFF_BAD)/spef/func_ss_unannotated.txt
 	@echo "the check caught $$(wc -l < $(HANDOFF_BAD)/spef/func_ss_unannotated.txt) nets of $(HANDOFF_BAD_COPY) without parasitics"
@@ -173,4 +192,22 @@ handoff-check-bad-pin: $(HANDOFF_BAD)/trial/rack_top_ss.txt
 	@grep "^FAIL lef_pins ss .*missing: $(HANDOFF_BAD_PIN)$$" $<
 	@echo "the trial top failed to link $(HANDOFF_BAD_PIN), cut from the abstract"
 
-handoff-check-bad: handoff-check-bad-spef handoff-check-bad-pin
+# An SDC whose core port budgets count from the PLL pin, not from the
+# reference register, sees the core inputs arrive too early for hold and the
+# outputs leave too late for setup. The AXI ports keep their own clock.
+$(HANDOFF_BAD)/rack_top.func.ss.sdc: $(HANDOFF)/sdc/rack_top.func.ss.sdc
+	mkdir -p $(@D)
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "expected one line without its reference pin in $@"; exit 1; }
+
+$(HANDOFF_BAD)/sdc/func_ss_results.txt: $(HANDOFF_BAD)/rack_top.func.ss.sdc $(FLAT)/func_ss_figures.txt \
+  scripts/handoff_check.tcl $(HANDOFF_FILES)
+	$(call run,$(HANDOFF_BAD)/logs/sdc.log,$(call handoff_check,func,ss,$(@D),$(HANDOFF)/spef/spef_paths.txt,$<))
+
+handoff-check-bad-sdc: $(HANDOFF_BAD)/sdc/func_ss_results.txt
+	@for figure in input_min output_max; do \
+	  grep "^FAIL $${figure}_slack_ps func_ss " $< || { echo "$${figure}_slack_ps did not fail"; exit 1; }; \
+	done
+	@echo "the check caught port budgets counted from the PLL pin"
+
+handoff-check-bad: handoff-check-bad-spef handoff-check-bad-pin handoff-check-bad-sdc

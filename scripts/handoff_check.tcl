@@ -1,14 +1,15 @@
 # Flat timing from the hand-off files alone, against the project's own flat timing
 
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set views $::env(CHECK_VIEWS)
 set out $::env(CHECK_OUT)
-set tag func_$corner
+set tag ${mode}_$corner
 file mkdir $out
 
 set results {}
 proc result {name ok detail} {
-  lappend ::results "[expr {$ok ? "PASS" : "FAIL"}] $name $::corner $detail"
+  lappend ::results "[expr {$ok ? "PASS" : "FAIL"}] $name $::tag $detail"
 }
 
 # reference figures
@@ -17,8 +18,8 @@ set reference {}
 set file [open $::env(CHECK_FLAT_FIGURES)]
 foreach line [split [read $file] "\n"] {
   if {[llength $line] == 0} continue
-  if {[llength $line] != 6 || [lindex $line 4] ne "func" || [lindex $line 5] ne $corner} {
-    error "$::env(CHECK_FLAT_FIGURES): not a func $corner figure: $line"
+  if {[llength $line] != 6 || [lindex $line 4] ne $mode || [lindex $line 5] ne $corner} {
+    error "$::env(CHECK_FLAT_FIGURES): not a $mode $corner figure: $line"
   }
   dict set reference [lindex $line 1] [lindex $line 2]
 }
@@ -115,8 +116,20 @@ result annotation [expr {$unannotated == 0}] "$unannotated drivers with loads no
 
 # constraints
 set ::clock_tree_built 1
-read_sdc $views/sdc/rack_top.func.sdc
+read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# A figure must match the flat timing check's within the tolerance.
+proc compare {name worst} {
+  if {![dict exists $::reference $name] || ![string is double -strict [dict get $::reference $name]]} {
+    result $name 0 [format "handoff %.1f, no flat timing figure" $worst]
+    return
+  }
+  set flat [dict get $::reference $name]
+  set difference [expr {$worst - $flat}]
+  result $name [expr {abs($difference) <= $::env(CHECK_TOLERANCE_PS)}] \
+    [format "handoff %.2f flat %.1f difference %.2f" $worst $flat $difference]
+}
 
 # worst setup and hold slack, as the flat timing check counts them
 # Recovery and removal endpoints are kept apart from setup and hold.
@@ -136,14 +149,25 @@ foreach side {max min} {
     result $name 0 "no $check check found"
     continue
   }
-  if {![dict exists $reference $name] || ![string is double -strict [dict get $reference $name]]} {
-    result $name 0 [format "handoff %.1f, no flat timing figure" $worst]
+  compare $name $worst
+}
+
+# port paths, as the flat timing check finds them
+foreach {name side direction} {input_max max -from input_min min -from output_max max -to output_min min -to} {
+  if {$direction eq "-from"} {
+    set ports [all_inputs -no_clocks]
+  } else {
+    set ports [all_outputs]
+  }
+  set slacks [lmap end [find_timing_paths $direction $ports -path_delay $side -group_path_count 1 \
+    -endpoint_path_count 1] { expr {[$end slack] * 1e12} }]
+  set name ${name}_slack_ps
+  if {[llength $slacks] == 0} {
+    result $name 0 "no $side path $direction a port"
     continue
   }
-  set flat [dict get $reference $name]
-  set difference [expr {$worst - $flat}]
-  result $name [expr {abs($difference) <= $::env(CHECK_TOLERANCE_PS)}] \
-    [format "handoff %.2f flat %.1f difference %.2f" $worst $flat $difference]
+  set worst [tcl::mathfunc::min {*}$slacks]
+  compare $name $worst
 }
 
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/${tag}_paths.txt

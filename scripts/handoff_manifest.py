@@ -18,13 +18,14 @@ CHECKS = [
                            "and report_checks runs on it"),
     ("lib/rack_pll_*.lib", "same bytes as ip/rack_pll; read by the flat timing of make handoff-check"),
     ("netlist/rack_top.v", "make handoff-check: links with the cell, register file and PLL Liberty, and gives "
-                           "the func setup and hold worst slack of make flat-timing within 1 ps at SS, TT and FF"),
+                           "the setup and hold worst slack of make flat-timing within 1 ps in func and shift "
+                           "at SS, TT and FF"),
     ("spef/spef_paths.txt", "make handoff-check: every slice copy of the netlist is named, and each is read"),
     ("spef/*.spef", "make handoff-check: every driver with loads annotated at its corner"),
-    ("sdc/rack_top.func.sdc", "same bytes as constraints/; read by make handoff-check"),
-    ("sdc/rack_top.shift.sdc", "same bytes as constraints/; read by the shift sessions of make flat-timing, "
-                               "not by make handoff-check"),
-    ("budgets/rack_slice.*.sdc", "same bytes as constraints/, which the slice's layout reads; "
+    ("sdc/rack_top.*.sdc", "written by flow/handoff_sdc.tcl from constraints/ at its corner; read by the flat "
+                           "timing of that mode and corner in make handoff-check"),
+    ("budgets/rack_slice.*.sdc", "written by flow/handoff_sdc.tcl from constraints/, which the slice's layout "
+                                 "reads, with the slice's netlist and SPEF; not timed by make handoff-check; "
                                  "budgets tabled in doc/interface.rst"),
 ]
 
