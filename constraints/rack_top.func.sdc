@@ -21,6 +21,8 @@ create_generated_clock -name axil_clk -source [get_pins u_clocking.u_pll/CLK] -m
 set_clock_uncertainty -setup 35 [get_clocks axil_clk]
 set_clock_uncertainty -hold 8 [get_clocks axil_clk]
 
+# The AXI4-Lite master is clocked from clk_axil, so its ports are timed
+# against the clock at that pin.
 create_generated_clock -name axil_fwd_clk -source $divider_out -master_clock axil_clk -divide_by 1 \
   [get_ports clk_axil]
 set_clock_uncertainty -setup 35 [get_clocks axil_fwd_clk]
