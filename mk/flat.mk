@@ -1,5 +1,29 @@
 # Flat timing of both levels with their extracted parasitics
 
+# Constraints of each level, mode and corner with the reference register of
+# every port budget written out, from the level's final layout as its own
+# sign-off reads it. Flat timing reads the top's, so its port budgets count
+# from the same register as the top's sign-off, and the hand-off carries both.
+RESOLVED := $(BUILD)/constraints
+RESOLVED_CORNERS := ss tt ff
+RESOLVED_TOP := $(foreach mode,func shift,$(foreach corner,$(RESOLVED_CORNERS),\
+  $(RESOLVED)/rack_top.$(mode).$(corner).sdc))
+resolved_mode = $(word 1,$(subst ., ,$*))
+resolved_corner = $(word 2,$(subst ., ,$*))
+
+$(RESOLVED)/rack_top.%.sdc: $(TOP)/5_final.odb $(TOP_FINAL)/rack_top.spef constraints/rack_top.func.sdc \
+  constraints/rack_top.shift.sdc flow/resolve_sdc.tcl $(TOP_FLOW) \
+  $(foreach corner,$(RESOLVED_CORNERS),$(SLICE_VIEWS)/rack_slice_$(corner).lib ip/rack_pll/rack_pll_$(corner).lib)
+	$(call run,$(RESOLVED)/logs/rack_top.$*.log,$(TOP_ENV) FLOW_SDC=constraints/rack_top.$(resolved_mode).sdc \
+	  FLOW_DB=$(TOP)/5_final.odb RESOLVE_CORNER=$(resolved_corner) RESOLVE_SPEF=$(TOP_FINAL)/rack_top.spef \
+	  RESOLVE_OUT=$@ $(PNR_RUN) flow/resolve_sdc.tcl)
+
+$(RESOLVED)/rack_slice.%.sdc: $(SLICE)/5_final.odb $(SLICE_FINAL)/rack_slice.spef constraints/rack_slice.func.sdc \
+  constraints/rack_slice.shift.sdc flow/resolve_sdc.tcl $(SLICE_FLOW)
+	$(call run,$(RESOLVED)/logs/rack_slice.$*.log,$(SLICE_ENV) FLOW_SDC=constraints/rack_slice.$(resolved_mode).sdc \
+	  FLOW_DB=$(SLICE)/5_final.odb RESOLVE_CORNER=$(resolved_corner) RESOLVE_SPEF=$(SLICE_FINAL)/rack_slice.spef \
+	  RESOLVE_OUT=$@ $(PNR_RUN) flow/resolve_sdc.tcl)
+
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
@@ -29,13 +53,12 @@ flat_slice_spef = $(SLICE_FINAL)/rack_slice.spef
 flat_top_netlist = $(TOP_FINAL)/rack_top.v
 flat_top_spef = $(TOP_FINAL)/rack_top.spef
 flat_command = FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_OUT=$(@D) \
-  FLAT_SDC=constraints/rack_top.$(flat_mode).sdc FLAT_SLICE_NETLIST=$(flat_slice_netlist) \
+  FLAT_SDC=$(RESOLVED)/rack_top.$(flat_mode).$(flat_corner).sdc FLAT_SLICE_NETLIST=$(flat_slice_netlist) \
   FLAT_SLICE_SPEF=$(flat_slice_spef) FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(flat_top_spef) \
   $(PNR_RUN) scripts/flat_timing.tcl
 
-$(FLAT)/%_figures.txt: scripts/flat_timing.tcl $(FLAT_LAYOUT) constraints/rack_top.func.sdc \
-  constraints/rack_top.shift.sdc ip/rack_pll/rack_pll_ss.lib ip/rack_pll/rack_pll_tt.lib \
-  ip/rack_pll/rack_pll_ff.lib $(TOOL_FILES)
+$(FLAT)/%_figures.txt: scripts/flat_timing.tcl $(FLAT_LAYOUT) $(RESOLVED_TOP) ip/rack_pll/rack_pll_ss.lib \
+  ip/rack_pll/rack_pll_tt.lib ip/rack_pll/rack_pll_ff.lib $(TOOL_FILES)
 	$(call run,$(FLAT)/logs/$*.log,$(flat_command))
 
 $(FLAT)/summary.txt: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)_figures.txt)
@@ -75,21 +98,24 @@ $(FLAT_BAD)/rack_top_slow_core_chain.v: tests/cases/flat_slow_core_chain.tcl $(T
 
 $(FLAT_BAD)/annotation/func_ss_figures.txt: flat_slice_spef = $(FLAT_BAD)/rack_slice_no_clock_nets.spef
 $(FLAT_BAD)/annotation/func_ss_figures.txt: $(FLAT_BAD)/rack_slice_no_clock_nets.spef scripts/flat_timing.tcl \
-  $(FLAT_LAYOUT)
+  $(FLAT_LAYOUT) $(RESOLVED_TOP)
 	$(call run,$(FLAT_BAD)/logs/annotation.log,$(flat_command))
 
 $(FLAT_BAD)/skew/func_ss_figures.txt: flat_top_netlist = $(FLAT_BAD)/rack_top_slow_clock.v
-$(FLAT_BAD)/skew/func_ss_figures.txt: $(FLAT_BAD)/rack_top_slow_clock.v scripts/flat_timing.tcl $(FLAT_LAYOUT)
+$(FLAT_BAD)/skew/func_ss_figures.txt: $(FLAT_BAD)/rack_top_slow_clock.v scripts/flat_timing.tcl \
+  $(FLAT_LAYOUT) $(RESOLVED_TOP)
 	$(call run,$(FLAT_BAD)/logs/skew.log,$(flat_command))
 
 # At the fast corner the real reference transition passes, so the heavy
 # reference net is what fails it.
 $(FLAT_BAD)/pll/func_ff_figures.txt: flat_top_spef = $(FLAT_BAD)/rack_top_heavy_pll_nets.spef
-$(FLAT_BAD)/pll/func_ff_figures.txt: $(FLAT_BAD)/rack_top_heavy_pll_nets.spef scripts/flat_timing.tcl $(FLAT_LAYOUT)
+$(FLAT_BAD)/pll/func_ff_figures.txt: $(FLAT_BAD)/rack_top_heavy_pll_nets.spef scripts/flat_timing.tcl \
+  $(FLAT_LAYOUT) $(RESOLVED_TOP)
 	$(call run,$(FLAT_BAD)/logs/pll.log,$(flat_command))
 
 $(FLAT_BAD)/lead/func_ss_figures.txt: flat_top_netlist = $(FLAT_BAD)/rack_top_slow_core_chain.v
-$(FLAT_BAD)/lead/func_ss_figures.txt: $(FLAT_BAD)/rack_top_slow_core_chain.v scripts/flat_timing.tcl $(FLAT_LAYOUT)
+$(FLAT_BAD)/lead/func_ss_figures.txt: $(FLAT_BAD)/rack_top_slow_core_chain.v scripts/flat_timing.tcl \
+  $(FLAT_LAYOUT) $(RESOLVED_TOP)
 	$(call run,$(FLAT_BAD)/logs/lead.log,$(flat_command))
 
 flat-timing-bad: $(FLAT_BAD)/annotation/func_ss_figures.txt $(FLAT_BAD)/skew/func_ss_figures.txt \

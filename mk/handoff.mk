@@ -75,27 +75,14 @@ $(HANDOFF)/lib/rack_top_%.lib: $(HANDOFF)/spef/rack_top_%.spef $(HANDOFF_VIEW_IN
 
 $(HANDOFF)/lef/rack_top.lef $(HANDOFF_KEEPOUT): $(HANDOFF)/lib/rack_top_ss.lib ;
 
-# Constraints of each mode and corner, each its own run, with the reference
-# register of every port budget written out. The block's are read with the
-# hand-off netlist and SPEF, the slice's with the slice's own.
-handoff_mode = $(word 1,$(subst ., ,$(1)))
-handoff_corner = $(word 2,$(subst ., ,$(1)))
+# constraints of each mode and corner with their reference registers
+$(HANDOFF)/sdc/%.sdc: $(RESOLVED)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
 
-$(HANDOFF)/sdc/rack_top.%.sdc: $(HANDOFF)/netlist/rack_top.v $(HANDOFF)/spef/spef_paths.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/rack_top_$(corner).spef $(HANDOFF)/spef/rack_slice_$(corner).spef) \
-  constraints/rack_top.func.sdc constraints/rack_top.shift.sdc flow/handoff_sdc.tcl $(TOOL_FILES)
-	$(call run,$(HANDOFF_RUNS)/logs/sdc_top_$*.log,SDC_DESIGN=rack_top SDC_CORNER=$(call handoff_corner,$*) \
-	  SDC_IN=constraints/rack_top.$(call handoff_mode,$*).sdc SDC_OUT=$@ SDC_NETLIST=$(HANDOFF)/netlist/rack_top.v \
-	  SDC_SPEF=$(HANDOFF)/spef/rack_top_$(call handoff_corner,$*).spef SDC_SPEF_PATHS=$(HANDOFF)/spef/spef_paths.txt \
-	  SDC_PLL_LIB=ip/rack_pll/rack_pll_$(call handoff_corner,$*).lib $(PNR_RUN) flow/handoff_sdc.tcl)
-
-$(HANDOFF)/budgets/rack_slice.%.sdc: $(SLICE_FINAL)/rack_slice.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/rack_slice_$(corner).spef) \
-  constraints/rack_slice.func.sdc constraints/rack_slice.shift.sdc flow/handoff_sdc.tcl $(TOOL_FILES)
-	$(call run,$(HANDOFF_RUNS)/logs/sdc_slice_$*.log,SDC_DESIGN=rack_slice SDC_CORNER=$(call handoff_corner,$*) \
-	  SDC_IN=constraints/rack_slice.$(call handoff_mode,$*).sdc SDC_OUT=$@ SDC_NETLIST=$(SLICE_FINAL)/rack_slice.v \
-	  SDC_SPEF=$(HANDOFF)/spef/rack_slice_$(call handoff_corner,$*).spef \
-	  SDC_PLL_LIB=ip/rack_pll/rack_pll_$(call handoff_corner,$*).lib $(PNR_RUN) flow/handoff_sdc.tcl)
+$(HANDOFF)/budgets/%.sdc: $(RESOLVED)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
 
 # The manifest is written on every run, because it records the state of the tree.
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE

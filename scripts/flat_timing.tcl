@@ -101,9 +101,9 @@ puts "unannotated drivers: $listed, $unannotated of them with loads, and $partia
 figure unannotated_nets [expr {$unannotated + $partial}] <=0
 
 # constraints
-# Port budgets count from the mean register arrival once the tree is built,
-# as in the layout's own final timing. Here the mean takes in the slices'
-# registers too, so port slacks differ by a few ps from the top's own.
+# The top's constraints of this mode and corner, with each port budget's
+# reference register taken from the top's own layout, so the port budgets
+# count from the same register as in the top's sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

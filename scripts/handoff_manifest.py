@@ -22,11 +22,11 @@ CHECKS = [
                            "at SS, TT and FF"),
     ("spef/spef_paths.txt", "make handoff-check: every slice copy of the netlist is named, and each is read"),
     ("spef/*.spef", "make handoff-check: every driver with loads annotated at its corner"),
-    ("sdc/rack_top.*.sdc", "written by flow/handoff_sdc.tcl from constraints/ at its corner; read by the flat "
-                           "timing of that mode and corner in make handoff-check"),
-    ("budgets/rack_slice.*.sdc", "written by flow/handoff_sdc.tcl from constraints/, which the slice's layout "
-                                 "reads, with the slice's netlist and SPEF; not timed by make handoff-check; "
-                                 "budgets tabled in doc/interface.rst"),
+    ("sdc/rack_top.*.sdc", "written by flow/resolve_sdc.tcl from constraints/ and the top's final layout at "
+                           "its corner; read by the flat timing of that mode and corner in make handoff-check"),
+    ("budgets/rack_slice.*.sdc", "written by flow/resolve_sdc.tcl from constraints/, which the slice's layout "
+                                 "reads, and the slice's final layout at its corner; not timed by make "
+                                 "handoff-check; budgets tabled in doc/interface.rst"),
 ]
 
 
