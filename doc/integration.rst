@@ -29,15 +29,17 @@ reset and stops while the PLL is out of lock.
 ``test_mode`` and ``scan_en`` must be held low in func mode. In shift,
 ``test_mode`` and ``scan_en`` are high and ``ref_clk`` runs at 100 MHz as the
 shift clock, with the PLL bypassed. ``clk_core`` and ``clk_axil`` then both
-carry ``ref_clk``.
+carry ``ref_clk``. ``scan_out`` must be sampled in shift only. In func mode it
+shows a slice register and is not timed.
 
 Clocking the neighbours from clk_core
 -------------------------------------
 
 The ACK, append and loss budgets in the interface document count from the
-mean arrival of the core clock at the block's port registers, not from a
-pin. A neighbour meets them when its own launch and capture registers are
-clocked at that same time. ``clk_core`` leaves the core root beside the PLL,
+mean arrival of the core clock at the top level's registers, not from a pin.
+The port registers' own mean is within 5 ps of it, and the lead below is
+measured to them. A neighbour meets the budgets when its own launch and
+capture registers are clocked at that same time. ``clk_core`` leaves the core root beside the PLL,
 ahead of the block's tree, and runs down the spine on its own buffered route,
 so its pin is early. The difference is the lead, and the chip's tree from the
 ``clk_core`` pin to each neighbour's registers must have that insertion
@@ -237,49 +239,91 @@ every file and the check that covers it.
        ``u_slice_7``, and each reads the slice file with ``read_spef -path``
      - flat timing: every driver with loads annotated
    * - SDC
-     - ``sdc/rack_top.func.sdc``, ``sdc/rack_top.shift.sdc``
-     - the block's constraints by mode. Every exception, case analysis and
-       clock on an inner pin has its reason in a comment beside it
-     - func read by the flat timing
+     - ``sdc/rack_top.func.ss.sdc``, ``.tt``, ``.ff``, and the same three
+       for ``shift``
+     - the block's constraints for each mode and corner. Each is written
+       from the top's final layout at its corner and names the reference
+       register of the port budgets (the register nearest the mean clock
+       arrival at the top level's registers, as sign-off counts it), so the
+       file stands alone. Every exception, case analysis and clock on an
+       inner pin has its reason in a comment beside it
+     - flat timing of each mode and corner
    * - budgets
-     - ``budgets/rack_slice.func.sdc``, ``budgets/rack_slice.shift.sdc``
+     - ``budgets/rack_slice.func.ss.sdc``, ``.tt``, ``.ff``, and the same
+       three for ``shift``
      - the slice's own constraints, which the slice port budgets in the
-       interface document come from
-     - copies of the files that the slice's layout reads
+       interface document come from, written in the same way from the
+       slice's final layout
+     - written by the same script as the block's SDC, and not timed on
+       their own
 
 The flat timing of ``make handoff-check`` reads the hand-off netlist, the top
-SPEF, the slice SPEF once for each copy and the func SDC at each corner, and
-must give the worst setup and hold slack of the project's own flat timing
-(``make flat-timing``) within 1 ps. On the final layouts of commit 6e89f35
-(run make-signoff-clean) it gave the following figures (ps), and
-``make handoff-check-bad`` saw it fail
-on a table without ``u_slice_5`` (42,142 drivers of that copy unannotated)
-and the trial top fail on an abstract without ``loss_valid``.
+SPEF, the slice SPEF once for each copy and the SDC of one mode and corner,
+for func and shift at SS, TT and FF. It must give the worst setup and hold
+slack and the worst slack of the port paths (late and early, from the data
+inputs and to the outputs) of the project's own flat timing (``make
+flat-timing``) within 1 ps. On the final layouts (run make-signoff-clean-1.1)
+every figure came within 0.05 ps, and it gave the following (ps).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 14 14 14 14 14 14
 
-   * - Corner
-     - Setup, hand-off
-     - Setup, flat timing
-     - Hold, hand-off
-     - Hold, flat timing
-   * - SS
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Input, late
+     - Input, early
+     - Output, late
+     - Output, early
+   * - func, SS
      - 1.29
-     - 1.3
      - 29.50
-     - 29.5
-   * - TT
-     - 156.61
-     - 156.6
+     - 11.83
+     - 60.73
+     - 76.38
+     - 76.38
+   * - func, TT
+     - 151.10
      - 16.51
-     - 16.5
-   * - FF
+     - 151.10
+     - 41.47
+     - 195.98
+     - 44.99
+   * - func, FF
      - 222.76
-     - 222.8
      - 5.91
-     - 5.9
+     - 222.76
+     - 28.18
+     - 262.99
+     - 27.00
+   * - shift, SS
+     - 833.45
+     - 29.50
+     - 833.45
+     - 65.95
+     - 833.45
+     - 76.38
+   * - shift, TT
+     - 987.51
+     - 16.51
+     - 1,215.07
+     - 44.93
+     - 1,215.07
+     - 44.99
+   * - shift, FF
+     - 1,014.64
+     - 5.91
+     - 1,427.99
+     - 30.59
+     - 1,427.99
+     - 27.00
+
+``make handoff-check-bad`` saw the flat timing fail on a table without
+``u_slice_5`` (42,142 drivers of that copy unannotated), and on an SDC whose
+core budgets count from the PLL pin instead of the reference register (input
+early slack -551.10 ps, output late -581.28 ps at SS), and the trial top fail
+on an abstract without ``loss_valid``.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 carry the same resistance and capacitance, and the corners differ only in
@@ -288,9 +332,7 @@ and limits, but no timing arcs. Every port is timed against a clock made
 inside the block (``core_clk`` from the PLL, ``axil_fwd_clk`` at
 ``clk_axil``), which a timing model of the block cannot hold. Chip-level
 timing of the ports must therefore use the budgets in the interface document,
-or the netlist with its SPEF and the block's SDC. The SDC sources the
-sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets each port
-budget against the register nearest the mean clock arrival.
+or the netlist with its SPEF and the block's SDC of the same mode and corner.
 
 Known limitations
 =================

@@ -150,7 +150,7 @@ only and are not RTL ports.
      - in, out
      - 8
      - ``ref_clk``
-     - scan chains, one a slice
+     - scan chains, one a slice. ``scan_out`` is defined in shift only
 
 ``clk_core`` is the core root, taken off before the core tree. A testbench
 drives and samples the ``ack_*``, ``app_*`` and ``loss_*`` ports on its rising
@@ -163,10 +163,14 @@ Port timing
 -----------
 
 These budgets are stated against the mean arrival of the core clock at the
-port registers, and for the AXI4-Lite port against ``clk_axil`` at its pin.
-Minimum delays are 0 ns. The ``clk_core`` pin leads the mean arrival at the
-port registers by at least 100 ps at SS. The lead at each corner is given in
-the integration notes.
+block's own registers (those of the top level, without the slices'), and for
+the AXI4-Lite port against ``clk_axil`` at its pin. The constraints count
+every core budget from the register whose arrival is nearest that mean. At SS
+that mean is 657.8 ps after the PLL's ``CLK`` pin, and the mean at the 875
+port registers is 652.9 ps, so the two differ by less than 5 ps (final
+layouts, run make-signoff-clean-1.1). Minimum delays are 0 ns. The
+``clk_core`` pin leads the mean arrival at the port registers by at least 100
+ps at SS. The lead at each corner is given in the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -704,11 +708,12 @@ Slice port budgets
 Each hop between a spine register and a slice port register is one
 register-to-register cycle of 1.111 ns. The budgets below split that cycle
 between the two levels. They are the slice's constraints (the files
-``rack_slice.func.sdc`` and ``rack_slice.shift.sdc``, which the hand-off
-folder carries as well), and the top was built against them. Input and
+``rack_slice.func.sdc`` and ``rack_slice.shift.sdc``), and the top was built
+against them. The hand-off folder carries them for each corner with the
+reference register written out. Input and
 output delays count from the mean arrival of the slice clock at the slice's
-port registers, so a pin's budget does not move with the depth of the
-slice's tree.
+registers, so a pin's budget does not move with the depth of the slice's
+tree.
 
 .. list-table::
    :header-rows: 1

@@ -880,7 +880,9 @@ registers by the margin that the interface document states. The chip clocks the 
 transmit engine and the retransmit scheduler from ``clk_core`` through trees
 whose insertion matches that lead, as the integration notes describe. The ACK,
 append and loss budgets stay against the mean arrival of ``core_clk`` at the
-port registers. Nothing is timed against ``core_fwd_clk`` itself.
+top level's registers, which the constraints take from the register nearest
+that mean. The port registers' own mean lies within a few ps of it. Nothing
+is timed against ``core_fwd_clk`` itself.
 
 The divider register marks which core edges coincide with a rising
 ``axil_clk`` edge. The core side takes what the AXI side sends on those shared
@@ -1062,9 +1064,9 @@ requires, and holds its valids low, so the register port takes nothing new.
 Timing exceptions
 -----------------
 
-Every exception in the constraints carries its reason beside it. One of them
-removes a check inside what the timer counts as one clock, so we give the
-argument for it here, because no tool proves it.
+Every exception in the constraints carries its reason beside it. Two of them
+remove checks inside what the timer counts as one clock, so we give the
+argument for each here, because no tool proves it.
 
 The hold and removal checks from the PLL's ``LOCK`` pin are cut
 (``set_false_path -hold -from u_clocking.u_pll/LOCK``), and its paths keep a
@@ -1094,6 +1096,16 @@ The structure that the argument rests on is checked by the sign-off
 crossings check (the two ``LOCK`` crossings are listed in the sign-off
 configuration with their schemes), and the pll bench run exercises lock,
 loss of lock and relock at the ports.
+
+In func mode every path to ``scan_out`` is cut (``set_false_path -to
+[get_ports scan_out]``). With ``test_mode`` and ``scan_en`` held low, each
+``scan_out[k]`` shows the last register of chain k, a functional register of
+slice k, and nothing inside the block reads the pin. The interface defines
+``scan_out`` in shift only, and the integration notes tell the chip to sample
+it only then, so in func mode the check would time a value that no register
+takes. The cut leaves that register's functional paths inside the block with
+every check, and the shift constraints keep the full check from each chain's
+last register to ``scan_out`` against ``ref_clk``, with no exception.
 
 Floorplan
 =========

@@ -395,3 +395,16 @@ for the figures in the README.
      - slice 41,127; top 34,423; 363,439 in all
      - 6,455 (slice), 5,054 (top)
      - make-signoff-clean.rst, release-1.0.rst
+   * - resolved-constraints (5bfc19a to 1ffb334)
+     - both
+     - constraints with their reference registers from each level's layout,
+       on the layouts of make-signoff-clean; flat timing and hand-off checks
+       with their bad cases pass
+     - +1.3 (flat, SS); port paths +11.8 (append input)
+     - 0
+     - +5.9 (flat, FF)
+     - n/a
+     - n/a
+     - unchanged
+     - unchanged
+     - resolved-constraints.rst
