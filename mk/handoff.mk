@@ -15,7 +15,8 @@ HANDOFF_FILES := $(HANDOFF)/gds/rack_top.gds \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(HANDOFF)/sdc/rack_top.$(mode).$(corner).sdc $(HANDOFF)/budgets/rack_slice.$(mode).$(corner).sdc))
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-check-bad-spef handoff-check-bad-pin handoff-check-bad-sdc
+.PHONY: handoff handoff-check handoff-check-bad handoff-check-bad-spef handoff-check-bad-pin handoff-check-bad-sdc \
+  handoff-check-bad-budget
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -128,8 +129,36 @@ $(HANDOFF_RUNS)/gds.txt: $(HANDOFF)/gds/rack_top.gds scripts/handoff_gds.py
 	$(call run,$(HANDOFF_RUNS)/logs/gds.log,HANDOFF_GDS=$< HANDOFF_GDS_REPORT=$@ \
 	  HANDOFF_SLICE_COPIES=$(HANDOFF_SLICE_COPIES) $(KLAYOUT_RUN) scripts/handoff_gds.py)
 
+# Slice timing from the hand-off netlist and slice SPEF alone: once with the
+# slice's own constraints, which find the reference register as they are
+# read, and once with the budget SDC, which must give the same figures.
+budget_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_VIEWS=$(HANDOFF) CHECK_OUT=$(3) CHECK_SDC=$(4) \
+  $(if $(5),CHECK_REFERENCE=$(5) CHECK_TOLERANCE_PS=$(HANDOFF_CHECK_TOLERANCE_PS)) \
+  $(PNR_RUN) scripts/budget_check.tcl
+budget_mode = $(word 1,$(subst _, ,$*))
+budget_corner = $(word 2,$(subst _, ,$*))
+HANDOFF_BUDGET_INPUTS := scripts/budget_check.tcl $(HANDOFF)/netlist/rack_top.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/rack_slice_$(corner).spef)
+
+$(HANDOFF_RUNS)/budgets/slice_%_reference.txt: $(HANDOFF_BUDGET_INPUTS) constraints/rack_slice.func.sdc \
+  constraints/rack_slice.shift.sdc
+	$(call run,$(HANDOFF_RUNS)/logs/budget_reference_$*.log,$(call budget_check,$(budget_mode),$(budget_corner),$(@D),$(strip \
+	  constraints/rack_slice.$(budget_mode).sdc)))
+
+$(HANDOFF_RUNS)/budgets/slice_%_results.txt: $(HANDOFF_RUNS)/budgets/slice_%_reference.txt $(HANDOFF_BUDGET_INPUTS) \
+  $(HANDOFF_FILES)
+	$(call run,$(HANDOFF_RUNS)/logs/budget_$*.log,$(call budget_check,$(budget_mode),$(budget_corner),$(@D),$(strip \
+	  $(HANDOFF)/budgets/rack_slice.$(budget_mode).$(budget_corner).sdc),$<))
+
+.SECONDARY: $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_RUNS)/budgets/slice_$(run)_reference.txt)
+
+HANDOFF_BUDGET_ITEMS := annotation setup_worst_slack_ps hold_worst_slack_ps \
+  input_max_slack_ps input_min_slack_ps output_max_slack_ps output_min_slack_ps
+HANDOFF_CHECK_EXPECTED += $(foreach run,$(HANDOFF_FLAT_RUNS),$(foreach item,$(HANDOFF_BUDGET_ITEMS),$(item):slice_$(run)))
+
 HANDOFF_RESULTS := $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_RUNS)/flat/$(run)_results.txt) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/trial/rack_top_$(corner).txt) $(HANDOFF_RUNS)/gds.txt
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/trial/rack_top_$(corner).txt) $(HANDOFF_RUNS)/gds.txt \
+  $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_RUNS)/budgets/slice_$(run)_results.txt)
 
 # Every expected result must stand exactly once, parsed and passing.
 handoff-check: $(HANDOFF)/MANIFEST.txt $(HANDOFF_RESULTS)
@@ -197,4 +226,21 @@ handoff-check-bad-sdc: $(HANDOFF_BAD)/sdc/func_ss_results.txt
 	done
 	@echo "the check caught port budgets counted from the PLL pin"
 
-handoff-check-bad: handoff-check-bad-spef handoff-check-bad-pin handoff-check-bad-sdc
+# A slice budget SDC with the same fault: its core budgets count from the
+# slice's clock port instead of its reference register.
+$(HANDOFF_BAD)/rack_slice.func.ss.sdc: $(HANDOFF)/budgets/rack_slice.func.ss.sdc
+	mkdir -p $(@D)
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "expected one line without its reference pin in $@"; exit 1; }
+
+$(HANDOFF_BAD)/budgets/slice_func_ss_results.txt: $(HANDOFF_BAD)/rack_slice.func.ss.sdc \
+  $(HANDOFF_RUNS)/budgets/slice_func_ss_reference.txt $(HANDOFF_BUDGET_INPUTS) $(HANDOFF_FILES)
+	$(call run,$(HANDOFF_BAD)/logs/budget.log,$(call budget_check,func,ss,$(@D),$<,$(word 2,$^)))
+
+handoff-check-bad-budget: $(HANDOFF_BAD)/budgets/slice_func_ss_results.txt
+	@for figure in input_min output_max; do \
+	  grep "^FAIL $${figure}_slack_ps slice_func_ss " $< || { echo "$${figure}_slack_ps did not fail"; exit 1; }; \
+	done
+	@echo "the check caught slice budgets counted from the slice's clock port"
+
+handoff-check-bad: handoff-check-bad-spef handoff-check-bad-pin handoff-check-bad-sdc handoff-check-bad-budget
