@@ -254,8 +254,8 @@ every file and the check that covers it.
      - the slice's own constraints, which the slice port budgets in the
        interface document come from, written in the same way from the
        slice's final layout
-     - written by the same script as the block's SDC, and not timed on
-       their own
+     - timing of the slice alone from the hand-off netlist and slice SPEF,
+       against the slice's own constraints
 
 The flat timing of ``make handoff-check`` reads the hand-off netlist, the top
 SPEF, the slice SPEF once for each copy and the SDC of one mode and corner,
@@ -319,11 +319,82 @@ every figure came within 0.05 ps, and it gave the following (ps).
      - 1,427.99
      - 27.00
 
+The same check times the slice alone for each mode and corner, from the
+slice's module in the hand-off netlist and the slice SPEF: once with the
+slice's own constraints, which find the reference register as they are read,
+and once with the budget file of that mode and corner, which must give the
+same worst setup, hold and port-path slacks within 1 ps. On the final
+layouts (run make-signoff-clean-1.1) every figure came within 0.005 ps, and
+the budget files gave the following (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Input, late
+     - Input, early
+     - Output, late
+     - Output, early
+   * - func, SS
+     - 53.44
+     - 29.50
+     - 60.06
+     - 33.49
+     - 190.49
+     - 86.85
+   * - func, TT
+     - 173.45
+     - 16.51
+     - 173.45
+     - 20.94
+     - 294.44
+     - 57.67
+   * - func, FF
+     - 233.06
+     - 5.91
+     - 233.06
+     - 8.36
+     - 343.92
+     - 33.06
+   * - shift, SS
+     - 5,101.27
+     - 29.50
+     - 5,101.27
+     - 33.49
+     - 5,679.49
+     - 86.85
+   * - shift, TT
+     - 5,372.19
+     - 16.51
+     - 5,372.19
+     - 20.94
+     - 5,783.44
+     - 57.67
+   * - shift, FF
+     - 5,518.73
+     - 5.91
+     - 5,518.73
+     - 8.36
+     - 5,832.92
+     - 33.06
+
+These are the slice's figures inside its budgets alone; its port paths in
+the block, with the top's wiring, are timed by the flat timing above. The
+check compares the two constraint files with each other on the hand-off
+files, and not with the slice's sign-off run, whose setup of +57.9 ps at SS
+comes from the sign-off command's own reading of the layout (this timing
+gives +53.44 ps with either file).
+
 ``make handoff-check-bad`` saw the flat timing fail on a table without
 ``u_slice_5`` (42,142 drivers of that copy unannotated), and on an SDC whose
 core budgets count from the PLL pin instead of the reference register (input
-early slack -551.10 ps, output late -581.28 ps at SS), and the trial top fail
-on an abstract without ``loss_valid``.
+early slack -551.10 ps, output late -581.28 ps at SS), the slice timing fail
+on a budget file whose core budgets count from the slice's clock port
+(input early -243.59 ps against 33.49, output late -101.54 ps against 190.49
+at SS), and the trial top fail on an abstract without ``loss_valid``.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 carry the same resistance and capacitance, and the corners differ only in

@@ -80,5 +80,6 @@ out of its one line), which it must: input early -551.10 ps and output late
 slice copy without SPEF, a pin cut from the abstract) still fail as before.
 ``make flat-timing`` and ``make flat-timing-bad`` passed.
 
-The slice's resolved files are written by the same script but are not timed
-on their own by any check.
+The slice's resolved files are written by the same script but were not timed
+on their own by any check in this run. Run make-signoff-clean-1.1 adds that
+check (doc/integration.rst, section Hand-off views).
