@@ -709,8 +709,10 @@ Each hop between a spine register and a slice port register is one
 register-to-register cycle of 1.111 ns. The budgets below split that cycle
 between the two levels. They are the slice's constraints (the files
 ``rack_slice.func.sdc`` and ``rack_slice.shift.sdc``), and the top was built
-against them. The hand-off folder carries them for each corner with the
-reference register written out. Input and
+against them. The hand-off folder carries them for each mode and corner
+with the reference register written out, and its check times the slice
+against each file and against the slice's own constraints, with the same
+slacks from both (Integration notes, section Hand-off views). Input and
 output delays count from the mean arrival of the slice clock at the slice's
 registers, so a pin's budget does not move with the depth of the slice's
 tree.

@@ -82,4 +82,4 @@ slice copy without SPEF, a pin cut from the abstract) still fail as before.
 
 The slice's resolved files are written by the same script but were not timed
 on their own by any check in this run. Run make-signoff-clean-1.1 adds that
-check (doc/integration.rst, section Hand-off views).
+check (Integration notes, section Hand-off views).

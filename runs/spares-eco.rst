@@ -2,7 +2,7 @@ Spare cells and the ECO stage
 =============================
 
 Both levels gained spare cell groups at placement and an ECO stage between
-detailed routing and finish (doc/spec.rst, section Spare cells and ECOs). The
+detailed routing and finish (specification, section Spare cells and ECOs). The
 runs were made on the working tree of 679b1e2 with these changes. The
 slice's synthesized netlist and floorplan database were byte-identical to
 those of the 5156ac6 layouts, so every difference in the slice comes from
