@@ -18,15 +18,17 @@ CHECKS = [
                            "and report_checks runs on it"),
     ("lib/rack_pll_*.lib", "same bytes as ip/rack_pll; read by the flat timing of make handoff-check"),
     ("netlist/rack_top.v", "make handoff-check: links with the cell, register file and PLL Liberty, and gives "
-                           "the setup and hold worst slack of make flat-timing within 1 ps in func and shift "
-                           "at SS, TT and FF"),
+                           "the worst setup, hold and port-path slacks of make flat-timing within 1 ps in func "
+                           "and shift at SS, TT and FF"),
     ("spef/spef_paths.txt", "make handoff-check: every slice copy of the netlist is named, and each is read"),
     ("spef/*.spef", "make handoff-check: every driver with loads annotated at its corner"),
     ("sdc/rack_top.*.sdc", "written by flow/resolve_sdc.tcl from constraints/ and the top's final layout at "
                            "its corner; read by the flat timing of that mode and corner in make handoff-check"),
     ("budgets/rack_slice.*.sdc", "written by flow/resolve_sdc.tcl from constraints/, which the slice's layout "
-                                 "reads, and the slice's final layout at its corner; not timed by make "
-                                 "handoff-check; budgets tabled in doc/interface.rst"),
+                                 "reads, and the slice's final layout at its corner; make handoff-check times "
+                                 "the slice from the hand-off netlist and slice SPEF with it and with the "
+                                 "slice's own constraints, and gets the same worst setup, hold and port-path "
+                                 "slacks within 1 ps; budgets tabled in doc/interface.rst"),
 ]
 
 
