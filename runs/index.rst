@@ -408,3 +408,31 @@ for the figures in the README.
      - unchanged
      - unchanged
      - resolved-constraints.rst
+   * - make-signoff-clean-517f879
+     - both
+     - ``make signoff`` from a clean checkout of the standalone constraints,
+       with the release bars, in one go (51.0 minutes): SIGNOFF PASS at both
+       levels, 13 of 13 own checks, every report figure as in release 1.0
+     - +57.9 (slice sign-off), +10.2 (top sign-off), +1.3 (flat, SS)
+     - 0
+     - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
+     - none
+     - 0 at both levels
+     - slice 41,127; top 34,423; 363,439 in all
+     - 6,455 (slice), 5,054 (top)
+     - make-signoff-clean-517f879.rst
+   * - make-signoff-clean-1.1 (46560ef), release 1.1
+     - both
+     - ``make signoff`` from a clean checkout with the release bars, in one
+       go (42.3 minutes): SIGNOFF PASS at both levels, 13 of 13 own checks
+       with the slice timed against its budget files; layouts byte-identical
+       to make-signoff-clean-517f879
+     - +57.9 (slice sign-off), +10.2 (top sign-off), +1.3 (flat, SS); port
+       paths +11.8
+     - 0
+     - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
+     - none
+     - 0 at both levels
+     - slice 41,127; top 34,423; 363,439 in all
+     - 6,455 (slice), 5,054 (top)
+     - make-signoff-clean-1.1.rst, release-1.1.rst
