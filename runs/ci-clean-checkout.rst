@@ -122,3 +122,41 @@ records.
    * - early sign-off of the top's netlist
      - passed
      - 117 s
+
+Release 1.1 commit 46560ef
+--------------------------
+
+``.ci/run`` ran in a fresh clone of commit 46560ef (the code of release 1.1),
+started with ``env -i`` and only ``PATH`` set, with ``HOME`` an empty
+folder. It passed all 8 checks in 9.4 minutes (18:42:55 to 18:52:16) on an
+otherwise idle machine, the faster build machine of run
+make-signoff-clean-1.1. The later commits change only documents and run
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - lock, design, bench, mutants and coverage at both levels
+     - passed (SIGNOFF PARTIAL at both levels, nothing failed)
+     - 395 s
+   * - slice synthesis, floorplan, scan and placement
+     - passed
+     - 12 s
+   * - equivalence of the placed slice with the RTL
+     - passed
+     - 5 s
+   * - early sign-off of the placed slice
+     - passed (PARTIAL, nothing failed)
+     - 63 s
+   * - floorplan check, and its bad-input case
+     - passed
+     - 1 s
+   * - top synthesis
+     - passed
+     - 53 s
+   * - early sign-off of the top's netlist
+     - passed (PARTIAL, nothing failed)
+     - 30 s

@@ -436,3 +436,15 @@ for the figures in the README.
      - slice 41,127; top 34,423; 363,439 in all
      - 6,455 (slice), 5,054 (top)
      - make-signoff-clean-1.1.rst, release-1.1.rst
+   * - ci-clean-checkout (46560ef), release 1.1
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       8 of 8 checks pass in 9.4 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst

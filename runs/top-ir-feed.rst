@@ -1,5 +1,5 @@
 Top IR drop: bump pads, the slice's supply pins and the PLL straps
-=================================================================
+==================================================================
 
 Once the locked top limits stopped naming the register files, the top's
 power and IR checks could run for the first time. On the layouts of commit
