@@ -8,18 +8,31 @@ add_global_connection -net VSSPLL -inst_pattern $pll_pattern -pin_pattern {^VSSP
 global_connect
 
 # PLL straps: each supply pin runs straight south through its opening in the
-# ring, and the strap's south end is the bump point.
+# ring, and the strap's south end is the bump point. A pin is a row of
+# fingers, since the kit allows no wide M7, and the strap continues each
+# finger with its own wire of the same width.
+if {[$pll getOrient] ne "R0"} {
+  error "the PLL is placed [$pll getOrient]; its pin fingers are read unrotated"
+}
+lassign [$pll getLocation] pll_ox pll_oy
 set pll_straps {}
 foreach iterm [$pll getITerms] {
   set mterm [$iterm getMTerm]
   if {[$mterm getSigType] ni {POWER GROUND}} continue
-  set pin_layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
-  if {$pin_layer ne $pll_strap_layer} {
-    error "PLL pin [$mterm getName] is on $pin_layer, not on $pll_strap_layer"
+  set fingers {}
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set pin_layer [[$geometry getTechLayer] getName]
+      if {$pin_layer ne $pll_strap_layer} {
+        error "PLL pin [$mterm getName] has a shape on $pin_layer, not on $pll_strap_layer"
+      }
+      lappend fingers [list [microns [expr {$pll_ox + [$geometry xMin]}]] [microns [expr {$pll_ox + [$geometry xMax]}]] \
+        [microns [expr {$pll_oy + [$geometry yMax]}]]]
+    }
   }
   lassign [box_microns [$iterm getBBox]] px0 py0 px1 py1
   lappend pll_straps [list [$iterm getNet] [$mterm getName] \
-    [list $px0 [expr {$ry0 - $pll_strap_reach}] $px1 $py1]]
+    [list $px0 [expr {$ry0 - $pll_strap_reach}] $px1 $py1] [lsort -real -index 0 $fingers]]
 }
 
 # The core grid is kept off the ring and the PLL straps by obstructions that
@@ -68,20 +81,27 @@ foreach obstruction $temporary {
   odb::dbObstruction_destroy $obstruction
 }
 
-# PLL straps and their bump points, which are the nets' pins
+# PLL straps and their bump points, which are the nets' pins: a wire and a
+# pin shape for each finger. The fingers share the strap's footprint, which
+# an obstruction on the strap layer keeps free of other wires.
 foreach strap $pll_straps {
-  lassign $strap net pin_name box
+  lassign $strap net pin_name box fingers
   lassign $box sx0 sy0 sx1 sy1
   $net setSpecial
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire [$tech findLayer $pll_strap_layer] {*}[lmap v $box {to_dbu $v}] STRIPE
   set bterm [odb::dbBTerm_create $net $pin_name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
-  set bump_box [list $sx0 $sy0 $sx1 [expr {$sy0 + $pll_bump_length}]]
-  odb::dbBox_create $bpin [$tech findLayer $pll_strap_layer] {*}[lmap v $bump_box {to_dbu $v}]
+  set layer [$tech findLayer $pll_strap_layer]
+  foreach finger $fingers {
+    lassign $finger fx0 fx1 fy1
+    odb::dbSBox_create $swire $layer [to_dbu $fx0] [to_dbu $sy0] [to_dbu $fx1] [to_dbu $fy1] STRIPE
+    odb::dbBox_create $bpin $layer [to_dbu $fx0] [to_dbu $sy0] [to_dbu $fx1] [to_dbu [expr {$sy0 + $pll_bump_length}]]
+  }
   $bpin setPlacementStatus FIRM
-  puts [format "power: %s strap on %s from %.3f to %.3f um at x %.3f, bump point at y %.3f" \
-    $pin_name $pll_strap_layer $sy0 $sy1 [expr {($sx0 + $sx1) / 2}] [expr {$sy0 + $pll_bump_length / 2}]]
+  odb::dbObstruction_create $block $layer {*}[lmap v $box {to_dbu $v}]
+  puts [format "power: %s strap on %s from %.3f to %.3f um at x %.3f, %d fingers, bump point at y %.3f" \
+    $pin_name $pll_strap_layer $sy0 $sy1 [expr {($sx0 + $sx1) / 2}] [llength $fingers] \
+    [expr {$sy0 + $pll_bump_length / 2}]]
 }

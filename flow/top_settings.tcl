@@ -60,10 +60,12 @@ set slice_grid_halo 1.0
 set v6_cut_pitch 0.08
 
 # The PLL supplies run on M7 straps of their own from the PLL pins through the
-# ring to the two PLL bumps just south of it, as wide as the 6 um pins. The
-# bump's pad covers the south 8 um of its strap. From there to the pin is
-# about 8.5 um of strap, 0.6 ohm, which is 2.4 mV at the PLL's 4 mA. The core
-# grid keeps this far off them.
+# ring to the two PLL bumps just south of it, as wide as the 6 um pins. Each
+# is eight wires of 0.608 um that continue the pin's fingers, 4.9 um of metal,
+# since the kit allows no M7 wider than 0.64 um. The bump's pad covers the
+# south 8 um of its strap. From there to the pin is about 8.5 um of strap,
+# about 0.75 ohm, which is 3 mV at the PLL's 4 mA. The core grid keeps this
+# far off them.
 set pll_strap_layer M7
 set pll_strap_reach 10.0
 set pll_bump_length 8.0

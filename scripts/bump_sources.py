@@ -200,22 +200,30 @@ def core_sources(layout, settings, ring):
 
 
 def pll_sources(layout, settings):
+    """Each PLL bump is one pin shape on the south end of each finger of its strap."""
     dbu = layout["dbu"]
     length = round(float(settings["pll_bump_length"]) * dbu)
     step = round(float(settings["bump_point_step"]) * dbu)
     sources = {}
     for net in tcl_words(settings["pll_bump_nets"]):
-        pins = [box for box in layout["pins"].get(net, []) if box[0] == STRAP_LAYER]
-        if len(pins) != 1:
-            fail("net %s has %d %s pins, expected one bump" % (net, len(pins), STRAP_LAYER))
-        _, x0, y0, x1, y1 = pins[0]
-        if y1 - y0 != length:
-            fail("net %s: bump is %.3f um long, the plan says %.3f" % (net, (y1 - y0) / dbu, length / dbu))
-        straps = [strap for strap in layout["straps"].get(net, []) if strap[1] == y0 and abs(strap[0] - (x0 + x1) // 2) <= 1]
-        if len(straps) != 1:
-            fail("net %s: bump at (%.3f %.3f) is not at the south end of a strap"
-                 % (net, (x0 + x1) / 2 / dbu, y0 / dbu))
-        sources[net] = [(x, y) for x in pad_points(x0, x1, step) for y in pad_points(y0, y1, step)]
+        pins = sorted(box for box in layout["pins"].get(net, []) if box[0] == STRAP_LAYER)
+        if not pins:
+            fail("net %s has no %s pin, expected its bump" % (net, STRAP_LAYER))
+        points = []
+        for _, x0, y0, x1, y1 in pins:
+            if y1 - y0 != length:
+                fail("net %s: bump shape at x %.3f is %.3f um long, the plan says %.3f"
+                     % (net, (x0 + x1) / 2 / dbu, (y1 - y0) / dbu, length / dbu))
+            straps = [strap for strap in layout["straps"].get(net, [])
+                      if strap[1] == y0 and abs(strap[0] - (x0 + x1) // 2) <= 1 and abs(strap[3] - (x1 - x0)) <= 1]
+            if len(straps) != 1:
+                fail("net %s: bump shape at (%.3f %.3f) is not at the south end of a strap finger as wide"
+                     % (net, (x0 + x1) / 2 / dbu, y0 / dbu))
+            points.extend((x, y) for x in pad_points(x0, x1, step) for y in pad_points(y0, y1, step))
+        if len({(y0, y1) for _, _, y0, _, y1 in pins}) != 1:
+            fail("net %s: the bump's shapes do not start and end together" % net)
+        sources[net] = sorted(set(points))
+        print("%s: bump of %d shapes, %d points" % (net, len(pins), len(sources[net])), file=sys.stderr)
     return sources
 
 

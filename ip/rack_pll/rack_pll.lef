@@ -46,14 +46,24 @@ MACRO rack_pll
     END
   END LOCK
 
-  # The supply pins are 6 um wide, as wide as the straps that run from them to
-  # their bumps, so that the 4 mA drops little on the way.
+  # Each supply pin spans 6 um, as wide as the straps that run from it to its
+  # bump, so that the 4 mA drops little on the way. It is eight fingers of
+  # 0.608 um at about 0.77 um pitch, because ASAP7 allows no M7 shape wider
+  # than 0.64 um, nor a width that is an even multiple of 32 nm; the straps
+  # continue each finger.
   PIN VDDPLL
     DIRECTION INOUT ;
     USE POWER ;
     PORT
       LAYER M7 ;
-        RECT 5.000 0.000 11.000 1.000 ;
+        RECT 5.000 0.000 5.608 1.000 ;
+        RECT 5.770 0.000 6.378 1.000 ;
+        RECT 6.541 0.000 7.149 1.000 ;
+        RECT 7.311 0.000 7.919 1.000 ;
+        RECT 8.081 0.000 8.689 1.000 ;
+        RECT 8.851 0.000 9.459 1.000 ;
+        RECT 9.622 0.000 10.230 1.000 ;
+        RECT 10.392 0.000 11.000 1.000 ;
     END
   END VDDPLL
 
@@ -62,7 +72,14 @@ MACRO rack_pll
     USE GROUND ;
     PORT
       LAYER M7 ;
-        RECT 29.000 0.000 35.000 1.000 ;
+        RECT 29.000 0.000 29.608 1.000 ;
+        RECT 29.770 0.000 30.378 1.000 ;
+        RECT 30.541 0.000 31.149 1.000 ;
+        RECT 31.311 0.000 31.919 1.000 ;
+        RECT 32.081 0.000 32.689 1.000 ;
+        RECT 32.851 0.000 33.459 1.000 ;
+        RECT 33.622 0.000 34.230 1.000 ;
+        RECT 34.392 0.000 35.000 1.000 ;
     END
   END VSSPLL
 
