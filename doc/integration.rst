@@ -166,8 +166,9 @@ We write the PLL's views ourselves from the figures in the requirements.
    * - LEF
      - 40 x 30 um body with M1 to M7 blocked except at the pins. ``CLK``,
        ``LOCK`` and ``EN`` are on M5 at the south edge, ``REF`` on M5 at the
-       north edge, and ``VDDPLL`` and ``VSSPLL`` 0.544 um wide on M7 at the
-       south edge
+       north edge, and ``VDDPLL`` and ``VSSPLL`` on M7 at the south edge,
+       each spanning 6 um as eight fingers of 0.608 um, since the kit allows
+       no M7 shape wider than 0.64 um
    * - Liberty
      - slow, typical and fast corners, at most 12 fF on ``CLK``
        (``max_capacitance``) and 30 ps on ``REF`` (``max_transition``). No
