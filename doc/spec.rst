@@ -1382,14 +1382,15 @@ includes the drop along slice M6 between them. The top's M7 straps stand
 feed of either net. Each state macro draws its current through a footprint
 only 6 um wide, so the state macros get M5 straps of their own every 1.08 um,
 tied to their M4 rails and to the M6 straps above, while the banks use the
-core straps. The PLL pair is checked at the
-top. With 4 mA each of its rails may have at most 2.3 ohm from bump to pin.
-The PLL's pins and straps span 6 um as eight fingers of 0.608 um, 4.9 um of
-metal, because the kit allows no M7 shape wider than 0.64 um (rule M7.W.2 of
-its deck); each strap finger continues a pin finger. This gives about 0.75 ohm
-from the bump's pad to the pin. Solid 6 um pins and straps, as in releases
-1.0 and 1.1, break that rule (run drc-review). Note that the drop analysis adds the limits' 2.8 mW
-for the PLL to the 2.8 mW of its Liberty, so it checks the pair at 8 mA.
+core straps. The PLL pair is checked at the top. With 4 mA each of its
+rails may have at most 2.3 ohm from bump to pin. The PLL's pins and straps
+span 6 um as eight fingers of 0.608 um, 4.9 um of metal, because the kit
+allows no M7 shape wider than 0.64 um (rule M7.W.2 of its deck); each strap
+finger continues a pin finger. This gives about 0.75 ohm from the bump's pad
+to the pin. Solid 6 um pins and straps, as in releases 1.0 and 1.1, break
+that rule (run drc-review). Note that the drop analysis adds the limits'
+2.8 mW for the PLL to the 2.8 mW of its Liberty, so it checks the pair at
+8 mA, where it reads 0.78% (run make-signoff-clean-1.2).
 
 .. list-table::
    :header-rows: 1

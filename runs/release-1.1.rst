@@ -122,3 +122,12 @@ weaknesses stand, each with its reason in the README and the records:
   checks at zero delay;
 - the slice at 56.5% in an outline frozen for 53%, and the design at 363,439
   cells against the plan's 230,000.
+
+Later finding
+-------------
+
+The layouts of this release break rule M7.W.2 of the kit's deck (M7 no wider
+than 640 nm) at the PLL's two solid 6 um M7 supply straps and pins. The
+release run's DRC check passed because its default draw of windows took none
+over the straps; the draws of seeds 2 and 4 did and failed (run drc-review).
+Release 1.2 mends it (runs/release-1.2.rst).
