@@ -160,3 +160,40 @@ records.
    * - early sign-off of the top's netlist
      - passed (PARTIAL, nothing failed)
      - 30 s
+
+Release 1.2 commit afcc00e
+--------------------------
+
+``.ci/run`` ran in a fresh clone of commit afcc00e (the code of release 1.2),
+started with ``env -i`` and only ``PATH`` set, with ``HOME`` an empty
+folder. It passed all 8 checks in 12.0 minutes (22:01:21 to 22:13:19), with
+a DRC review run of the top (``-j 6``) beside it. The later commits change
+only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - lock, design, bench, mutants and coverage at both levels
+     - passed (SIGNOFF PARTIAL at both levels, nothing failed)
+     - 516 s
+   * - slice synthesis, floorplan, scan and placement
+     - passed
+     - 13 s
+   * - equivalence of the placed slice with the RTL
+     - passed
+     - 6 s
+   * - early sign-off of the placed slice
+     - passed (PARTIAL, nothing failed)
+     - 80 s
+   * - floorplan check, and its bad-input case
+     - passed
+     - 1 s
+   * - top synthesis
+     - passed
+     - 62 s
+   * - early sign-off of the top's netlist
+     - passed (PARTIAL, nothing failed)
+     - 37 s

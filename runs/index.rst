@@ -448,3 +448,44 @@ for the figures in the README.
      - n/a
      - n/a
      - ci-clean-checkout.rst
+   * - drc-review (46560ef, then afcc00e)
+     - both
+     - the DRC check alone with other window draws: on release 1.1, the
+       slice passes seeds 2 to 6 and the top seed 3, and the top fails
+       seeds 2 and 4 on M7.W.2 at the PLL's solid supply straps; on the
+       fingered straps of afcc00e the top passes seeds 2 to 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 1.1: 2 (M7.W.2); afcc00e: 0
+     - n/a
+     - n/a
+     - drc-review.rst
+   * - make-signoff-clean-1.2 (afcc00e), release 1.2
+     - both
+     - ``make signoff`` from a clean checkout with the release bars, in one
+       go (57.3 minutes, DRC review runs beside it): SIGNOFF PASS at both
+       levels, 13 of 13 own checks; the PLL pair's drop 0.78%; layouts equal
+       to those of a first clean clone whose lock check was not applicable
+     - +57.9 (slice sign-off), +10.2 (top sign-off), +1.3 (flat, SS); port
+       paths +11.8
+     - 0
+     - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
+     - none
+     - 0 at both levels (default draw; seeds 2 to 5 in drc-review)
+     - slice 41,127; top 34,423; 363,439 in all
+     - 6,455 (slice), 5,054 (top)
+     - make-signoff-clean-1.2.rst, release-1.2.rst
+   * - ci-clean-checkout (afcc00e), release 1.2
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       8 of 8 checks pass in 12.0 minutes (a DRC review run beside it)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst
