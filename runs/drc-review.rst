@@ -101,12 +101,13 @@ of afcc00e each ran ``make signoff THREADS=8 SIGNOFF_FULL_JOBS=8
 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS at both levels with the same
 layouts, byte for byte (run make-signoff-clean-1.2; the second is the release
 run). On the first clone's layouts, the DRC check alone ran again with the
-seeds that had found the markers, and with seeds 3 and 5. Those draws did
+seeds that had found the markers, and with seeds 3 and 5 to 9. Those draws did
 take the straps: the window files of seed 2 hold M7 shapes of both straps
 (windows 212 and 224), and those of seed 4 too (202, 434 and 436), as read
 from the GDS files in each run's ``drc`` folder with klayout's Python module.
-Seed 3 took M7 shapes of the ``VSSPLL`` strap (window 423) and seed 5 of the
-``VDDPLL`` strap (window 313).
+Each of seeds 3 and 5 to 9 took M7 shapes of one strap or both (seed 3: the
+``VSSPLL`` strap in window 423; 5: ``VDDPLL`` in 313; 6: ``VDDPLL`` in 458;
+7: both, in 223 and 253; 8: both, in 198, 338 and 443; 9: ``VDDPLL`` in 243).
 
 
 .. list-table::
@@ -137,8 +138,24 @@ Seed 3 took M7 shapes of the ``VSSPLL`` strap (window 423) and seed 5 of the
      - 460 of 2,296
      - PASS (0 violations; 303,564 markers in the 16 stock rules)
      - 1,616 s (-j 7, beside seed 3)
+   * - top, 6
+     - 460 of 2,296
+     - PASS (0 violations; 308,369 markers in the 16 stock rules)
+     - 1,705 s (-j 7, beside seed 7)
+   * - top, 7
+     - 460 of 2,296
+     - PASS (0 violations; 299,567 markers in the 16 stock rules)
+     - 1,665 s (-j 7, beside seed 6)
+   * - top, 8
+     - 460 of 2,296
+     - PASS (0 violations; 300,097 markers in the 16 stock rules)
+     - 1,712 s (-j 7, beside seed 9)
+   * - top, 9
+     - 460 of 2,296
+     - PASS (0 violations; 302,834 markers in the 16 stock rules)
+     - 1,744 s (-j 7, beside seed 8)
 
-Every draw passes, and the four seeded draws each took strap windows, so
+Every draw passes, and the eight seeded draws each took strap windows, so
 M7.W.2 no longer fires at the PLL straps. What is not known: the rest of the die outside the windows
 that these draws took, at either level, since the check samples windows and
 no draw covers the whole die.

@@ -453,7 +453,7 @@ for the figures in the README.
      - the DRC check alone with other window draws: on release 1.1, the
        slice passes seeds 2 to 6 and the top seed 3, and the top fails
        seeds 2 and 4 on M7.W.2 at the PLL's solid supply straps; on the
-       fingered straps of afcc00e the top passes seeds 2 to 5
+       fingered straps of afcc00e the top passes seeds 2 to 9
      - n/a
      - n/a
      - n/a
@@ -473,7 +473,7 @@ for the figures in the README.
      - 0
      - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
      - none
-     - 0 at both levels (default draw; seeds 2 to 5 in drc-review)
+     - 0 at both levels (default draw; seeds 2 to 9 in drc-review)
      - slice 41,127; top 34,423; 363,439 in all
      - 6,455 (slice), 5,054 (top)
      - make-signoff-clean-1.2.rst, release-1.2.rst

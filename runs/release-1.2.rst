@@ -55,7 +55,7 @@ The project's own checks all passed on the same layouts: 13 of 13 targets,
 the six checks (flat timing, hand-off views, scan shift, four-state reset,
 layout and idle power) with their bad-input cases, and the bad-input case of
 the supply-source generator. The top's DRC check passed again with seeds 2
-to 5 on the same layouts (run drc-review), among them the draws that found
+to 9 on the same layouts (run drc-review), among them the draws that found
 the violations in release 1.1.
 
 Hand-off
@@ -110,7 +110,7 @@ Open at release
 Nothing is on the pending list, and no check was skipped or waived. These
 weaknesses stand, each with its reason in the README and the records:
 
-- the DRC check samples a fifth of the die's windows in each draw; five
+- the DRC check samples a fifth of the die's windows in each draw; nine
   draws of the top and six of the slice passed on the layouts of this
   release or of release 1.1 with the same slice, and the union of the
   windows they covered is not known;
