@@ -222,11 +222,13 @@ early-top: $(TOP)/synth/rack_top.v views-slice
 
 # checks
 
-check-floorplan: $(SLICE)/2_place.def
-	python3 scripts/check_floorplan.py --def $(SLICE)/2_place.def --settings flow/slice_settings.tcl
+check-floorplan: $(SLICE)/2_place.def $(SLICE)/1_floorplan.def
+	python3 scripts/check_floorplan.py --def $(SLICE)/2_place.def --floorplan-def $(SLICE)/1_floorplan.def \
+	  --settings flow/slice_settings.tcl
 
-# The check must catch a pin on the wrong edge: this target passes only when
-# the check fails on that case, and for that reason.
+# The check must catch a pin on the wrong edge and a floorplanned netlist over
+# the utilization target: this target passes only when the check fails on
+# each case, and for that reason alone.
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/ci
 	@if python3 scripts/check_floorplan.py --def tests/cases/slice_pin_east.def \
@@ -235,6 +237,17 @@ check-floorplan-bad:
 	fi
 	@grep "^FAIL pins" $(BUILD)/ci/check_floorplan_bad.txt
 	@echo "the check caught the pin on the east edge"
+	@if python3 scripts/check_floorplan.py --def tests/cases/slice_placed_frozen.def \
+	    --floorplan-def tests/cases/slice_floorplan_over.def --settings flow/slice_settings.tcl \
+	    --only utilization > $(BUILD)/ci/check_floorplan_bad_utilization.txt 2>&1; then \
+	  cat $(BUILD)/ci/check_floorplan_bad_utilization.txt; echo "the check passed a netlist over 53%"; exit 1; \
+	fi
+	@grep "^FAIL utilization: the floorplanned netlist takes 53.22% of the core, over the 53% target" \
+	  $(BUILD)/ci/check_floorplan_bad_utilization.txt
+	@if grep -v "over the 53% target" $(BUILD)/ci/check_floorplan_bad_utilization.txt | grep "^FAIL"; then \
+	  echo "the check failed the utilization case for another reason too"; exit 1; \
+	fi
+	@echo "the check caught the netlist over 53%"
 
 signoff-slice:
 	signoff run signoff/rack_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/slice -j $(SIGNOFF_JOBS)

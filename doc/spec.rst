@@ -1114,23 +1114,66 @@ Slice
 -----
 
 A slice holds 4,801 um2 of macros: sixteen 8.36 x 33.6 um banks and three
-6.08 x 16.8 um state macros. The plan put its cells at about 4,300 um2 once
-about 6,000 scan flip-flops at 0.36 um2, hold buffers on the macro inputs and
-the clock tree were in. At 53% utilization that gave a core of about 17,200
-um2, 155 x 111 um at 1.4:1 with the long side east-west.
+6.08 x 16.8 um state macros.
+
+The slice is held to 53% utilization. We measure it on the floorplanned
+netlist, which is the synthesized netlist as the floorplan stage leaves it,
+before the scan swap, the spare cells and the buffers of placement and
+repair. Utilization is the area of its cells and macros divided by the core
+area. Taps are not counted, because the floorplan adds them and they are no
+part of the netlist. Placement, the clock tree and timing repair add cells
+after that, so the placed and routed utilization (every cell but fill, with
+taps, spares, buffers and the clock tree, plus the macros, over the core) is
+reported beside the target and has no limit of its own. The floorplan check
+in CI and the layout check both hold the slice to the target. Each reads the
+floorplan stage's DEF, which make writes from that stage's database.
+
+The plan put the cells at about 4,300 um2 once about 6,000 scan flip-flops
+at 0.36 um2, hold buffers on the macro inputs and the clock tree were in.
+At the target utilization that gave a core of about 17,200 um2, 155 x 111 um
+at 1.4:1 with the long side east-west.
 
 The outline is set from the cell area at RTL freeze. The floorplan takes the
 synthesized cell area with every flip-flop counted as its scan twin (5,515 um2
 for the first netlist), adds 6% for the buffers that placement adds and then
-the macros, and divides by that utilization. At 1.4:1, rounded up to the
-site width and to pairs of rows, this gives a core of 167.7 x 119.9 um, and
-with a 1.08 um margin on every side an outline of 169.9 x 122.0 um. The
+the macros, and divides by the target utilization. At 1.4:1, rounded up to
+the site width and to pairs of rows, this gives a core of 167.7 x 119.9 um,
+and with a 1.08 um margin on every side an outline of 169.9 x 122.0 um. The
 outline grew over the plan because the RTL has about 20% more cells than the
 estimate. Most of them are flip-flops that the plan itself fixes (the 8-deep
 queue of 297-bit ACK descriptors, the pipeline and the delay lines), and an
 inverter for each flip-flop, because the ASAP7 scan flip-flops have only an
 inverted output. At placement the cells came to 5,802 um2. The other placed
 figures are given under `Cell budgets`_.
+
+The outline has stayed frozen since. The layouts of run
+make-signoff-clean-1.2 (commit afcc00e) give these figures in the
+167.724 x 119.880 um core (20,106.8 um2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Figure
+     - Area
+     - Utilization
+   * - floorplanned netlist (the target)
+     - cells 5,056.7 um2, macros 4,800.8 um2, 9,857.5 um2 in all
+     - 49.03%
+   * - taps, not counted
+     - 103.9 um2
+     - 0.52%
+   * - placed
+     - 10,979.4 um2
+     - 54.61%
+   * - routed
+     - 11,359.9 um2 (7,534.7 um2 of fill and decap not counted)
+     - 56.50%
+
+Note that the floorplan stage's own sizing estimate for the same netlist is
+53.9%, because it counts every flip-flop as its scan twin (5,697 um2 of
+cells) and adds the 6% for placement's buffers. That estimate set the
+outline at RTL freeze and is not the target.
 
 The slice is drawn as it is placed east of the spine, with every pin on its
 west edge. West slices are mirrored about the vertical axis. A 34 um band at
@@ -1320,9 +1363,9 @@ SI and SE tied low a spare flip-flop holds 0 in every mode.
 The stage summaries report the spares as ``spare_cells``, apart from
 ``cells``. The floorplan check and the scan chain trace of the scan shift
 check also count spare flip-flops apart, and each fails when any other scan
-flip-flop is on no chain. The layout check holds the routed slice to its
-53% utilization without the spares, which take another 0.27% of the core as
-a reserve for ECOs.
+flip-flop is on no chain. The spares are no part of the floorplanned netlist,
+so the utilization target leaves them out. They take 0.27% of the slice's
+core as a reserve for ECOs and are counted in the placed and routed figures.
 
 ECO stage
 ---------

@@ -3,10 +3,21 @@
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 comma := ,
 
-check-layout: $(SLICE)/final/rack_slice.def $(TOP)/final/rack_top.def $(SLICE)/views/rack_slice.lef
+# The utilization target is held on the floorplanned netlist, which the
+# floorplan stage keeps only in its database.
+$(SLICE)/stamps/floorplan_def.sha256: $(SLICE)/1_floorplan.odb scripts/write_def.tcl $(TOOL_FILES) FORCE
+	$(stamp)
+
+$(SLICE)/1_floorplan.def: $(SLICE)/stamps/floorplan_def.sha256
+	$(call run,$(SLICE)/logs/1_floorplan_def.log,FLOW_DB=$(SLICE)/1_floorplan.odb DEF_OUT=$@ \
+	  $(PNR_RUN) scripts/write_def.tcl)
+
+check-layout: $(SLICE)/final/rack_slice.def $(SLICE)/1_floorplan.def $(TOP)/final/rack_top.def \
+  $(SLICE)/views/rack_slice.lef
 	@mkdir -p $(LAYOUT_CHECKS)
 	@python3 scripts/check_layout.py --slice-def $(SLICE)/final/rack_slice.def --top-def $(TOP)/final/rack_top.def \
-	  --slice-lef $(SLICE)/views/rack_slice.lef > $(LAYOUT_CHECKS)/check_layout.txt 2>&1; \
+	  --floorplan-def $(SLICE)/1_floorplan.def --slice-lef $(SLICE)/views/rack_slice.lef \
+	  > $(LAYOUT_CHECKS)/check_layout.txt 2>&1; \
 	  status=$$?; cat $(LAYOUT_CHECKS)/check_layout.txt; exit $$status
 
 # The bad cases stand on a small slice abstract of their own, so this target
@@ -31,8 +42,13 @@ endef
 
 check-layout-bad:
 	@mkdir -p $(LAYOUT_CHECKS)
-	$(call layout_bad,slice,--slice-def tests/cases/layout_slice_bad.def --only slice_outline$(comma)slice_utilization, \
-	  '^FAIL slice_outline: ' '^    the long side runs north-south' '^FAIL slice_utilization: 0.00%')
+	$(call layout_bad,slice,--slice-def tests/cases/layout_slice_bad.def --floorplan-def tests/cases/layout_slice_bad.def \
+	  --only slice_outline$(comma)slice_utilization, \
+	  '^FAIL slice_outline: ' '^    the long side runs north-south' '^FAIL slice_utilization: 0.00%' \
+	  '^    the core is 118.800 x 167.724 um$(comma) not the frozen')
+	$(call layout_bad,utilization,--slice-def tests/cases/slice_placed_frozen.def \
+	  --floorplan-def tests/cases/slice_floorplan_over.def --only slice_utilization, \
+	  '^FAIL slice_utilization: 53.22% ' '^    the floorplanned netlist takes 53.22% of the core$(comma) over the 53% target')
 	$(call layout_bad,ring,--top-def tests/cases/layout_top_ring.def \
 	  --only pll_ring_cells$(comma)pll_ring_routing$(comma)pll_supplies, \
 	  '^FAIL pll_ring_cells: ' '^    TAP_ring (TAPCELL_ASAP7_75t_R) at 180.000 515.000' \

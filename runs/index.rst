@@ -6,7 +6,8 @@ One row a run that decided something, with its record. Slack is at SS with a
 and is not a hold result. Area is standard-cell area without macros. Runs
 before commit 43a520e were made on working trees on the way to it. The rows
 marked with a commit were made from that commit alone and are the reference
-for the figures in the README.
+for the figures in the README. Each release is the commit that records it:
+release 1.0 is 8395712, release 1.1 is ec21cdd and release 1.2 is 9fb18ce.
 
 .. list-table::
    :header-rows: 1

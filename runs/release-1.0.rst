@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is the tag ``v1.0``, on the commit that adds this record. Its
+Release 1.0 is commit 8395712, the commit that adds this record. Its
 design, constraints, flow, bench and sign-off configuration are those of
 commit 6e89f35, and the commits in between change only documents and run
-records (``git diff --stat 6e89f35 v1.0`` lists them).
+records (``git diff --stat 6e89f35 8395712`` lists them).
 
 Sign-off
 --------

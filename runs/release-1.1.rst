@@ -1,11 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 is the tag ``v1.1``, set on the last of the commits that record
-it (this record, the run records and the README's release text). Its
-design, constraints, flow, bench and sign-off configuration are those of
-commit 46560ef, and the commits in between change only documents and run
-records (``git diff --stat 46560ef v1.1`` lists them).
+Release 1.1 is commit ec21cdd, the last of the commits that record it (this
+record, the run records and the README's release text). Its design,
+constraints, flow, bench and sign-off configuration are those of commit
+46560ef, and the commits in between change only documents and run records
+(``git diff --stat 46560ef ec21cdd`` lists them).
 
 What changed since release 1.0
 ------------------------------

@@ -1,11 +1,11 @@
 Release 1.2
 ===========
 
-Release 1.2 is the tag ``v1.2``, set on the last of the commits that record
-it (this record, the run records and the README's release text). Its
-design, constraints, flow, bench and sign-off configuration are those of
-commit afcc00e, and the commits in between change only documents and run
-records (``git diff --stat afcc00e v1.2`` lists them).
+Release 1.2 is commit 9fb18ce, the last of the commits that record it (this
+record, the run records and the README's release text). Its design,
+constraints, flow, bench and sign-off configuration are those of commit
+afcc00e, and the commits in between change only documents and run records
+(``git diff --stat afcc00e 9fb18ce`` lists them).
 
 What changed since release 1.1
 ------------------------------

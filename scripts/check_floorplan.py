@@ -14,7 +14,6 @@ CHECKS = ("utilization", "outline", "macros", "keepouts", "pins", "layers", "sca
 TARGETS = {
     "utilization": 0.53,
     "frozen_core": (167.724, 119.880),
-    "utilization_ceiling": 0.57,
     "aspect": 1.4,
     "aspect_tolerance": 0.02,
     "pin_edge": "left",
@@ -167,34 +166,79 @@ class Report:
             print(f"PASS {check}: {detail}")
 
 
-def check_utilization(layout, lef, settings, report):
-    # The outline was sized for the target at RTL freeze and is a locked goal
-    # since, so later RTL raises the utilization inside it up to the ceiling
-    # at which the floorplan stops. Spare cells count apart.
-    core = core_box(layout, settings)
-    area = 0.0
-    spare_area = 0.0
-    for name, (master_name, status, x, y, orient) in layout["components"].items():
+def area_by_kind(instances, lef):
+    """Area of (name, master) pairs as cells, macros, taps and fill, and the masters without LEF."""
+    areas = {"cells": 0.0, "macros": 0.0, "taps": 0.0, "fill": 0.0}
+    unknown = set()
+    for name, master_name in instances:
         master = lef.get(master_name)
-        if master:
-            if name.replace("\\", "").startswith("spare_"):
-                spare_area += master["size"][0] * master["size"][1]
-            else:
-                area += master["size"][0] * master["size"][1]
+        if master is None:
+            unknown.add(master_name)
+            continue
+        area = master["size"][0] * master["size"][1]
+        kind = master["class"]
+        if kind.startswith("BLOCK"):
+            areas["macros"] += area
+        elif kind == "CORE WELLTAP" or kind.startswith("ENDCAP"):
+            areas["taps"] += area
+        # decap cells are spacers in the ASAP7 LEF
+        elif kind == "CORE SPACER":
+            areas["fill"] += area
+        else:
+            areas["cells"] += area
+    return areas, sorted(unknown)
+
+
+def netlist_utilization(path, lef, die, core):
+    """Cells and macros of the floorplan stage's DEF over the core, taps apart: the figure, areas and problems."""
+    try:
+        floorplan = read_def(path)
+    except (OSError, AttributeError, ValueError) as error:
+        return None, None, [f"cannot read the floorplan DEF {path}: {error}"]
+    areas, unknown = area_by_kind(((name, item[0]) for name, item in floorplan["components"].items()), lef)
+    problems = [f"the floorplan DEF has no LEF for {name}" for name in unknown]
+    if any(abs(a - b) > 1e-6 for a, b in zip(floorplan["die"], die)):
+        problems.append(f"the floorplan DEF's die {floorplan['die']} is not the layout's {die}")
+    if areas["cells"] == 0.0 or areas["macros"] == 0.0:
+        problems.append(f"the floorplan DEF {path} holds no cells or no macros")
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return (areas["cells"] + areas["macros"]) / core_area, areas, problems
+
+
+def check_utilization(layout, floorplan_path, lef, settings, report):
+    core = core_box(layout, settings)
     width, height = core[2] - core[0], core[3] - core[1]
-    value = area / (width * height)
-    problems = []
     target = TARGETS["utilization"]
+    problems = []
     frozen_width, frozen_height = TARGETS["frozen_core"]
     if abs(width - frozen_width) > 1e-3 or abs(height - frozen_height) > 1e-3:
-        problems.append(f"core {width:.3f} x {height:.3f} um, not the frozen {frozen_width} x {frozen_height} um")
+        problems.append(f"core {width:.3f} x {height:.3f} um, "
+                        f"not the frozen {frozen_width:.3f} x {frozen_height:.3f} um")
     if abs(float(settings["core_utilization"]) - target) > 1e-9:
         problems.append(f"settings aim at {settings['core_utilization']}, target {target}")
-    if value > TARGETS["utilization_ceiling"]:
-        problems.append(f"utilization {100 * value:.2f}%, over the {100 * TARGETS['utilization_ceiling']:.0f}% ceiling")
+    if floorplan_path is None:
+        report.result("utilization", problems + ["needs the floorplan stage's DEF (--floorplan-def)"], "")
+        return
+
+    value, areas, more = netlist_utilization(floorplan_path, lef, layout["die"], core)
+    problems += more
+    if value is None:
+        report.result("utilization", problems, "")
+        return
+    if value > target:
+        problems.append(f"the floorplanned netlist takes {100 * value:.2f}% of the core, "
+                        f"over the {100 * target:.0f}% target")
+
+    # The placed figure is reported beside the target and not held to it,
+    # because placement, the clock tree and repair add cells after the floorplan.
+    placed, unknown = area_by_kind(((name, item[0]) for name, item in layout["components"].items()), lef)
+    problems += [f"the placed DEF has no LEF for {name}" for name in unknown]
+    placed_value = (placed["cells"] + placed["taps"] + placed["macros"]) / (width * height)
     report.result("utilization", problems,
-                  f"{100 * value:.2f}% of the frozen core sized at {100 * target:.0f}%, spare cells "
-                  f"{100 * spare_area / (width * height):.2f}% more")
+                  f"floorplanned netlist {100 * value:.2f}% of the {width:.3f} x {height:.3f} um core "
+                  f"(cells {areas['cells']:,.1f} um2 and macros {areas['macros']:,.1f} um2, taps "
+                  f"{areas['taps']:,.1f} um2 not counted; limit {100 * target:.0f}%), placed "
+                  f"{100 * placed_value:.2f}% (all cells but fill, taps and spares included, and the macros)")
 
 
 def check_outline(layout, settings, report):
@@ -456,6 +500,7 @@ def check_scan(layout, lef, settings, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", help="the floorplan stage's DEF, for the utilization target")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--only", default=",".join(CHECKS))
@@ -474,7 +519,7 @@ def main():
         if check not in CHECKS:
             parser.error(f"unknown check {check}")
     if "utilization" in selected:
-        check_utilization(layout, lef, settings, report)
+        check_utilization(layout, options.floorplan_def, lef, settings, report)
     if "outline" in selected:
         check_outline(layout, settings, report)
     if "macros" in selected:

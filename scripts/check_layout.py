@@ -6,16 +6,11 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import read_lef
+from check_floorplan import area_by_kind, netlist_utilization, read_lef
 
 CHECKS = ("slice_outline", "slice_utilization", "die_aspect", "channels", "pll_ring_cells",
           "pll_ring_routing", "pll_supplies", "slice_pairs", "slice_pins", "ports", "slvt")
 
-# The outline is sized at the floorplan for 53% once placement is done, and the
-# placed slice is held to it within a point. The clock tree and hold repair add
-# about another point and a half of cells after that, so the routed slice gets
-# two points.
-#
 # The die is built from the slice outline, the spine and the channels rather
 # than aimed at a ratio, so we allow 0.05 (about 4%) either way.
 #
@@ -25,8 +20,6 @@ TARGETS = {
     "slice_aspect_tolerance": 0.02,
     "utilization": 0.53,
     "frozen_core": (167.724, 119.880),
-    "utilization_ceiling": 0.57,
-    "utilization_tolerance": 0.02,
     "die_aspect": 1.4,
     "die_aspect_tolerance": 0.05,
     "channel": 12.0,
@@ -586,37 +579,39 @@ def check_slice_outline(slice_layout, report):
                   f"(limit {target}:1 within {tolerance}, long side away from the spine)", problems)
 
 
-def check_slice_utilization(slice_layout, lef, report):
+def check_slice_utilization(slice_layout, floorplan_path, lef, report):
     if not slice_layout.rows:
         report.result("slice_utilization", False, "no rows, so no core area")
         return
+    if floorplan_path is None:
+        report.missing("slice_utilization", "the floorplan stage's DEF (--floorplan-def)")
+        return
     core = bounds(slice_layout.rows)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = spares = 0.0
-    for name, (master_name, x, y, orient) in slice_layout.components.items():
-        master = lef[master_name]
-        if kind(master) not in ("cell", "tap", "block"):
-            continue
-        area = master["size"][0] * master["size"][1]
-        # spare cells are an ECO reserve on top of the target
-        if name.replace("\\", "").startswith("spare_"):
-            spares += area
-        else:
-            used += area
-    value = used / core_area
-    # The core was sized for the target at RTL freeze and is a locked goal
-    # since. Later RTL fills it up to the floorplan's ceiling, and the tree
-    # and repairs add up to the tolerance on top.
     width, height = core[2] - core[0], core[3] - core[1]
+    target = TARGETS["utilization"]
     frozen_width, frozen_height = TARGETS["frozen_core"]
-    limit = TARGETS["utilization_ceiling"] + TARGETS["utilization_tolerance"]
-    frozen = abs(width - frozen_width) <= 1e-3 and abs(height - frozen_height) <= 1e-3
-    passed = frozen and value <= limit + EPSILON
-    report.result("slice_utilization", passed,
-                  f"{100 * value:.2f}% of the {width:.3f} x {height:.3f} um core, "
-                  f"cells, taps and macros, and {100 * spares / core_area:.2f}% of spare cells apart "
-                  f"(limit the frozen {frozen_width} x {frozen_height} um core sized at "
-                  f"{100 * TARGETS['utilization']:.0f}%, at most {100 * limit:.0f}% routed)")
+    problems = []
+    if abs(width - frozen_width) > 1e-3 or abs(height - frozen_height) > 1e-3:
+        problems.append(f"the core is {width:.3f} x {height:.3f} um, "
+                        f"not the frozen {frozen_width:.3f} x {frozen_height:.3f} um")
+    value, areas, more = netlist_utilization(floorplan_path, lef, slice_layout.die, core)
+    problems += more
+    if value is None:
+        report.result("slice_utilization", False, "no figure from the floorplan DEF", problems)
+        return
+    if value > target:
+        problems.append(f"the floorplanned netlist takes {100 * value:.2f}% of the core, "
+                        f"over the {100 * target:.0f}% target")
+
+    # The routed figure is reported beside the target, not held to it.
+    routed, _ = area_by_kind(((name, item[0]) for name, item in slice_layout.components.items()), lef)
+    routed_value = (routed["cells"] + routed["taps"] + routed["macros"]) / (width * height)
+    report.result("slice_utilization", not problems,
+                  f"{100 * value:.2f}% of the {width:.3f} x {height:.3f} um core by the floorplanned netlist "
+                  f"(cells {areas['cells']:,.1f} um2 and macros {areas['macros']:,.1f} um2, taps "
+                  f"{areas['taps']:,.1f} um2 not counted), {100 * routed_value:.2f}% routed (all cells but fill, "
+                  f"taps and spares included, and the macros) (limit {100 * target:.0f}% by the netlist, in the "
+                  f"frozen {frozen_width:.3f} x {frozen_height:.3f} um core)", problems)
 
 
 def check_die_aspect(top, report):
@@ -933,6 +928,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice-def")
     parser.add_argument("--top-def")
+    parser.add_argument("--floorplan-def", help="the slice's floorplan stage as DEF, for the utilization target")
     parser.add_argument("--slice-lef", default="build/rack_slice/views/rack_slice.lef")
     parser.add_argument("--pll-lef", default="ip/rack_pll/rack_pll.lef")
     parser.add_argument("--only", default=",".join(CHECKS))
@@ -966,7 +962,7 @@ def main():
 
     slice_checks = {
         "slice_outline": lambda: check_slice_outline(slice_layout, report),
-        "slice_utilization": lambda: check_slice_utilization(slice_layout, lef, report),
+        "slice_utilization": lambda: check_slice_utilization(slice_layout, options.floorplan_def, lef, report),
     }
     top_checks = {
         "die_aspect": lambda: check_die_aspect(top, report),
