@@ -364,11 +364,11 @@ their slice, one request at a time for all slices together.
      - 32-bit scratch, cleared by the AXI reset, byte enables apply
    * - 0x0100 + 16*s
      - ``MALFORMED``
-     - RO
+     - RW
      - 0
      - bits [15:0] count the malformed inputs of slice ``s`` (0 to 7), up
-       to three found in one cycle, saturating at 0xFFFF, cleared by the core
-       reset
+       to three found in one cycle, saturating at 0xFFFF. Any write clears
+       the count, and so does the core reset
 
 Connection ``c`` (0 to 255) has four registers at 0x1000 + 16*c, served by
 slice ``c mod 8`` in order with the connection's walks. All of them read 0 at
@@ -410,6 +410,11 @@ rescan-pending bit is cleared. ``REORDER`` then reads 0x0010_0000.
 ``RACK`` bit 31 shows ``rack_valid`` as stored. A RACK time that has gone
 stale still reads as valid until the next walk of its connection commits.
 
+A write of ``MALFORMED`` clears the count of its slice alone, whatever
+``axil_wdata`` and ``axil_wstrb`` hold, in the cycle in which it reaches the
+slice. The count then starts again from 0, and a clear at 0xFFFF gives 0 like
+any other. Release 1.2 and earlier ignored this write.
+
 Bits not listed read 0. ``REORDER``, ``SND_UNA`` and ``RACK`` read 0 while the
 connection is closed, because the state macros are not reset and would
 otherwise read as unknown after power-up. Connection and slice registers ignore
@@ -428,7 +433,10 @@ otherwise read as unknown after power-up. Connection and slice registers ignore
    * - write to ``ID`` or ``STATUS``
      - OKAY
      - none
-   * - write to ``MALFORMED`` or ``RACK``
+   * - write to ``MALFORMED``
+     - OKAY
+     - clears the slice's count
+   * - write to ``RACK``
      - OKAY
      - sent to the slice like any slice access and ignored there
    * - any other address, including offsets 0x4 to 0xC of a slice block
@@ -550,6 +558,22 @@ Requests that meet
        taken before the reset and it starts during it. One presented during
        the reset is not taken until the reset ends and is then served
        normally. Global registers are not affected.
+   * - write to ``MALFORMED`` and malformed inputs of its slice
+     - Inputs found before the cycle in which the write reaches the slice
+       are cleared with the count. Inputs found in that same cycle are not
+       counted, at 0xFFFF as well, because the clear takes precedence. Inputs
+       found later count from 0. A read in that cycle returns the count
+       without the inputs of the cycle. The ports do not show that cycle, so
+       the order of a write and an input that come close together is free.
+   * - write to ``MALFORMED`` across a core reset
+     - The core reset clears every count. A write cut off by the reset ends
+       with SLVERR, or with OKAY if its response had already left the slice,
+       and nothing of it is left in the top or the slices after the reset. It
+       never clears a count once the reset has ended, and inputs found after
+       the reset, such as an ACK in its first cycle, stay counted. A write
+       whose address was taken before the reset but whose data comes after
+       the reset ends is served normally and clears the count then, and so is
+       a write offered during the reset.
    * - register access across an AXI reset
      - The access gets no response. A slice write already sent to the slice is
        applied, and so may one whose address and data the port had taken,
