@@ -1389,6 +1389,95 @@ We do not run the repairs on a design that meets its checks. The hold repair
 would then pad every endpoint that meets hold by less than the margin, which
 in the slice came to 850 buffers and 157 resized cells.
 
+Functional ECO: MALFORMED clear
+-------------------------------
+
+Release 1.3 lets the driver clear a slice's malformed-input count by writing
+its ``MALFORMED`` register (Nailsea-RACK interface, section Requests that
+meet). The change is made as a metal-only ECO on the layouts of release 1.2,
+as a block owner gets it once the base layers are committed. The RTL, bench,
+constraints and flow scripts of release 1.2 stay as they are, so that make
+still builds those layouts. The change itself lives in ``eco/malformed_clear``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - ``rack_config_unit``: a write of the slice register clears the count,
+       ahead of the inputs of that cycle and of saturation
+   * - ``bench.patch``
+     - the reference model's clear, and the directed tests, which run in the
+       bench run ``malformed_clear`` in place of ``malformed``
+   * - ``slice.tcl``, ``slice_logic.tcl``
+     - the ECO stage on the slice's final database of release 1.2
+
+make applies both patches to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/source``, synthesizes the patched RTL into
+``build/rack_slice_eco/synth`` and runs the ECO stage into
+``build/rack_slice_eco``. The synthesis serves as the reference of the
+equivalence check. ``make eco-cones`` compares it with the RTL of release
+1.2. That comparison fails, and the registers it names are the 16 bits of
+the count and no other.
+
+The count is reset synchronously, so synthesis brought the reset into each
+bit's next-state logic through one gate input (two on an ``AO32``) on one of
+two reset nets. The ECO moves those 19 pins to the count's own reset, which
+is the core reset or a clear. The clear is decoded from the three request
+registers of the slice's configuration port (valid, write and slice register)
+by gates of one spare group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Spare gate
+     - Inputs
+     - Output
+   * - ``NOR2x1``
+     - valid and write, both inverted
+     - ``count_clear_request``, a write request
+   * - ``INVx2``
+     - slice register flag, inverted
+     - ``count_clear_slice_reg``
+   * - ``NAND2x1``
+     - the two above
+     - ``count_clear_n``
+   * - ``NAND2x1``
+     - an active-low reset net and ``count_clear_n``
+     - ``count_reset``, for the pins that assert high
+   * - ``INVx2``
+     - ``count_reset``
+     - ``count_reset_n``, for the pins that assert low
+
+The stage finds every object by query: the registers by their RTL names, the
+reset nets by tracing buffers and inverters from the reset copy's output, and
+each bit's reset pin as the input that, once asserted, forces the bit's D to
+0 whatever the other inputs hold (read from the Liberty functions). It takes
+the free spare group with the least estimated wire to the request registers,
+the count and the nearest active-low reset pin, and stops if any cell would
+be added, removed, resized or moved. The router then follows the edits. New
+nets are held to M2 and M3, and the nets that existed are trimmed and
+extended in place. A layer range of their own would route them again whole,
+and a lower top layer would route 7,864 nets again. The changed nets are
+therefore not confined to low layers, and the [frozen] table of the slice's
+ECO configuration holds the base layers, placement, pins, clock tree and
+outline but no metal layer. The run record eco-malformed-clear gives the
+spare group, the pins, the nets and layers that changed, and the slack before
+and after.
+
+The ECO has sign-off configurations of its own at both levels
+(``signoff/rack_slice.eco.toml`` and ``signoff/rack_top.eco.toml``), with
+the same locked limits, the patched RTL and bench, and goals of no cell added,
+removed, resized or moved. The slice's views are written again from the ECO's
+database, and the top keeps the whole of its layout: its database, DEF,
+netlist and parasitics are copied, and only its GDS is merged again with the
+slice of the ECO. ``make signoff`` runs both configurations whole and the
+project's own checks on the layouts of the ECO. ``make signoff-frozen`` runs
+the configurations of release 1.2.
+
 Power and IR drop
 =================
 

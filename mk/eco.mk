@@ -182,17 +182,3 @@ signoff-eco-top: $(TOP_ECO_FINAL)/rack_top.gds $(ECO_SOURCE)/done
 signoff-eco-bench: $(ECO_SOURCE)/done
 	signoff run signoff/rack_slice.eco.toml --only lock,design,bench --out $(BUILD)/ci/slice-eco -j $(SIGNOFF_JOBS)
 	signoff run signoff/rack_top.eco.toml --only lock,design,bench --out $(BUILD)/ci/top-eco -j $(SIGNOFF_JOBS)
-
-# picture of the slice around the ECO: new nets in one colour, nets that
-# existed in another
-.PHONY: eco-picture
-eco-picture: $(SLICE_ECO)/reports/eco.png
-
-$(SLICE_ECO)/stamps/picture.sha256: $(SLICE_ECO_FINAL)/rack_slice.def eco/$(ECO_NAME)/picture.tcl FORCE
-	$(stamp)
-
-$(SLICE_ECO)/reports/eco.png: $(SLICE_ECO)/stamps/picture.sha256
-	awk '/^net / { print $$2, ($$3 == "new,") ? 0 : 1 }' $(SLICE_ECO)/reports/eco_wires.txt \
-	  > $(SLICE_ECO)/reports/eco_picture_nets.txt
-	$(call run,$(SLICE_ECO)/logs/5_eco_picture.log,PICTURE_DEF=$(SLICE_ECO_FINAL)/rack_slice.def \
-	  PICTURE_NETS=$(SLICE_ECO)/reports/eco_picture_nets.txt PICTURE_PNG=$@ $(OPENROAD_RUN) eco/$(ECO_NAME)/picture.tcl)

@@ -11,25 +11,25 @@ RESOLVED_TOP := $(foreach mode,func shift,$(foreach corner,$(RESOLVED_CORNERS),\
 resolved_mode = $(word 1,$(subst ., ,$*))
 resolved_corner = $(word 2,$(subst ., ,$*))
 
-$(RESOLVED)/rack_top.%.sdc: $(TOP)/5_final.odb $(TOP_FINAL)/rack_top.spef constraints/rack_top.func.sdc \
+$(RESOLVED)/rack_top.%.sdc: $(CHECKED_TOP)/5_final.odb $(CHECKED_TOP)/final/rack_top.spef constraints/rack_top.func.sdc \
   constraints/rack_top.shift.sdc flow/resolve_sdc.tcl $(TOP_FLOW) \
-  $(foreach corner,$(RESOLVED_CORNERS),$(SLICE_VIEWS)/rack_slice_$(corner).lib ip/rack_pll/rack_pll_$(corner).lib)
-	$(call run,$(RESOLVED)/logs/rack_top.$*.log,$(TOP_ENV) FLOW_SDC=constraints/rack_top.$(resolved_mode).sdc \
-	  FLOW_DB=$(TOP)/5_final.odb RESOLVE_CORNER=$(resolved_corner) RESOLVE_SPEF=$(TOP_FINAL)/rack_top.spef \
+  $(foreach corner,$(RESOLVED_CORNERS),$(CHECKED_SLICE)/views/rack_slice_$(corner).lib ip/rack_pll/rack_pll_$(corner).lib)
+	$(call run,$(RESOLVED)/logs/rack_top.$*.log,$(TOP_ENV) FLOW_VIEWS="$(CHECKED_TOP_VIEWS)" FLOW_SDC=constraints/rack_top.$(resolved_mode).sdc \
+	  FLOW_DB=$(CHECKED_TOP)/5_final.odb RESOLVE_CORNER=$(resolved_corner) RESOLVE_SPEF=$(CHECKED_TOP)/final/rack_top.spef \
 	  RESOLVE_OUT=$@ $(PNR_RUN) flow/resolve_sdc.tcl)
 
-$(RESOLVED)/rack_slice.%.sdc: $(SLICE)/5_final.odb $(SLICE_FINAL)/rack_slice.spef constraints/rack_slice.func.sdc \
+$(RESOLVED)/rack_slice.%.sdc: $(CHECKED_SLICE)/5_final.odb $(CHECKED_SLICE)/final/rack_slice.spef constraints/rack_slice.func.sdc \
   constraints/rack_slice.shift.sdc flow/resolve_sdc.tcl $(SLICE_FLOW)
 	$(call run,$(RESOLVED)/logs/rack_slice.$*.log,$(SLICE_ENV) FLOW_SDC=constraints/rack_slice.$(resolved_mode).sdc \
-	  FLOW_DB=$(SLICE)/5_final.odb RESOLVE_CORNER=$(resolved_corner) RESOLVE_SPEF=$(SLICE_FINAL)/rack_slice.spef \
+	  FLOW_DB=$(CHECKED_SLICE)/5_final.odb RESOLVE_CORNER=$(resolved_corner) RESOLVE_SPEF=$(CHECKED_SLICE)/final/rack_slice.spef \
 	  RESOLVE_OUT=$@ $(PNR_RUN) flow/resolve_sdc.tcl)
 
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-FLAT_LAYOUT := $(SLICE_FINAL)/rack_slice.v $(SLICE_FINAL)/rack_slice.spef $(TOP_FINAL)/rack_top.v \
-  $(TOP_FINAL)/rack_top.spef
+FLAT_LAYOUT := $(CHECKED_SLICE)/final/rack_slice.v $(CHECKED_SLICE)/final/rack_slice.spef $(CHECKED_TOP)/final/rack_top.v \
+  $(CHECKED_TOP)/final/rack_top.spef
 
 # figures every session writes, and those of functional mode alone
 FLAT_FIGURES := unannotated_nets \
@@ -48,10 +48,10 @@ FLAT_EXPECTED := $(foreach session,$(FLAT_SESSIONS),$(foreach figure,$(FLAT_FIGU
 # One session reads a mode and a corner. The bad cases below swap one input.
 flat_mode = $(firstword $(subst _, ,$(basename $(notdir $@))))
 flat_corner = $(word 2,$(subst _, ,$(basename $(notdir $@))))
-flat_slice_netlist = $(SLICE_FINAL)/rack_slice.v
-flat_slice_spef = $(SLICE_FINAL)/rack_slice.spef
-flat_top_netlist = $(TOP_FINAL)/rack_top.v
-flat_top_spef = $(TOP_FINAL)/rack_top.spef
+flat_slice_netlist = $(CHECKED_SLICE)/final/rack_slice.v
+flat_slice_spef = $(CHECKED_SLICE)/final/rack_slice.spef
+flat_top_netlist = $(CHECKED_TOP)/final/rack_top.v
+flat_top_spef = $(CHECKED_TOP)/final/rack_top.spef
 flat_command = FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_OUT=$(@D) \
   FLAT_SDC=$(RESOLVED)/rack_top.$(flat_mode).$(flat_corner).sdc FLAT_SLICE_NETLIST=$(flat_slice_netlist) \
   FLAT_SLICE_SPEF=$(flat_slice_spef) FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(flat_top_spef) \
@@ -80,21 +80,21 @@ flat-timing: $(FLAT)/summary.txt
 # Each case passes only when its check fails, and for that reason.
 FLAT_BAD := $(FLAT)/bad
 
-$(FLAT_BAD)/rack_slice_no_clock_nets.spef: tests/cases/flat_strip_clock_nets.tcl $(SLICE_FINAL)/rack_slice.spef
+$(FLAT_BAD)/rack_slice_no_clock_nets.spef: tests/cases/flat_strip_clock_nets.tcl $(CHECKED_SLICE)/final/rack_slice.spef
 	mkdir -p $(@D)
-	tclsh $< $(SLICE_FINAL)/rack_slice.spef $@ $(FLAT_BAD)/dropped_nets.txt
+	tclsh $< $(CHECKED_SLICE)/final/rack_slice.spef $@ $(FLAT_BAD)/dropped_nets.txt
 
-$(FLAT_BAD)/rack_top_slow_clock.v: tests/cases/flat_slow_slice_clock.tcl $(TOP_FINAL)/rack_top.v
+$(FLAT_BAD)/rack_top_slow_clock.v: tests/cases/flat_slow_slice_clock.tcl $(CHECKED_TOP)/final/rack_top.v
 	mkdir -p $(@D)
-	tclsh $< $(TOP_FINAL)/rack_top.v $@ $(FLAT_BAD)/slow_slice.txt
+	tclsh $< $(CHECKED_TOP)/final/rack_top.v $@ $(FLAT_BAD)/slow_slice.txt
 
-$(FLAT_BAD)/rack_top_heavy_pll_nets.spef: tests/cases/flat_heavy_pll_nets.tcl $(TOP_FINAL)/rack_top.spef
+$(FLAT_BAD)/rack_top_heavy_pll_nets.spef: tests/cases/flat_heavy_pll_nets.tcl $(CHECKED_TOP)/final/rack_top.spef
 	mkdir -p $(@D)
-	tclsh $< $(TOP_FINAL)/rack_top.spef $@ u_clocking.u_pll
+	tclsh $< $(CHECKED_TOP)/final/rack_top.spef $@ u_clocking.u_pll
 
-$(FLAT_BAD)/rack_top_slow_core_chain.v: tests/cases/flat_slow_core_chain.tcl $(TOP_FINAL)/rack_top.v
+$(FLAT_BAD)/rack_top_slow_core_chain.v: tests/cases/flat_slow_core_chain.tcl $(CHECKED_TOP)/final/rack_top.v
 	mkdir -p $(@D)
-	tclsh $< $(TOP_FINAL)/rack_top.v $@ $(FLAT_BAD)/slow_chain.txt
+	tclsh $< $(CHECKED_TOP)/final/rack_top.v $@ $(FLAT_BAD)/slow_chain.txt
 
 $(FLAT_BAD)/annotation/func_ss_figures.txt: flat_slice_spef = $(FLAT_BAD)/rack_slice_no_clock_nets.spef
 $(FLAT_BAD)/annotation/func_ss_figures.txt: $(FLAT_BAD)/rack_slice_no_clock_nets.spef scripts/flat_timing.tcl \

@@ -6,8 +6,8 @@ GATESIM := $(BUILD)/gatesim
 ASAP7_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-GATE_TOP_NETLIST := $(TOP)/final/rack_top.v
-GATE_SLICE_NETLIST := $(SLICE)/final/rack_slice.v
+GATE_TOP_NETLIST := $(CHECKED_TOP)/final/rack_top.v
+GATE_SLICE_NETLIST := $(CHECKED_SLICE)/final/rack_slice.v
 GATE_MODELS := ip/rack_pll/rack_pll_control.sv ip/rack_pll/rack_pll.v \
   ip/fakeregfile/fakeregfile_128x64.v ip/fakeregfile/fakeregfile_32x46.v
 
@@ -37,13 +37,13 @@ endef
 
 GATE_SCAN_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeregfile_128x64.lef \
-  $(ASAP7_LEF)/fakeregfile_32x46.lef ip/rack_pll/rack_pll.lef $(SLICE)/views/rack_slice.lef
+  $(ASAP7_LEF)/fakeregfile_32x46.lef ip/rack_pll/rack_pll.lef $(CHECKED_SLICE)/views/rack_slice.lef
 GATE_CHAINS = $(shell sed -n 's/^set scan_chains //p' flow/top_settings.tcl)
 
 # The routed files are read, never made here, because the layout flow owns
 # them. The chains are traced again on every run, so that a new layout is
 # never judged against an old count.
-GATE_LAYOUTS := $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(TOP)/final/rack_top.def $(SLICE)/final/rack_slice.def
+GATE_LAYOUTS := $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(CHECKED_TOP)/final/rack_top.def $(CHECKED_SLICE)/final/rack_slice.def
 
 gate-layouts:
 	@for file in $(GATE_LAYOUTS); do test -s $$file || { echo "missing $$file"; exit 1; }; done
@@ -52,8 +52,8 @@ gate-layouts:
 gate-chains: gate-layouts
 	@mkdir -p $(GATESIM)/scan
 	@rm -f $(GATESIM)/scan/scan_chains.svh
-	python3 tb/gate/scan_chains.py --def $(TOP)/final/rack_top.def \
-	  --block rack_slice $(SLICE)/final/rack_slice.def --lef $(GATE_SCAN_LEFS) \
+	python3 tb/gate/scan_chains.py --def $(CHECKED_TOP)/final/rack_top.def \
+	  --block rack_slice $(CHECKED_SLICE)/final/rack_slice.def --lef $(GATE_SCAN_LEFS) \
 	  --chains $(GATE_CHAINS) --svh $(GATESIM)/scan/scan_chains.svh > $(GATESIM)/scan/scan_chains.txt; \
 	  status=$$?; cat $(GATESIM)/scan/scan_chains.txt; exit $$status
 

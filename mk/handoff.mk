@@ -21,7 +21,7 @@ HANDOFF_FILES := $(HANDOFF)/gds/rack_top.gds \
 handoff: $(HANDOFF)/MANIFEST.txt
 
 # copies
-$(HANDOFF)/gds/rack_top.gds: $(TOP_FINAL)/rack_top.gds
+$(HANDOFF)/gds/rack_top.gds: $(CHECKED_TOP)/final/rack_top.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -36,7 +36,7 @@ $(HANDOFF)/lib/rack_pll_%.lib: ip/rack_pll/rack_pll_%.lib
 # netlist
 # The top's netlist holds the slice as a cell, so the slice's module goes
 # first in the same file. The register files and the PLL stay cells.
-$(HANDOFF)/netlist/rack_top.v: $(SLICE_FINAL)/rack_slice.v $(TOP_FINAL)/rack_top.v
+$(HANDOFF)/netlist/rack_top.v: $(CHECKED_SLICE)/final/rack_slice.v $(CHECKED_TOP)/final/rack_top.v
 	mkdir -p $(@D)
 	cat $^ > $@.new
 	@repeated=$$(sed -n 's/^module \([^ (]*\).*/\1/p' $@.new | sort | uniq -d); \
@@ -44,16 +44,16 @@ $(HANDOFF)/netlist/rack_top.v: $(SLICE_FINAL)/rack_slice.v $(TOP_FINAL)/rack_top
 	mv $@.new $@
 
 # parasitics of each level at each corner, each its own run
-$(HANDOFF)/spef/rack_top_%.spef: $(TOP)/5_final.odb flow/handoff_extract.tcl $(TOOL_FILES)
-	$(call run,$(HANDOFF_RUNS)/logs/spef_top_$*.log,FLOW_DB=$(TOP)/5_final.odb HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
+$(HANDOFF)/spef/rack_top_%.spef: $(CHECKED_TOP)/5_final.odb flow/handoff_extract.tcl $(TOOL_FILES)
+	$(call run,$(HANDOFF_RUNS)/logs/spef_top_$*.log,FLOW_DB=$(CHECKED_TOP)/5_final.odb HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
 	  $(PNR_RUN) flow/handoff_extract.tcl)
 
-$(HANDOFF)/spef/rack_slice_%.spef: $(SLICE)/5_final.odb flow/handoff_extract.tcl $(TOOL_FILES)
-	$(call run,$(HANDOFF_RUNS)/logs/spef_slice_$*.log,FLOW_DB=$(SLICE)/5_final.odb HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
+$(HANDOFF)/spef/rack_slice_%.spef: $(CHECKED_SLICE)/5_final.odb flow/handoff_extract.tcl $(TOOL_FILES)
+	$(call run,$(HANDOFF_RUNS)/logs/spef_slice_$*.log,FLOW_DB=$(CHECKED_SLICE)/5_final.odb HANDOFF_CORNER=$* HANDOFF_SPEF=$@ \
 	  $(PNR_RUN) flow/handoff_extract.tcl)
 
 # The path of each slice copy, as read_spef -path takes it
-$(HANDOFF)/spef/spef_paths.txt: $(TOP_FINAL)/rack_top.v
+$(HANDOFF)/spef/spef_paths.txt: $(CHECKED_TOP)/final/rack_top.v
 	mkdir -p $(@D)
 	@echo "# instance cell: read_spef -path INSTANCE with spef/CELL_CORNER.spef" > $@.new
 	awk '$$1 == "rack_slice" { print $$2, $$1 }' $< | sort -V >> $@.new
@@ -63,14 +63,14 @@ $(HANDOFF)/spef/spef_paths.txt: $(TOP_FINAL)/rack_top.v
 
 # Liberty of the top at each corner, each its own run, and the abstract with
 # the slow one
-HANDOFF_VIEW_INPUTS := $(TOP)/5_final.odb flow/handoff_views.tcl constraints/rack_top.func.sdc $(TOP_FLOW) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/rack_slice_$(corner).lib ip/rack_pll/rack_pll_$(corner).lib)
+HANDOFF_VIEW_INPUTS := $(CHECKED_TOP)/5_final.odb flow/handoff_views.tcl constraints/rack_top.func.sdc $(TOP_FLOW) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(CHECKED_SLICE)/views/rack_slice_$(corner).lib ip/rack_pll/rack_pll_$(corner).lib)
 HANDOFF_KEEPOUT := $(HANDOFF_RUNS)/pll_keepout.txt
 
 $(HANDOFF)/lib/rack_top_%.lib: $(HANDOFF)/spef/rack_top_%.spef $(HANDOFF_VIEW_INPUTS)
 	$(call run,$(HANDOFF_RUNS)/logs/views_$*.log,FLOW_DESIGN=rack_top FLOW_BUILD=$(TOP) \
-	  FLOW_SETTINGS=flow/top_settings.tcl FLOW_SDC=constraints/rack_top.func.sdc FLOW_VIEWS="$(TOP_VIEWS)" \
-	  FLOW_DB=$(TOP)/5_final.odb VIEW_CORNER=$* VIEW_SPEF=$< VIEW_DIR=$(@D) \
+	  FLOW_SETTINGS=flow/top_settings.tcl FLOW_SDC=constraints/rack_top.func.sdc FLOW_VIEWS="$(CHECKED_TOP_VIEWS)" \
+	  FLOW_DB=$(CHECKED_TOP)/5_final.odb VIEW_CORNER=$* VIEW_SPEF=$< VIEW_DIR=$(@D) \
 	  $(if $(filter ss,$*),VIEW_LEF=$(HANDOFF)/lef/rack_top.lef VIEW_KEEPOUT=$(HANDOFF_KEEPOUT)) \
 	  $(PNR_RUN) flow/handoff_views.tcl)
 

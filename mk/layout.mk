@@ -12,11 +12,11 @@ $(SLICE)/1_floorplan.def: $(SLICE)/stamps/floorplan_def.sha256
 	$(call run,$(SLICE)/logs/1_floorplan_def.log,FLOW_DB=$(SLICE)/1_floorplan.odb DEF_OUT=$@ \
 	  $(PNR_RUN) scripts/write_def.tcl)
 
-check-layout: $(SLICE)/final/rack_slice.def $(SLICE)/1_floorplan.def $(TOP)/final/rack_top.def \
-  $(SLICE)/views/rack_slice.lef
+check-layout: $(CHECKED_SLICE)/final/rack_slice.def $(SLICE)/1_floorplan.def $(CHECKED_TOP)/final/rack_top.def \
+  $(CHECKED_SLICE)/views/rack_slice.lef
 	@mkdir -p $(LAYOUT_CHECKS)
-	@python3 scripts/check_layout.py --slice-def $(SLICE)/final/rack_slice.def --top-def $(TOP)/final/rack_top.def \
-	  --floorplan-def $(SLICE)/1_floorplan.def --slice-lef $(SLICE)/views/rack_slice.lef \
+	@python3 scripts/check_layout.py --slice-def $(CHECKED_SLICE)/final/rack_slice.def --top-def $(CHECKED_TOP)/final/rack_top.def \
+	  --floorplan-def $(SLICE)/1_floorplan.def --slice-lef $(CHECKED_SLICE)/views/rack_slice.lef \
 	  > $(LAYOUT_CHECKS)/check_layout.txt 2>&1; \
 	  status=$$?; cat $(LAYOUT_CHECKS)/check_layout.txt; exit $$status
 

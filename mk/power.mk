@@ -21,8 +21,8 @@ POWER_BAD_CASE := tests/cases/power_idle_in_load.txt
 # layout flow can rewrite them during a run of half an hour, so they are
 # copied here. The routed files are read and never made here, and a copy is
 # taken again only when their content changes.
-POWER_ROUTED := $(SLICE)/final/rack_slice.v $(SLICE)/final/rack_slice.spef $(TOP)/final/rack_top.v \
-  $(TOP)/final/rack_top.spef
+POWER_ROUTED := $(CHECKED_SLICE)/final/rack_slice.v $(CHECKED_SLICE)/final/rack_slice.spef $(CHECKED_TOP)/final/rack_top.v \
+  $(CHECKED_TOP)/final/rack_top.spef
 POWER_LAYOUT := $(POWER)/layout
 POWER_NETLISTS := $(POWER_LAYOUT)/rack_slice.v $(POWER_LAYOUT)/rack_top.v
 POWER_SPEFS := $(POWER_LAYOUT)/rack_slice.spef $(POWER_LAYOUT)/rack_top.spef
