@@ -316,7 +316,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LEVEL_CHECKS := signoff-eco-slice signoff-eco-top
 SIGNOFF_OWN_CHECKS := bump-sources-bad flat-timing flat-timing-bad handoff-check:flat-timing handoff-check-bad \
   scan-shift scan-shift-bad reset-xcheck \
-  reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad
+  reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad top-eco-frozen top-eco-frozen-bad
 
 signoff:
 	@mkdir -p $(BUILD)/signoff

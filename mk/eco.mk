@@ -182,3 +182,28 @@ signoff-eco-top: $(TOP_ECO_FINAL)/rack_top.gds $(ECO_SOURCE)/done
 signoff-eco-bench: $(ECO_SOURCE)/done
 	signoff run signoff/rack_slice.eco.toml --only lock,design,bench --out $(BUILD)/ci/slice-eco -j $(SIGNOFF_JOBS)
 	signoff run signoff/rack_top.eco.toml --only lock,design,bench --out $(BUILD)/ci/top-eco -j $(SIGNOFF_JOBS)
+
+# The top keeps the whole of its layout, which the sign-off command's frozen
+# check cannot compare with itself. This check holds the ECO top's database,
+# DEF, netlist and parasitics to release 1.2's byte for byte, and its bad
+# case sees it fail on a DEF with one cell moved.
+TOP_ECO_KEPT := 5_final.odb final/rack_top.def final/rack_top.v final/rack_top.spef
+TOP_ECO_BAD := $(ECO)/top_frozen_bad
+
+.PHONY: top-eco-frozen top-eco-frozen-bad
+top-eco-frozen: $(TOP_ECO)/5_final.odb
+	scripts/same_files.sh $(TOP) $(TOP_ECO) $(TOP_ECO_KEPT)
+
+top-eco-frozen-bad: $(TOP_ECO)/5_final.odb
+	@rm -rf $(TOP_ECO_BAD)
+	@mkdir -p $(TOP_ECO_BAD)/final
+	@cp $(TOP_ECO)/5_final.odb $(TOP_ECO_BAD)/
+	@cp $(TOP_ECO_FINAL)/rack_top.v $(TOP_ECO_FINAL)/rack_top.spef $(TOP_ECO_BAD)/final/
+	@awk '!moved && / \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\+ PLACED \( [0-9]+ /, "+ PLACED ( 0 "); moved = 1 } { print }' \
+	  $(TOP_ECO_FINAL)/rack_top.def > $(TOP_ECO_BAD)/final/rack_top.def
+	@if scripts/same_files.sh $(TOP) $(TOP_ECO_BAD) $(TOP_ECO_KEPT) > $(TOP_ECO_BAD)/result.txt 2>&1; then \
+	  cat $(TOP_ECO_BAD)/result.txt; echo "the check passed a top with a moved cell"; exit 1; \
+	fi
+	@grep -x "differs: final/rack_top.def" $(TOP_ECO_BAD)/result.txt
+	@test "$$(grep -c '^same: ' $(TOP_ECO_BAD)/result.txt)" = 3
+	@echo "the check caught the moved cell"

@@ -11,6 +11,9 @@ def = "build/rack_top_eco/final/rack_top.def"
 gds = "build/rack_top_eco/final/rack_top.gds"
 
 # Only the slice beneath changes, so the top keeps the whole of its layout.
+# Its DEF is then release 1.2's byte for byte, which the frozen check refuses
+# to compare with itself; signoff/pending holds that item, and the own check
+# top-eco-frozen stands in.
 [frozen]
 start = "build/rack_top/final/rack_top.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
