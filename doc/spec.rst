@@ -633,7 +633,9 @@ Malformed inputs
 
 A malformed input is dropped with no effect beyond one count in its slice's
 ``MALFORMED`` counter. The append unit, the sequencer's selection and the
-commit of a walk or rewrite can each count one in the same cycle.
+commit of a walk or rewrite can each count one in the same cycle. From release 1.3 a write of ``MALFORMED`` clears the
+count, and the interface document gives the outcome where a clear meets
+inputs of the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1726,6 +1728,13 @@ with the limits of the interface document's section on resets.
        after a rewrite
    * - ``malformed``
      - every malformed input, and ACKs and appends to unopened connections
+   * - ``malformed_clear``
+     - the ECO's bench only (section `Functional ECO: MALFORMED clear`_):
+       the ``malformed`` run, then clears of ``MALFORMED`` at 0xFFFF, in the
+       cycle of one, two and three malformed inputs, of one slice among
+       eight, beside writes of other registers, cut off by a core reset and
+       in its first cycle. It takes the place of ``malformed``, since the
+       sign-off command allows 12 runs
    * - ``backpressure``
      - ``loss_ready`` held low for thousands of cycles under losses, each lost
        record reported exactly once after release, rescans

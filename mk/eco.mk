@@ -156,7 +156,11 @@ $(TOP_ECO_FINAL)/rack_top.gds: $(TOP_ECO)/stamps/stream.sha256
 
 # The ECO's whole sign-off runs, with the feed points and supply sources
 # compared as for the frozen design. The slice's run stays in
-# build/signoff/rack_slice.eco, where the top's run reads its report.
+# build/signoff/rack_slice.eco, where the top's run reads its report. Each
+# level may take flags of its own: the top's release bars fail while its
+# tool rows in signoff/pending stand.
+SIGNOFF_SLICE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff-eco-slice signoff-eco-top
 signoff-eco-slice: $(SLICE_ECO_FINAL)/rack_slice.gds eco-views-slice $(TOP_ECO_FINAL)/rack_top.def $(ECO_SOURCE)/done \
   $(SLICE_ECO)/synth/rack_slice.v
@@ -164,7 +168,7 @@ signoff-eco-slice: $(SLICE_ECO_FINAL)/rack_slice.gds eco-views-slice $(TOP_ECO_F
 	python3 scripts/feed_points.py $(TOP_ECO_FINAL)/rack_top.def $(SLICE_ECO_FINAL)/rack_slice.def \
 	  > $(BUILD)/signoff/rack_slice.eco.feed.toml
 	cmp $(BUILD)/signoff/rack_slice.eco.feed.toml signoff/rack_slice.feed.toml
-	signoff run signoff/rack_slice.eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_slice.eco.txt 2>&1; \
+	signoff run signoff/rack_slice.eco.toml $(SIGNOFF_SLICE_FLAGS) -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_slice.eco.txt 2>&1; \
 	  tail -n 40 $(BUILD)/signoff/rack_slice.eco.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_slice.eco.txt
 
@@ -173,7 +177,7 @@ signoff-eco-top: $(TOP_ECO_FINAL)/rack_top.gds $(ECO_SOURCE)/done
 	python3 scripts/bump_sources.py $(TOP_ECO_FINAL)/rack_top.def flow/top_settings.tcl $(PLL_LEF) \
 	  > $(BUILD)/signoff/rack_top.eco.sources.toml
 	cmp $(BUILD)/signoff/rack_top.eco.sources.toml signoff/rack_top.sources.toml
-	signoff run signoff/rack_top.eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_top.eco.txt 2>&1; \
+	signoff run signoff/rack_top.eco.toml $(SIGNOFF_TOP_FLAGS) -j $(SIGNOFF_FULL_JOBS) > $(BUILD)/signoff/rack_top.eco.txt 2>&1; \
 	  tail -n 60 $(BUILD)/signoff/rack_top.eco.txt
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rack_top.eco.txt
 
