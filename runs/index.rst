@@ -490,3 +490,17 @@ release 1.0 is 8395712, release 1.1 is ec21cdd and release 1.2 is 9fb18ce.
      - n/a
      - n/a
      - ci-clean-checkout.rst
+   * - eco-malformed-clear (release 1.2's layouts, ECO of 231e9b4)
+     - both
+     - metal-only ECO, a write of MALFORMED clears the count: five spare
+       gates, 19 reset pins moved, 15 nets rerouted, no cell changed; the new
+       bench run fails on release 1.2; slice SIGNOFF PASS (29), top 28 passed
+       with frozen and goals as tool rows
+     - +52.6 (stage, SS), +59.4 (slice sign-off)
+     - 0
+     - +5.9 (stage, FF), +6.0 (slice sign-off)
+     - none
+     - 0 (slice default draw)
+     - slice 41,127 (unchanged)
+     - 6,455 (slice, unchanged)
+     - eco-malformed-clear.rst
