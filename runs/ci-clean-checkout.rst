@@ -197,3 +197,49 @@ only documents and run records.
    * - early sign-off of the top's netlist
      - passed (PARTIAL, nothing failed)
      - 37 s
+
+Release 1.3
+-----------
+
+``.ci/run`` ran in a fresh clone of commit adc666c, with ``env -i``, the
+system's ``PATH`` and an empty ``HOME``, from 05:15:39 to 05:26:32 (10.9
+minutes), on a machine that ran nothing else. All 10 checks passed, two more
+than for release 1.2: lock, design and bench of the ECO's configurations
+(``signoff-eco-bench``), and the ECO's new bench run on the RTL of release
+1.2, which must fail there (``eco-tests-release``). The same clone run on
+commit 231e9b4, whose code differs only in the ECO's sign-off flags per
+level, also passed 10 of 10 in 11.6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - lock, design, bench, mutants and coverage at both levels
+     - passed (SIGNOFF PARTIAL at both levels, nothing failed)
+     - 417 s
+   * - lock, design and bench of the ECO's configurations
+     - passed (PARTIAL, nothing failed)
+     - 50 s
+   * - the ECO's new bench run on release 1.2's RTL
+     - passed (the run fails there for the expected reasons only)
+     - 24 s
+   * - slice synthesis, floorplan, scan and placement
+     - passed
+     - 12 s
+   * - equivalence of the placed slice with the RTL
+     - passed
+     - 5 s
+   * - early sign-off of the placed slice
+     - passed (PARTIAL, nothing failed)
+     - 61 s
+   * - floorplan check, and its bad-input cases
+     - passed
+     - 1 s
+   * - top synthesis
+     - passed
+     - 47 s
+   * - early sign-off of the top's netlist
+     - passed (PARTIAL, nothing failed)
+     - 34 s

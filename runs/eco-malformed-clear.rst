@@ -262,8 +262,10 @@ What was not checked
 --------------------
 
 - No metal layer of the slice is held by the [frozen] table (see above).
-- The DRC check samples 45 of the slice's 221 windows in each draw, and
-  whether a draw took the windows of the change is not known.
+- The DRC check samples 45 of the slice's 221 windows in each draw. The
+  default draw and seeds 2 to 5 passed on this layout (run
+  make-signoff-clean-1.3), and whether any draw took the windows of the
+  change was not read.
 - The same-cycle cases show that the inputs landed in the clear's cycle by
   reads issued like the write, not by a look at the slice's signals; two
   orderings (first-cycle inputs after a reset, data long after a reset) rest

@@ -8,6 +8,7 @@ before commit 43a520e were made on working trees on the way to it. The rows
 marked with a commit were made from that commit alone and are the reference
 for the figures in the README. Each release is the commit that records it:
 release 1.0 is 8395712, release 1.1 is ec21cdd and release 1.2 is 9fb18ce.
+Release 1.3 is its code commit, adc666c, on which its release run was made.
 
 .. list-table::
    :header-rows: 1
@@ -504,3 +505,31 @@ release 1.0 is 8395712, release 1.1 is ec21cdd and release 1.2 is 9fb18ce.
      - slice 41,127 (unchanged)
      - 6,455 (slice, unchanged)
      - eco-malformed-clear.rst
+   * - make-signoff-clean-1.3 (adc666c), release 1.3
+     - both
+     - ``make signoff`` from a clean checkout, the slice's run with the
+       release bars (55.2 minutes): rack_slice.eco SIGNOFF PASS (30),
+       rack_top.eco SIGNOFF OPEN (29 passed, frozen and goals on tool rows),
+       15 of 15 own checks; ECO layouts equal to eco-malformed-clear's;
+       slice DRC seeds 2 to 5 pass
+     - +59.4 (slice sign-off), +10.2 (top sign-off), +1.3 (flat, SS); port
+       paths +11.8
+     - 0
+     - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
+     - none
+     - 0 at both levels (default draw; slice seeds 2 to 5)
+     - slice 41,127; top 34,423; 363,439 in all
+     - 6,455 (slice), 5,054 (top)
+     - make-signoff-clean-1.3.rst, release-1.3.rst
+   * - ci-clean-checkout (adc666c), release 1.3
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       10 of 10 checks pass in 10.9 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst
