@@ -1472,13 +1472,18 @@ and after.
 
 The ECO has sign-off configurations of its own at both levels
 (``signoff/rack_slice.eco.toml`` and ``signoff/rack_top.eco.toml``), with
-the same locked limits, the patched RTL and bench, and goals of no cell added,
-removed, resized or moved. The slice's views are written again from the ECO's
-database, and the top keeps the whole of its layout: its database, DEF,
-netlist and parasitics are copied, and only its GDS is merged again with the
-slice of the ECO. ``make signoff`` runs both configurations whole and the
-project's own checks on the layouts of the ECO. ``make signoff-frozen`` runs
-the configurations of release 1.2.
+the same locked limits and the patched RTL and bench. The slice's views are
+written again from the ECO's database, and the top keeps the whole of its
+layout: its database, DEF, netlist and parasitics are copied, and only its
+GDS is merged again with the slice of the ECO. The slice's configuration is
+the ECO's own, with the [frozen] table above and goals of no cell added,
+removed, resized or moved. The top's configuration has neither: the ECO edits
+nothing of the top's own layout, so a frozen comparison and goals on cell
+changes would have nothing to judge there. The project's own check
+``top-eco-frozen`` holds the top's database, DEF, netlist and SPEF to release
+1.2's byte for byte, and fails on a DEF with one cell moved. ``make signoff``
+runs both configurations whole and the project's own checks on the layouts of
+the ECO. ``make signoff-frozen`` runs the configurations of release 1.2.
 
 Power and IR drop
 =================

@@ -157,8 +157,7 @@ $(TOP_ECO_FINAL)/rack_top.gds: $(TOP_ECO)/stamps/stream.sha256
 # The ECO's whole sign-off runs, with the feed points and supply sources
 # compared as for the frozen design. The slice's run stays in
 # build/signoff/rack_slice.eco, where the top's run reads its report. Each
-# level may take flags of its own: the top's release bars fail while its
-# tool rows in signoff/pending stand.
+# level may take flags of its own.
 SIGNOFF_SLICE_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff-eco-slice signoff-eco-top
@@ -187,8 +186,8 @@ signoff-eco-bench: $(ECO_SOURCE)/done
 	signoff run signoff/rack_slice.eco.toml --only lock,design,bench --out $(BUILD)/ci/slice-eco -j $(SIGNOFF_JOBS)
 	signoff run signoff/rack_top.eco.toml --only lock,design,bench --out $(BUILD)/ci/top-eco -j $(SIGNOFF_JOBS)
 
-# The top keeps the whole of its layout, which the sign-off command's frozen
-# check cannot compare with itself. This check holds the ECO top's database,
+# The top keeps the whole of its layout, so the top's ECO configuration has
+# no [frozen] table and no goals on cell changes. This check holds the ECO top's database,
 # DEF, netlist and parasitics to release 1.2's byte for byte, and its bad
 # case sees it fail on a DEF with one cell moved.
 TOP_ECO_KEPT := 5_final.odb final/rack_top.def final/rack_top.v final/rack_top.spef

@@ -10,31 +10,12 @@ synth = "build/rack_top/synth/rack_top.v"
 def = "build/rack_top_eco/final/rack_top.def"
 gds = "build/rack_top_eco/final/rack_top.gds"
 
-# Only the slice beneath changes, so the top keeps the whole of its layout.
-# Its DEF is then release 1.2's byte for byte, which the frozen check refuses
-# to compare with itself; signoff/pending holds that item, and the own check
-# top-eco-frozen stands in.
-[frozen]
-start = "build/rack_top/final/rack_top.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the top's layout of release 1.2 is reused as it is, with the slice's views of the ECO"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+# The ECO edits nothing of the top's own layout: its database, DEF, netlist
+# and parasitics are release 1.2's, and only the GDS is merged again with the
+# slice of the ECO. This configuration therefore has no [frozen] table and no
+# goals on cell changes; the slice's ECO configuration holds both, and the
+# project's own check top-eco-frozen holds the top's database, DEF, netlist
+# and SPEF to release 1.2's byte for byte.
 
 # macros
 [[macro]]
