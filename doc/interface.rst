@@ -576,11 +576,23 @@ Requests that meet
        a write offered during the reset.
    * - register access across an AXI reset
      - The access gets no response. A slice write already sent to the slice is
-       applied, and so may one whose address and data the port had taken,
-       because the port runs on for two cycles until its reset copy asserts. A
-       write that the port had not taken is not applied. The late response of a
-       request sent before the reset is dropped, and a slice access after the
-       reset waits until it has come back. It always receives its own data.
+       applied. So is one whose address and data the port had both taken while
+       no earlier slice access was outstanding: the port sends it within two
+       rising ``clk_axil`` edges of taking both, and runs on for two cycles
+       until its reset copy asserts. One taken while the late response of an
+       earlier access was still due waits for it, and may or may not be
+       applied. A write whose address or data the port had not taken is not
+       applied. The late response of a request sent before the reset is
+       dropped, and a slice access after the reset waits until it has come
+       back. It always receives its own data.
+   * - write to ``MALFORMED`` across an AXI reset
+     - As any register write above: with no earlier slice access outstanding,
+       a write whose address and data the port had taken when ``rst_axil_n``
+       fell clears the count, up to the moment its response is offered, and
+       one whose address or data it had not taken leaves the count. Neither
+       gets a response. A write offered from the first cycle after the reset
+       ends is served normally and clears the count, after the late response
+       of an access that the reset cut off has come back.
    * - first cycle after each reset
      - See the table above. No port takes a transfer while the logic behind
        it is in reset.

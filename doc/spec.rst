@@ -1411,8 +1411,11 @@ still builds those layouts. The change itself lives in ``eco/malformed_clear``:
      - ``rack_config_unit``: a write of the slice register clears the count,
        ahead of the inputs of that cycle and of saturation
    * - ``bench.patch``
-     - the reference model's clear, and the directed tests, which run in the
-       bench run ``malformed_clear`` in place of ``malformed``
+     - the reference model's clear, and the directed tests (saturation, other
+       slices and registers, inputs in the cycle of a clear, writes across a
+       core reset, and writes cut by the AXI reset or offered in the first
+       cycle after it), which run in the bench run ``malformed_clear`` in
+       place of ``malformed``
    * - ``slice.tcl``, ``slice_logic.tcl``
      - the ECO stage on the slice's final database of release 1.2
 

@@ -30,7 +30,9 @@ eco-tests-release: eco-release-bench
 	  grep -q "^BENCH FAIL" "$$log" || { echo "$$log: no BENCH FAIL"; exit 1; }; \
 	done
 
-	@# each check of the clear fails, and nothing else does
+	@# each check of the clear fails, and nothing else does: the AXI reset
+	@# cases fail where the write was taken or came after the reset, and the
+	@# cases in which the port had not taken the write pass
 	@log="$(ECO_TESTS)/out/bench/run.test=malformed_clear,shown_errors=1000.log"; \
 	for line in \
 	  "slice 5 MALFORMED read 2, expected 0" \
@@ -45,11 +47,18 @@ eco-tests-release: eco-release-bench
 	  "dropped append one cycle after a clear: count" \
 	  "dropped ACK + dropped append one cycle after a clear: count" \
 	  "walk + dropped ACK + dropped append one cycle after a clear: count" \
-	  "clear with three inputs at 65535: count 65535 afterwards, expected 0 from 65535"; do \
+	  "clear with three inputs at 65535: count 65535 afterwards, expected 0 from 65535" \
+	  "MALFORMED write of slice 3 cut by the AXI reset 3 clk_axil edges after it was offered (address taken, data taken): count" \
+	  "MALFORMED write of slice 0 cut by the AXI reset 8 clk_axil edges after it was offered (address taken, data taken, response offered): count" \
+	  "MALFORMED write of slice 2 cut by the AXI reset 7 clk_axil edges after it was offered (address taken, data taken): count" \
+	  "MALFORMED write of slice 7 in the first cycle after a long AXI reset: count" \
+	  "MALFORMED write of slice 6 in the first cycle after a short AXI reset: count"; do \
 	  grep -F "ns: $$line" "$$log" || { echo "$$log: no line with '$$line'"; exit 1; }; \
 	done; \
 	if grep "^ERROR" "$$log" | grep -v -e "MALFORMED read [0-9]*, expected" -e "in the cycle of a clear: count" \
-	    -e "one cycle after a clear: count" -e "clear with three inputs at"; then \
+	    -e "one cycle after a clear: count" -e "clear with three inputs at" \
+	    -e "(address taken, data taken[^)]*): count [0-9]* afterwards, expected 0$$" \
+	    -e "in the first cycle after a [a-z]* AXI reset: count [0-9]* afterwards, expected 0 from [0-9]*$$"; then \
 	  echo "$$log: the run failed for another reason too"; exit 1; \
 	fi
 	@echo "the new runs fail on the RTL of release 1.2, where a write of MALFORMED is ignored"

@@ -92,9 +92,13 @@ diff -ruN a/tb/rack_sequences.sv b/tb/rack_sequences.sv
      note($sformatf("AXI %04h done %02b %08h", axi_current.address, resp, data));
      axi_data = data;
      axi_resp = resp;
-@@ -238,12 +241,13 @@
+@@ -237,13 +240,17 @@
+     end else if (judging && (sample_bvalid || sample_rvalid)) begin
        sb.fail("AXI response with no access outstanding");
      end
++    if (judging && axi_state == AXI_RESPONSE && (axi_current.write ? sample_rvalid : sample_bvalid))
++      sb.fail($sformatf("%s response while a %s of %04h is outstanding", axi_current.write ? "read" : "write",
++                        axi_current.write ? "write" : "read", axi_current.address));
      if (axi_state == AXI_ADDRESS) begin
 +      if (((pins.axil_awvalid && sample_awready) || (pins.axil_arvalid && sample_arready))
 +          && slice_address(axi_current.address) && core_reset_held && core_reset_edges > 6)
@@ -108,7 +112,7 @@ diff -ruN a/tb/rack_sequences.sv b/tb/rack_sequences.sv
          axi_state = AXI_RESPONSE;
          axi_wait_edges = 0;
          note($sformatf("AXI %s %04h issued", axi_current.write ? "write" : "read", axi_current.address));
-@@ -280,6 +284,11 @@
+@@ -280,6 +287,11 @@
            if (axi_skew_data) pins.axil_wvalid = 1'b0;
            else pins.axil_awvalid = 1'b0;
          end
@@ -120,7 +124,7 @@ diff -ruN a/tb/rack_sequences.sv b/tb/rack_sequences.sv
        end else begin
          pins.axil_arvalid = 1'b1;
          pins.axil_araddr = axi_current.address;
-@@ -1526,8 +1535,11 @@
+@@ -1526,8 +1538,11 @@
      check_read(16'h0008);
      axi_write(16'h0000, 32'hFFFF_FFFF);
      axi_write(16'h0004, 32'hFFFF_FFFF);
@@ -133,7 +137,7 @@ diff -ruN a/tb/rack_sequences.sv b/tb/rack_sequences.sv
      check_read(malformed_address(5));
      foreach (unmapped[i]) begin
        check_read(unmapped[i]);
-@@ -2913,6 +2925,270 @@
+@@ -2913,6 +2928,444 @@
      check_malformed_all();
    endtask
  
@@ -313,6 +317,161 @@ diff -ruN a/tb/rack_sequences.sv b/tb/rack_sequences.sv
 +    check_malformed_all();
 +  endtask
 +
++  // A write of MALFORMED cut by the AXI reset. The interface (Requests that
++  // meet) decides the outcome by what the port had taken when rst_axil_n fell:
++  // with no earlier slice access outstanding, a write whose address and data
++  // were both taken is applied, and one whose address or data was not taken is
++  // not. The access gets no response. The slice's connection CUT_CONN + slice
++  // is open, so the first access after the reset, a read of its SND_UNA, has
++  // data of its own; it must be taken at most 8 clk_axil cycles after
++  // rst_axil_n rises and wait for the late response of the cut write, and the
++  // count is read after it.
++  localparam int CUT_CONN = 200;
++  int cuts_tried = 0;
++  int cuts_taken = 0;
++
++  // ACKs to the closed connections 224 to 255 of the slice
++  task malformed_inputs(int slice, int inputs);
++    for (int i = 0; i < inputs; i++) begin
++      ack_t ack = '0;
++      ack.conn = 8'(224 + slice + 8 * (i % 4));
++      ack.cum_ack = random_word();
++      ack_fifo.push_back(ack);
++    end
++    flush();
++    edges(100);
++  endtask
++
++  // rst_axil_n falls; the master drops what it offered and its ready inputs,
++  // as its own reset would, and the access in flight ends without a response
++  function void axil_reset_start();
++    pins.rst_axil_n = 1'b0;
++    axil_reset_held = 1;
++    axil_reset_edges = 0;
++    pins.axil_awvalid = 1'b0;
++    pins.axil_wvalid = 1'b0;
++    pins.axil_arvalid = 1'b0;
++    pins.axil_bready = 1'b0;
++    pins.axil_rready = 1'b0;
++    hold_responses = 0;
++    data_delay = 0;
++    if (axi_state != AXI_IDLE) begin
++      address_t target = decode(axi_current.address);
++      if (target.kind == ADDRESS_CONNECTION) sb.config_dropped(target.conn);
++      axi_state = AXI_IDLE;
++      axi_finished++;
++    end
++    axi_skew_edges = 0;
++    axi_queue = {};
++    scratch_model = 0;
++  endfunction
++
++  // rst_axil_n rises after hold rising clk_axil edges, with the access of
++  // the ticket offered from that moment; it must be taken in time
++  task axil_release_with(int ticket, int hold, string name);
++    repeat (hold) @(posedge pins.clk_axil);
++    #0.15;
++    pins.rst_axil_n = 1'b1;
++    axil_reset_held = 0;
++    axil_release_cycle = cycle;
++    axi_drive();
++    axi_wait(ticket);
++    if (last_issue_cycle - axil_release_cycle > 2 * 9)
++      sb.fail($sformatf("%s: first access taken %0d core cycles after rst_axil_n rose", name, last_issue_cycle - axil_release_cycle));
++  endtask
++
++  // kind 0: address and data offered together; kind 1: the data 6 edges after
++  // the address. rst_axil_n falls 0.15 ns after the edge_count-th rising
++  // clk_axil edge after the master offered the write, and the reset is held
++  // for 3 or 30 edges.
++  task malformed_cut(int kind, int edge_count, output bit response_offered, output bit data_taken);
++    int slice = (edge_count + 3 * kind) % SLICES;
++    int hold = (edge_count % 2) ? 3 : 30;
++    int count_before;
++    int count_after;
++    int expected;
++    int ticket;
++    bit address_taken;
++    bit [31:0] una = sb.view(CUT_CONN + slice).snd_una;
++    string name;
++    flush();
++    malformed_inputs(slice, 1 + edge_count % 3);
++    read_count(slice, count_before);
++    hold_responses = 1;
++    data_delay = kind ? 6 : 0;
++    ticket = axi_start(1, malformed_address(slice), random_word(), 4'(random_word()));
++    while (axi_started <= ticket) begin
++      @(posedge pins.clk_axil);
++      #0.15;
++    end
++    data_delay = 0;
++    repeat (edge_count) begin
++      @(posedge pins.clk_axil);
++      #0.15;
++    end
++    address_taken = (axi_state == AXI_RESPONSE) || (axi_state == AXI_ADDRESS && pins.axil_awvalid !== 1'b1);
++    data_taken = (axi_state == AXI_RESPONSE) || (axi_state == AXI_ADDRESS && pins.axil_wvalid !== 1'b1 && axi_skew_edges == 0);
++    response_offered = (pins.axil_bvalid === 1'b1);
++    name = $sformatf("MALFORMED write of slice %0d cut by the AXI reset %0d clk_axil edges after it was offered (address %s, data %s%s)",
++                     slice, edge_count, address_taken ? string'("taken") : string'("not taken"),
++                     data_taken ? string'("taken") : string'("not taken"), response_offered ? string'(", response offered") : string'(""));
++    axil_reset_start();
++    cuts_tried++;
++    expected = count_before;
++    if (address_taken && data_taken) begin
++      cuts_taken++;
++      expected = 0;
++      sb.malformed_clear(slice);
++    end
++    note(name);
++    axil_release_with(axi_start(0, connection_address(CUT_CONN + slice, REG_SND_UNA)), hold, name);
++    if (axi_resp !== RESP_OKAY || axi_data !== una)
++      sb.fail($sformatf("%s: first access read SND_UNA %08h with response %02b, expected %08h", name, axi_data, axi_resp, una));
++    read_count(slice, count_after);
++    if (count_after != expected) sb.fail($sformatf("%s: count %0d afterwards, expected %0d", name, count_after, expected));
++    $display("%s: count %0d before, %0d afterwards", name, count_before, count_after);
++  endtask
++
++  // A write of MALFORMED offered from the first moment after an AXI reset
++  // ends: after a long reset, and after a short one that cut a slice read, so
++  // that the write also waits for the read's late response. It clears the count.
++  task malformed_first_cycle(bit short_reset);
++    int slice = short_reset ? 6 : 7;
++    int count_before;
++    int count_after;
++    int ticket;
++    int taken_cycles;
++    int response_cycles;
++    string name = $sformatf("MALFORMED write of slice %0d in the first cycle after a %s AXI reset", slice,
++                            short_reset ? string'("short") : string'("long"));
++    flush();
++    malformed_inputs(slice, 2);
++    read_count(slice, count_before);
++    if (short_reset) begin
++      // the read waits behind walks of its connection, so that its late
++      // response is still due when the write is offered
++      queue_records(CUT_CONN + 1, 32, tick_now(), 1);
++      flush();
++      edges(200);
++      for (int i = 0; i < 24; i++) ack_fifo.push_back(ack_from(sb.view(CUT_CONN + 1), 0));
++      edges(4);
++      ticket = axi_start(0, connection_address(CUT_CONN + 1, REG_SND_UNA));
++      wait_issued(ticket);
++    end
++    @(posedge pins.clk_axil);
++    #0.15;
++    axil_reset_start();
++    ticket = axi_start(1, malformed_address(slice), random_word(), 4'(random_word()));
++    axil_release_with(ticket, short_reset ? 3 : 30, name);
++    taken_cycles = int'(last_issue_cycle - axil_release_cycle);
++    response_cycles = int'(cycle - last_issue_cycle);
++    if (axi_resp !== RESP_OKAY) sb.fail($sformatf("%s: response %02b", name, axi_resp));
++    read_count(slice, count_after);
++    if (count_before == 0 || count_after != 0) sb.fail($sformatf("%s: count %0d afterwards, expected 0 from %0d", name, count_after, count_before));
++    $display("%s: count %0d before, %0d afterwards, taken %0d and answered %0d core cycles after rst_axil_n rose", name,
++             count_before, count_after, taken_cycles, taken_cycles + response_cycles);
++  endtask
++
 +  task test_malformed_clear();
 +    int count_before;
 +    int seen;
@@ -399,12 +558,31 @@ diff -ruN a/tb/rack_sequences.sv b/tb/rack_sequences.sv
 +    clear_across_reset(1);
 +    clear_across_reset(2);
 +    clear_across_reset(3);
++
++    // AXI resets
++    for (int s = 0; s < SLICES; s++) open_connection(CUT_CONN + s, random_word(), 0);
++    for (int kind = 0; kind < 2; kind++) begin
++      bit response_offered = 0;
++      bit data_taken = 0;
++      for (int edge_count = 1; edge_count < 64; edge_count++) begin
++        malformed_cut(kind, edge_count, response_offered, data_taken);
++        if (kind == 0 ? response_offered : data_taken) break;
++      end
++      if (!(kind == 0 ? response_offered : data_taken))
++        sb.fail($sformatf("MALFORMED write, %s: no %s within 63 clk_axil edges",
++                          kind ? string'("data late") : string'("data with the address"),
++                          kind ? string'("data handshake") : string'("response")));
++    end
++    $display("AXI resets cut %0d MALFORMED writes, %0d of them after the port had taken the address and data", cuts_tried, cuts_taken);
++    malformed_first_cycle(0);
++    malformed_first_cycle(1);
++    check_malformed_all();
 +  endtask
 +
    function new(virtual rack_bench_pins bench_pins, real period);
      pins = bench_pins;
      period_ns = period;
-@@ -2938,6 +3214,7 @@
+@@ -2938,6 +3391,7 @@
    task run();
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -412,7 +590,7 @@ diff -ruN a/tb/rack_sequences.sv b/tb/rack_sequences.sv
      if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9E37_79B9 + 32'h1234_5678;
      $display("test %s", test_name);
      fork
-@@ -2951,6 +3228,10 @@
+@@ -2951,6 +3405,10 @@
        "walks": test_walks();
        "rewrite": test_rewrite();
        "malformed": test_malformed();
