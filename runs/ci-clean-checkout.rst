@@ -243,3 +243,47 @@ level, also passed 10 of 10 in 11.6 minutes.
    * - early sign-off of the top's netlist
      - passed (PARTIAL, nothing failed)
      - 34 s
+
+Release 1.3.1
+-------------
+
+``.ci/run`` ran in a fresh clone of commit 152c83f, with ``env -i``, the
+system's ``PATH`` and an empty ``HOME``, from 17:36:52 to 17:53:38 on
+2026-12-22 (16.8 minutes). ``make handoff`` of run make-signoff-clean-1.3.1
+and the GDS date comparison ran beside it for part of that time. All 10
+checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - lock, design, bench, mutants and coverage at both levels
+     - passed (SIGNOFF PARTIAL at both levels, nothing failed)
+     - 657 s
+   * - lock, design and bench of the ECO's configurations
+     - passed (PARTIAL, nothing failed)
+     - 65 s
+   * - the ECO's new bench run on release 1.2's RTL
+     - passed (the run fails there for the expected reasons only, the new
+       AXI-reset cases with a taken write among them)
+     - 39 s
+   * - slice synthesis, floorplan, scan and placement
+     - passed
+     - 19 s
+   * - equivalence of the placed slice with the RTL
+     - passed
+     - 8 s
+   * - early sign-off of the placed slice
+     - passed (PARTIAL, nothing failed)
+     - 100 s
+   * - floorplan check, and its bad-input cases
+     - passed
+     - 2 s
+   * - top synthesis
+     - passed
+     - 70 s
+   * - early sign-off of the top's netlist
+     - passed (PARTIAL, nothing failed)
+     - 44 s

@@ -65,6 +65,25 @@ wrote ``MALFORMED`` of slice 5 and expected the count to stay, and now expects
    * - first cycle after a core reset
      - a write offered during the reset is taken when it ends, answers OKAY
        and reads 0 after the first-cycle inputs
+   * - cut by the AXI reset (added in release 1.3.1)
+     - a write of ``MALFORMED`` with ``rst_axil_n`` falling after the 1st,
+       2nd, ... rising ``clk_axil`` edge after the master offered it, until
+       the edge at which its response was offered (8 edges), with the data
+       alongside the address; then again with the data 6 edges behind the
+       address, until the edge that took the data (7 edges); each slice's
+       count raised first, and the reset held for 3 or 30 edges. The count
+       must be cleared exactly where the port had taken both address and
+       data (interface, section Requests that meet), and the access gets no
+       response. The first access after the reset, a read of an open
+       connection's ``SND_UNA`` offered from the release, must be taken
+       within 8 ``clk_axil`` cycles and return its own data, and the count
+       is read after it
+   * - first cycle after an AXI reset (added in release 1.3.1)
+     - a write offered from the release of a 30-edge reset, and one offered
+       from the release of a 3-edge reset that cut a read of a connection
+       busy with 24 walks, so that the write waits for the read's late
+       response: each is taken within 8 ``clk_axil`` cycles, answers OKAY
+       and clears the count
 
 ``make eco-tests-release`` runs ``malformed_clear`` on the RTL of release 1.2
 with the new bench and passes only when the run fails for the expected
@@ -78,6 +97,32 @@ reasons and no other. It failed there with 82 error lines, among them:
    ERROR at 89948.9 ns: walk + dropped ACK + dropped append in the cycle of a clear: count 91 afterwards, expected 0
    ERROR at 90413.3 ns: walk + dropped ACK + dropped append one cycle after a clear: count 94 afterwards, expected 3
    ERROR at 135288.9 ns: clear with three inputs at 65535: count 65535 afterwards, expected 0 from 65535
+
+The AXI-reset cases were added in release 1.3.1 (commit 152c83f). On the
+RTL of release 1.2 ``make eco-tests-release`` then saw 126 error lines, and
+of the new cases exactly the nine in which the port had taken the write, or
+took it after the reset, fail; the eight in which it had not taken the
+address or the data pass there too, as they must:
+
+::
+
+   ERROR at 145004.4 ns: MALFORMED write of slice 3 cut by the AXI reset 3 clk_axil edges after it was offered (address taken, data taken): count 1 afterwards, expected 0
+   ERROR at 146377.8 ns: MALFORMED write of slice 0 cut by the AXI reset 8 clk_axil edges after it was offered (address taken, data taken, response offered): count 3 afterwards, expected 0
+   ERROR at 148175.6 ns: MALFORMED write of slice 2 cut by the AXI reset 7 clk_axil edges after it was offered (address taken, data taken): count 5 afterwards, expected 0
+   ERROR at 148451.1 ns: MALFORMED write of slice 7 in the first cycle after a long AXI reset: count 6 afterwards, expected 0 from 6
+   ERROR at 148975.6 ns: MALFORMED write of slice 6 in the first cycle after a short AXI reset: count 4 afterwards, expected 0 from 4
+
+(the other four with a taken write are edges 4 to 7 of the first series).
+The checks of the untaken cases were seen to fail on a copy of the patched
+RTL whose port issues a write once its address is taken, without its data,
+with the run's earlier cases left out so that the copy reached them: edges 3
+to 6 of the second series failed (``count 0 afterwards, expected 1`` and so
+on). The check that the write after a short reset waits for the late
+response was seen to fail on a copy whose port issues a slice access while
+the core side still waits for a response (``MALFORMED write of slice 6 in the
+first cycle after a short AXI reset: count 3 afterwards, expected 0 from
+3``). Both copies were scratch copies for that purpose, outside the
+repository.
 
 On the patched design the run passes at both levels (``SUMMARY
 malformed_clear: 83234 ACKs, 48532 appends, 4 rewrites, 4 loss reports
@@ -269,7 +314,25 @@ What was not checked
 - The same-cycle cases show that the inputs landed in the clear's cycle by
   reads issued like the write, not by a look at the slice's signals; two
   orderings (first-cycle inputs after a reset, data long after a reset) rest
-  on latency. An AXI reset cutting a write of ``MALFORMED`` has no test of
-  its own.
+  on latency. In release 1.3 an AXI reset cutting a write of ``MALFORMED``
+  had no test of its own; release 1.3.1 adds them (above).
+- The AXI-reset cases run with no other slice access outstanding, where the
+  interface fixes the outcome. A write taken behind the late response of an
+  earlier access may or may not be applied, and no case cuts such a write.
 - The gate-level runs of the scan shift, reset and idle-power checks are at
   zero delay, as before.
+
+Release 1.3.1: the top's configuration
+--------------------------------------
+
+The runs above are kept as they were made. In release 1.3.1 the top's ECO
+configuration lost its [frozen] table and its four goals on cell changes,
+and both rows left signoff/pending: the ECO edits nothing of the top's own
+layout, so a frozen comparison and goals on cell changes have nothing to
+judge at that level, and the slice's configuration is the ECO's own, with
+both. The own check ``top-eco-frozen`` still holds the top's database, DEF,
+netlist and SPEF to release 1.2's. Before the table was taken out, the frozen
+check was run once more with the sign-off command of this machine (signoff
+1.6d, ``--only frozen`` on the release 1.3 configuration and the ECO's
+layouts of this build): it still stops with ``frozen.start is the final
+layout itself``. The release run of 1.3.1 is in runs/release-1.3.1.rst.

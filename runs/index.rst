@@ -8,7 +8,8 @@ before commit 43a520e were made on working trees on the way to it. The rows
 marked with a commit were made from that commit alone and are the reference
 for the figures in the README. Each release is the commit that records it:
 release 1.0 is 8395712, release 1.1 is ec21cdd and release 1.2 is 9fb18ce.
-Release 1.3 is its code commit, adc666c, on which its release run was made.
+Release 1.3 is its code commit, adc666c, on which its release run was made,
+and release 1.3.1 likewise commit 152c83f.
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +526,34 @@ Release 1.3 is its code commit, adc666c, on which its release run was made.
      - both
      - ``.ci/run`` in a fresh clone with an empty environment and HOME:
        10 of 10 checks pass in 10.9 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst
+   * - make-signoff-clean-1.3.1 (152c83f), release 1.3.1
+     - both
+     - ``make signoff`` from a clean checkout with the release bars at both
+       levels (83.0 minutes): rack_slice.eco SIGNOFF PASS (30), rack_top.eco
+       SIGNOFF PASS (30, no [frozen] table), 15 of 15 own checks; mutants
+       and coverage with the new bench as in release 1.3; hand-off equal to
+       release 1.3's apart from the top GDS's stream date
+     - +59.4 (slice sign-off), +10.2 (top sign-off), +1.3 (flat, SS); port
+       paths +11.8
+     - 0
+     - +6.0 (slice sign-off, FF), +14.4 (top sign-off), +5.9 (flat, FF)
+     - none
+     - 0 at both levels (default draw)
+     - slice 41,127; top 34,423; 363,439 in all
+     - 6,455 (slice), 5,054 (top)
+     - make-signoff-clean-1.3.1.rst, release-1.3.1.rst
+   * - ci-clean-checkout (152c83f), release 1.3.1
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       10 of 10 checks pass in 16.8 minutes
      - n/a
      - n/a
      - n/a
