@@ -319,6 +319,13 @@ What was not checked
 - The AXI-reset cases run with no other slice access outstanding, where the
   interface fixes the outcome. A write taken behind the late response of an
   earlier access may or may not be applied, and no case cuts such a write.
+- A cut write of ``MALFORMED`` is answered by its slice within a few
+  ``clk_axil`` edges, before the first access after the reset can be sent,
+  so in the cut cases that access never has to wait for a late response: a
+  copy whose port sends a slice access while a response is still due passed
+  all of them. The wait is exercised by the write after the short reset,
+  whose cut read waits behind walks, and by the run ``axil_reset``; both
+  fail on that copy.
 - The gate-level runs of the scan shift, reset and idle-power checks are at
   zero delay, as before.
 
