@@ -79,8 +79,9 @@ eco-cones: $(SLICE_ECO)/synth/rack_slice.v
 # final database, DEF, netlist and parasitics of the ECO.
 SLICE_ECO_FINAL := $(SLICE_ECO)/final
 SLICE_ECO_VIEWS := $(SLICE_ECO)/views
-ECO_STAGE := eco/$(ECO_NAME)/slice.tcl eco/$(ECO_NAME)/slice_logic.tcl flow/eco_common.tcl $(SLICE_TIMING) \
-  $(SLICE_FLOW)
+ECO_PNR_PROCS := tools/pnr_eco.tcl
+ECO_STAGE := eco/$(ECO_NAME)/slice.tcl eco/$(ECO_NAME)/slice_logic.tcl flow/eco_common.tcl $(ECO_PNR_PROCS) \
+  $(SLICE_TIMING) $(SLICE_FLOW)
 
 .PHONY: eco-slice-layout eco-views-slice eco-top-layout eco-layouts
 eco-slice-layout: $(SLICE_ECO_FINAL)/rack_slice.gds
@@ -94,7 +95,7 @@ $(SLICE_ECO)/stamps/eco.sha256: $(SLICE)/5_final.odb $(SLICE_FINAL)/rack_slice.s
 $(SLICE_ECO)/5_final.odb: $(SLICE_ECO)/stamps/eco.sha256
 	mkdir -p $(SLICE_ECO)/reports
 	$(call run,$(SLICE_ECO)/logs/5_eco.log,$(SLICE_ENV) FLOW_DB=$(SLICE)/5_final.odb ECO_BUILD=$(SLICE_ECO) \
-	  ECO_SPEF=$(SLICE_FINAL)/rack_slice.spef $(PNR_RUN) eco/$(ECO_NAME)/slice.tcl)
+	  ECO_SPEF=$(SLICE_FINAL)/rack_slice.spef ECO_PNR_PROCS=$(ECO_PNR_PROCS) $(PNR_RUN) eco/$(ECO_NAME)/slice.tcl)
 	python3 scripts/def_wires.py $(SLICE_FINAL)/rack_slice.def $(SLICE_ECO_FINAL)/rack_slice.def \
 	  > $(SLICE_ECO)/reports/eco_wires.txt
 

@@ -8,6 +8,7 @@ source flow/common.tcl
 source flow/summary.tcl
 source flow/eco_common.tcl
 source eco/malformed_clear/slice_logic.tcl
+source $::env(ECO_PNR_PROCS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -144,7 +145,7 @@ puts [format "eco: spare group %s at %.3f %.3f, %.1f um of estimated wire, reset
 # The routing session opens before the edits, so that the router follows
 # them: it trims the wires of the pins that leave a net and adds a branch for
 # each pin that joins one, and keeps every other wire.
-puts "eco: routing session opened: [follow_edits]"
+puts "eco: routing session opened: [eco_follow_edits]"
 
 # the clear: valid, write and the slice register flag of the request
 set tie [dict get $entry tie]
@@ -177,14 +178,14 @@ foreach kind {added removed resized moved} {
 set eco_layers M2-M3
 set new_nets [lmap name [dict get $changes nets] { expr {[dict exists [lindex $snapshot 1] $name] ? [continue] : $name} }]
 foreach name $new_nets {
-  set_net_routing -layers $eco_layers [get_nets $name]
+  eco_net_layers [get_nets $name] $eco_layers
 }
-puts "eco: global route of the edits: [follow_edits]"
+puts "eco: global route of the edits: [eco_follow_edits]"
 global_route -end_incremental
 file delete $reports/eco_drc.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 dict set changes violations [router_violations $reports/eco_drc.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [eco_wiring_faults]
 if {[dict get $changes violations] > 0 || $wiring_faults > 0} {
   write_db $out/eco_unclean.odb
   error "the ECO route left [dict get $changes violations] violations and $wiring_faults wiring faults"
