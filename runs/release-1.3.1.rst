@@ -4,9 +4,14 @@ Release 1.3.1
 Release 1.3.1 is commit 152c83f. It keeps the layouts of release 1.3
 (commit adc666c): release 1.2's layouts with the metal-only MALFORMED clear
 ECO on the slice. It changes the top's ECO configuration and adds bench
-cases. The commits after 152c83f change only documents, run records and a
-script that compares GDS files (``git diff --stat 152c83f`` on a later commit
-lists them).
+cases. The commits after 152c83f change documents, run records and a
+script that compares GDS files, and move the router's own commands of the
+ECO stage into ``tools/pnr_eco.tcl`` (commits c6c9c2a and cd87055). The ECO
+stage was run again after that move on a build of this release's layouts:
+its database, DEF, netlist, SPEF and reports and the slice's views are byte
+for byte those of run make-signoff-clean-1.3.1, and the top's GDS equal
+apart from its dates (``scripts/gds_compare.py``). ``git diff --stat
+152c83f`` on a later commit lists the changes.
 
 What changed since release 1.3
 ------------------------------
