@@ -287,3 +287,11 @@ checks passed:
    * - early sign-off of the top's netlist
      - passed (PARTIAL, nothing failed)
      - 44 s
+
+The same clone run on commit b10c192, which adds ``tools/pnr_eco.tcl`` and
+the ECO stage's calls of it to the code of release 1.3.1, passed 10 of 10
+from 18:00:39 to 18:18:29 (17.8 minutes): ``signoff-levels`` 652 s,
+``signoff-eco-bench`` 88 s, ``eco-tests-release`` 45 s, ``place-slice``
+19 s, ``equiv-slice`` 10 s, ``early-slice`` 111 s, ``check-floorplan`` and its
+bad case 2 s, ``synth-top`` 85 s, ``early-top`` 55 s. Two top DRC draws
+started during its last four minutes.

@@ -159,3 +159,41 @@ Every draw passes, and the eight seeded draws each took strap windows, so
 M7.W.2 no longer fires at the PLL straps. What is not known: the rest of the die outside the windows
 that these draws took, at either level, since the check samples windows and
 no draw covers the whole die.
+
+Release 1.3.1: the top with the ECO's slices
+--------------------------------------------
+
+The draws above ran on release 1.2's top, whose GDS holds the slices
+before the ECO. On the layouts of run make-signoff-clean-1.3.1 (commit
+152c83f), the top's GDS merged again with the ECO's slice, seeds 2 and 3 ran
+side by side after the release run, beside the end of a CI run:
+
+.. code-block:: sh
+
+   signoff run signoff/rack_top.eco.toml --only drc --seed 2 --out build/drc-top-seed2 -j 7
+   signoff run signoff/rack_top.eco.toml --only drc --seed 3 --out build/drc-top-seed3 -j 7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, seed
+     - Windows
+     - Result
+     - Time
+   * - top (ECO), default (whole run)
+     - 460 of 2,296
+     - PASS (0 violations)
+     - 3,118 s into the whole run
+   * - top (ECO), 2
+     - 460 of 2,296
+     - PASS (0 violations; 303,812 markers in the 16 stock rules)
+     - 2,220 s (-j 7, beside seed 3)
+   * - top (ECO), 3
+     - 460 of 2,296
+     - PASS (0 violations; 307,265 markers in the 16 stock rules)
+     - 2,300 s (-j 7, beside seed 2)
+
+Which windows these draws took, and whether they held the ECO's changed
+wires in each of the eight slices, was not settled: an attempt to place each
+window in the check's 10 um grid from the shapes of its clip left some
+sparse windows (over channels and edges) ambiguous, and was not kept.

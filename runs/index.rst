@@ -562,3 +562,15 @@ and release 1.3.1 likewise commit 152c83f.
      - n/a
      - n/a
      - ci-clean-checkout.rst
+   * - drc-review, release 1.3.1 (152c83f)
+     - top
+     - top DRC with the ECO's slices, seeds 2 and 3 beside each other: both
+       pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (seeds 2 and 3)
+     - n/a
+     - n/a
+     - drc-review.rst
