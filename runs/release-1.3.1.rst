@@ -123,8 +123,9 @@ Open at release
   open.
 - The DRC check samples a fifth of the die's windows in each draw. Five
   draws of the slice's ECO (release 1.3) and nine of the top's layout
-  (release 1.2), and the default draws of this run, passed; the union of the
-  windows covered is not known.
+  (release 1.2), and the default draws of this run, passed, and after it
+  seeds 2 and 3 of the top with the ECO's slices passed too (run
+  drc-review); the union of the windows covered is not known.
 - The same-cycle tests show the clear's cycle by reads issued like the
   write, not by the slice's signals.
 - The weaknesses of release 1.2 stand: flat setup +1.3 ps at SS on
