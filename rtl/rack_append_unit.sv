@@ -1,18 +1,21 @@
 // Append unit.
 // Plain appends are checked against the open flag and ring room held in flip-flops, then
-// written into the tail slot when no walk or rewrite write-back holds that bank. An append
-// to a full ring waits while an ACK of its connection is in the port register, queued or in
-// flight, and is dropped as malformed once none is. Rewrites are handed to the sequencer.
+// leave the queue into a holding register and are written into the tail slot when no walk
+// or rewrite write-back holds that bank. An append to a full ring waits while an ACK of its
+// connection is in the port register, queued or in flight, and is dropped as malformed once
+// none is. Rewrites are handed to the sequencer.
 module rack_append_unit
   import rack_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // queue head
   input  logic                    head_valid,
   input  logic [LCONN_W-1:0]      head_conn,
   input  logic                    head_kind,
+  input  logic [REC_W-1:0]        head_record,
   output logic                    pop,
 
   // ring state
@@ -39,6 +42,7 @@ module rack_append_unit
   output logic [3:0]              write_bank,
   output logic [BANK_ADDR_W-1:0]  write_address,
   output logic [LCONN_W-1:0]      write_conn,
+  output logic [REC_W-1:0]        write_record,
 
   output logic                    malformed,
   output logic                    write_pending,
@@ -97,17 +101,27 @@ module rack_append_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_write) begin
-      write_bank <= tail[3:0];
-      write_address <= {head_conn, tail[5:4]};
-      write_conn <= head_conn;
-    end
+  // The entry leaves the queue when the append is decided, so that its credit returns as
+  // early as an ACK's and four credits carry line rate to the north pair.
+  logic hold_clk;
+
+  rack_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(start_write),
+    .test_enable(test_mode),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    write_bank <= tail[3:0];
+    write_address <= {head_conn, tail[5:4]};
+    write_conn <= head_conn;
+    write_record <= head_record;
   end
 
-  assign pop = drop || write_valid || (rewrite_offer && rewrite_taken);
+  assign pop = drop || start_write || (rewrite_offer && rewrite_taken);
   assign malformed = drop;
   assign write_pending = holding;
-  assign busy = head_valid;
+  assign busy = head_valid || holding;
 
 endmodule

@@ -237,6 +237,7 @@ module rack_slice
   logic [3:0] append_bank;
   logic [BANK_ADDR_W-1:0] append_address;
   logic [LCONN_W-1:0] append_conn;
+  logic [REC_W-1:0] append_record;
   logic retire_valid;
   logic [LCONN_W-1:0] retire_conn;
   logic [SLOT_W-1:0] retire_head;
@@ -286,9 +287,11 @@ module rack_slice
   rack_append_unit u_append_unit (
     .clk(root_clk),
     .rst_n(rst_n_q),
+    .test_mode(test_mode),
     .head_valid(app_head_valid),
     .head_conn(app_head_conn),
     .head_kind(app_head_kind),
+    .head_record(app_head_record),
     .pop(app_pop),
     .ring_head(ring_head),
     .ring_count(ring_count),
@@ -307,6 +310,7 @@ module rack_slice
     .write_bank(append_bank),
     .write_address(append_address),
     .write_conn(append_conn),
+    .write_record(append_record),
     .malformed(append_malformed),
     .write_pending(append_holding),
     .busy(append_busy)
@@ -541,14 +545,18 @@ module rack_slice
   assign shared_valid = append_write || rewrite_write;
   assign shared_bank = rewrite_write ? rewrite_bank : append_bank;
   assign shared_address = rewrite_write ? rewrite_address : append_address;
-  assign shared_record = rewrite_write ? rewrite_record : app_head_record;
+  assign shared_record = rewrite_write ? rewrite_record : append_record;
 
   // Newest send time, written with the record on the shared path. The path never carries a
   // dropped append or a rewrite that was not applied.
   rack_newest_time u_newest_time (
     .clk(root_clk),
-    .write_valid(shared_valid),
-    .write_conn(shared_address[BANK_ADDR_W-1:2]),
+    .append_valid(append_write),
+    .append_conn(append_conn),
+    .rewrite_taken(rewrite_taken),
+    .rewrite_taken_conn(app_head_conn),
+    .rewrite_valid(rewrite_write),
+    .rewrite_conn(rewrite_address[BANK_ADDR_W-1:2]),
     .write_time(shared_record[REC_TS_LSB +: TS_W]),
     .read_conn(op_conn),
     .read_time(op_newest)
