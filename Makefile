@@ -217,6 +217,11 @@ early-top: $(TOP)/synth/rack_top.v views-slice
 # layout stages of the top
 -include flow/top.mk
 
+# the layouts that the project's own checks and the hand-off read
+CHECKED_SLICE = $(SLICE)
+CHECKED_TOP = $(TOP)
+CHECKED_TOP_VIEWS = $(SLICE_VIEWS)/rack_slice.lef $(PLL_LEF)
+
 # the project's own checks
 -include $(sort $(wildcard mk/*.mk))
 
@@ -259,8 +264,7 @@ signoff-top:
 signoff-levels:
 	$(MAKE) --no-print-directory -j2 signoff-slice signoff-top SIGNOFF_JOBS=7
 
-# Sign-off of the frozen design of release 1.2, each level run whole by the
-# sign-off command (make signoff-frozen). The slice's run stays in
+# Each level run whole by the sign-off command. The slice's run stays in
 # build/signoff/rack_slice, where the top's run looks for it.
 # The slice's feed points come from where the top's straps cross its own,
 # so the committed list must match the routed top.
@@ -295,28 +299,22 @@ bump-sources-bad:
 	@grep "^bump_sources: tests/cases/bump_truncated.def: no line like END DESIGN" $(BUILD)/signoff/bump_sources_bad.txt
 	@echo "the generator refused the truncated DEF"
 
-# every level to GDS with the slice's views, then the ECO on them, before any
-# check reads them
-layouts: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.gds eco-layouts eco-synth-slice eco-source
+# every level to GDS with the slice's views, before any check reads them
+layouts: $(SLICE_FINAL)/rack_slice.gds views-slice $(TOP_FINAL)/rack_top.gds
 
-.PHONY: signoff-frozen
-signoff-frozen:
-	@mkdir -p $(BUILD)/signoff
-	@scripts/run_checks.sh $(BUILD)/signoff/frozen_logs signoff-full-slice signoff-full-top
-
-# Sign-off: every level rebuilt to GDS from a clean checkout, the ECO applied,
-# each level of the ECO run whole by the sign-off command, and the project's
-# own checks on the layouts of the ECO. A level is signed off only on SIGNOFF
-# PASS. The whole runs take most of an hour each and the own checks over an
-# hour in all, so the two streams run side by side once the layouts stand.
-# The slice's run comes before the top's, whose levels check reads its report.
+# Sign-off: every level rebuilt to GDS from a clean checkout, each level run
+# whole by the sign-off command, and the project's own checks on the same
+# layouts. A level is signed off only on SIGNOFF PASS. The whole runs take
+# most of an hour each and the own checks over an hour in all, so the two
+# streams run side by side once the layouts stand. The slice's run comes
+# before the top's, whose levels check reads its report.
 SIGNOFF_FULL_JOBS ?= 10
 # --release for the release runs, where nothing may stay open
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVEL_CHECKS := signoff-eco-slice signoff-eco-top
+SIGNOFF_LEVEL_CHECKS := signoff-full-slice signoff-full-top
 SIGNOFF_OWN_CHECKS := bump-sources-bad flat-timing flat-timing-bad handoff-check:flat-timing handoff-check-bad \
   scan-shift scan-shift-bad reset-xcheck \
-  reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad top-eco-frozen top-eco-frozen-bad
+  reset-xcheck-bad check-layout check-layout-bad idle-power idle-power-bad
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -329,7 +327,7 @@ signoff:
 
 # CI: each check is a make target; a check whose input failed is not run and
 # counts as failed
-CHECKS := signoff-levels signoff-eco-bench eco-tests-release place-slice equiv-slice:place-slice early-slice:place-slice \
+CHECKS := signoff-levels release-tests place-slice equiv-slice:place-slice early-slice:place-slice \
   check-floorplan:place-slice check-floorplan-bad synth-top early-top:synth-top
 
 test:
