@@ -53,14 +53,20 @@ scan_stitch
 # port buffers
 # Every switching port meets one buffer and nothing else, so that the top sees
 # a single known pin behind each port. The buffers are kept from the repairs,
-# which would otherwise take some out again.
+# which would otherwise take some out again. That includes a buffer that the
+# timing-driven placement put alone on a port's net.
 set port_buffers {}
+set kept_buffers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {[$bterm getSigType] in {POWER GROUND} || $name in $unbuffered_ports || $net eq "NULL"} continue
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set first [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+    lappend kept_buffers [$first getName]
+    continue
+  }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_[llength $port_buffers]]
   set inner [odb::dbNet_create $block port_net_[llength $port_buffers]]
@@ -83,10 +89,10 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers [$buffer getName]
 }
 global_connect
-if {[llength $port_buffers] > 0} {
-  set_dont_touch [get_cells $port_buffers]
+if {[llength $port_buffers] + [llength $kept_buffers] > 0} {
+  set_dont_touch [get_cells [concat $port_buffers $kept_buffers]]
 }
-puts "place: [llength $port_buffers] ports given a buffer"
+puts "place: [llength $port_buffers] ports given a buffer, [llength $kept_buffers] kept from placement"
 
 # repair on placement parasitics
 # Functional constraints hold scan_en and test_mode at 0, and repair leaves
