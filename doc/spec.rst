@@ -393,12 +393,16 @@ Appends, rewrites and configuration
 ===================================
 
 An append (``app_kind`` = 0) is applied by the slice's append unit, not by the
-sequencer. It takes two cycles at the head of the append queue. In the first
-the unit decides, from ``open`` and the ring room held in flip-flops. If the
-connection is not open, the append is malformed. If ``count`` is below 64, the
-record is written as given into the tail slot in the second cycle, and
+sequencer. The unit decides at the head of the append queue, from ``open`` and
+the ring room held in flip-flops. If the connection is not open, the append is
+malformed. If ``count`` is below 64, the entry leaves the queue in that cycle
+and the record, tail slot and connection wait in the unit's holding register.
+The record is written as given into the tail slot in the next cycle, and
 ``count`` goes up by one in the same cycle. A walk that reads the new count
-therefore also reads the record. Appends and rewrites write the banks through
+therefore also reads the record. The unit decides on the next entry once the
+held record is written, so it applies at most one append every 2 cycles.
+Freeing the entry at the decision returns its credit as early as an ACK's
+(`Spine, queues and credits`_). Appends and rewrites write the banks through
 one shared, registered write path, and walk write-back comes straight from the
 lanes. An append yields: its write waits while a pass 2 step or a rewrite
 holds the tail slot's bank, or a rewrite holds the shared path. Full rings are
@@ -778,7 +782,13 @@ Where the compares sit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The newest send time is written in the cycle the record is written, from
-the shared write path. A walk samples it into its context on
+the shared write path. A rewrite leaves the append queue when the sequencer
+takes it but writes its record only in pass 2, so an append queued behind it
+can be written first. Each connection therefore has a flag that is cleared
+when the sequencer takes a rewrite of it and set when an append of it is
+written. A rewrite writes the newest send time only while its connection's
+flag is clear. The newest send time then follows the order in which the
+transmit engine gave the appends and rewrites. A walk samples it into its context on
 the edge where it leaves the operation register, together with ``head`` and
 ``count``, so it judges staleness against exactly the appends whose records it
 sees. The compares are 8 bits wide, and none of them feeds the max tree or
@@ -792,8 +802,8 @@ the 32-bit compares of pass 1:
 * In S6 each lane tests the pass 2 send time from its delay line and
   registers the result beside ``age``. S7 ORs it into the loss decision.
 
-The rule adds 280 flip-flops to a slice: 256 for the newest send times, 16
-in the two walk contexts and one a lane.
+The rule adds 312 flip-flops to a slice: 256 for the newest send times, 32
+for the rewrite flags, 16 in the two walk contexts and one a lane.
 
 What the rule leaves uncovered
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1391,102 +1401,21 @@ We do not run the repairs on a design that meets its checks. The hold repair
 would then pad every endpoint that meets hold by less than the margin, which
 in the slice came to 850 buffers and 157 resized cells.
 
-Functional ECO: MALFORMED clear
--------------------------------
+Changes after layout
+--------------------
 
-Release 1.3 lets the driver clear a slice's malformed-input count by writing
-its ``MALFORMED`` register (Nailsea-RACK interface, section Requests that
-meet). The change is made as a metal-only ECO on the layouts of release 1.2,
-as a block owner gets it once the base layers are committed. The RTL, bench,
-constraints and flow scripts of release 1.2 stay as they are, so that make
-still builds those layouts. The change itself lives in ``eco/malformed_clear``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - File
-     - Contents
-   * - ``rtl.patch``
-     - ``rack_config_unit``: a write of the slice register clears the count,
-       ahead of the inputs of that cycle and of saturation
-   * - ``bench.patch``
-     - the reference model's clear, and the directed tests (saturation, other
-       slices and registers, inputs in the cycle of a clear, writes across a
-       core reset, and writes cut by the AXI reset or offered in the first
-       cycle after it), which run in the bench run ``malformed_clear`` in
-       place of ``malformed``
-   * - ``slice.tcl``, ``slice_logic.tcl``
-     - the ECO stage on the slice's final database of release 1.2
-
-make applies both patches to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/source``, synthesizes the patched RTL into
-``build/rack_slice_eco/synth`` and runs the ECO stage into
-``build/rack_slice_eco``. The synthesis serves as the reference of the
-equivalence check. ``make eco-cones`` compares it with the RTL of release
-1.2. That comparison fails, and the registers it names are the 16 bits of
-the count and no other.
-
-The count is reset synchronously, so synthesis brought the reset into each
-bit's next-state logic through one gate input (two on an ``AO32``) on one of
-two reset nets. The ECO moves those 19 pins to the count's own reset, which
-is the core reset or a clear. The clear is decoded from the three request
-registers of the slice's configuration port (valid, write and slice register)
-by gates of one spare group:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - Spare gate
-     - Inputs
-     - Output
-   * - ``NOR2x1``
-     - valid and write, both inverted
-     - ``count_clear_request``, a write request
-   * - ``INVx2``
-     - slice register flag, inverted
-     - ``count_clear_slice_reg``
-   * - ``NAND2x1``
-     - the two above
-     - ``count_clear_n``
-   * - ``NAND2x1``
-     - an active-low reset net and ``count_clear_n``
-     - ``count_reset``, for the pins that assert high
-   * - ``INVx2``
-     - ``count_reset``
-     - ``count_reset_n``, for the pins that assert low
-
-The stage finds every object by query: the registers by their RTL names, the
-reset nets by tracing buffers and inverters from the reset copy's output, and
-each bit's reset pin as the input that, once asserted, forces the bit's D to
-0 whatever the other inputs hold (read from the Liberty functions). It takes
-the free spare group with the least estimated wire to the request registers,
-the count and the nearest active-low reset pin, and stops if any cell would
-be added, removed, resized or moved. The router then follows the edits. New
-nets are held to M2 and M3, and the nets that existed are trimmed and
-extended in place. A layer range of their own would route them again whole,
-and a lower top layer would route 7,864 nets again. The changed nets are
-therefore not confined to low layers, and the [frozen] table of the slice's
-ECO configuration holds the base layers, placement, pins, clock tree and
-outline but no metal layer. The run record eco-malformed-clear gives the
-spare group, the pins, the nets and layers that changed, and the slack before
-and after.
-
-The ECO has sign-off configurations of its own at both levels
-(``signoff/rack_slice.eco.toml`` and ``signoff/rack_top.eco.toml``), with
-the same locked limits and the patched RTL and bench. The slice's views are
-written again from the ECO's database, and the top keeps the whole of its
-layout: its database, DEF, netlist and parasitics are copied, and only its
-GDS is merged again with the slice of the ECO. The slice's configuration is
-the ECO's own, with the [frozen] table above and goals of no cell added,
-removed, resized or moved. The top's configuration has neither: the ECO edits
-nothing of the top's own layout, so a frozen comparison and goals on cell
-changes would have nothing to judge there. The project's own check
-``top-eco-frozen`` holds the top's database, DEF, netlist and SPEF to release
-1.2's byte for byte, and fails on a DEF with one cell moved. ``make signoff``
-runs both configurations whole and the project's own checks on the layouts of
-the ECO. ``make signoff-frozen`` runs the configurations of release 1.2.
+Release 1.3 let the driver clear a slice's malformed-input count by writing
+its ``MALFORMED`` register, as a metal-only ECO on the layouts of release 1.2
+(five spare gates wired into the count's reset, run record
+eco-malformed-clear). Release 1.4 mends two faults of the slice at the
+append path: the newest send time could follow a rewrite written after an
+append that the transmit engine gave later (`Where the compares sit`_), and
+an append freed its queue entry a cycle after an ACK did, so the north pair
+took one append every 3.25 cycles (`Spine, queues and credits`_). The second
+needs a 64-bit holding register and the first 32 flags a slice, which the
+spare cells cannot provide. Release 1.4 therefore carries all three changes
+in its RTL and builds both levels again with the same constraints,
+floorplan and flow. The ECO stage above stays in the flow.
 
 Power and IR drop
 =================
@@ -1735,14 +1664,11 @@ with the limits of the interface document's section on resets.
      - rewrites after SACK, late rewrites after slot reuse, a SACKed original
        after a rewrite
    * - ``malformed``
-     - every malformed input, and ACKs and appends to unopened connections
-   * - ``malformed_clear``
-     - the ECO's bench only (section `Functional ECO: MALFORMED clear`_):
-       the ``malformed`` run, then clears of ``MALFORMED`` at 0xFFFF, in the
-       cycle of one, two and three malformed inputs, of one slice among
-       eight, beside writes of other registers, cut off by a core reset and
-       in its first cycle. It takes the place of ``malformed``, since the
-       sign-off command allows 12 runs
+     - every malformed input, and ACKs and appends to unopened connections,
+       then clears of ``MALFORMED`` at 0xFFFF, in the cycle of one, two and
+       three malformed inputs, of one slice among eight, beside writes of
+       other registers, cut off by a core reset or the AXI reset and in the
+       first cycle after either
    * - ``backpressure``
      - ``loss_ready`` held low for thousands of cycles under losses, each lost
        record reported exactly once after release, rescans
