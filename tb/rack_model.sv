@@ -189,7 +189,7 @@ package rack_model_pkg;
     // send time of the last applied append or rewrite; the design keeps its top 8 bits
     bit [28:0] newest;
 
-    // malformed inputs of this connection since the last core reset
+    // malformed inputs of this connection since the last core reset or clear of its slice
     int        malformed;
 
     function new(int index);
@@ -548,6 +548,11 @@ package rack_model_pkg;
       scratch = 0;
     endfunction
 
+    // a write of MALFORMED, whatever its data and strobes
+    function void clear_malformed(int slice);
+      for (int c = slice; c < CONNECTIONS; c += SLICES) connections[c].malformed = 0;
+    endfunction
+
     function int slice_malformed(int slice);
       int total = 0;
       for (int c = slice; c < CONNECTIONS; c += SLICES) total += connections[c].malformed;
@@ -593,6 +598,7 @@ package rack_model_pkg;
       case (target.kind)
         ADDRESS_SCRATCH:
           for (int b = 0; b < 4; b++) if (strobe[b]) scratch[8 * b +: 8] = data[8 * b +: 8];
+        ADDRESS_MALFORMED: clear_malformed(target.slice);
         ADDRESS_CONNECTION: connections[target.conn].write_register(target.index, data);
         ADDRESS_UNMAPPED: return RESP_DECERR;
         default: ;

@@ -71,6 +71,7 @@ package rack_scoreboard_pkg;
     int walks;
     int largest;
     int quiet_errors;
+    int shown_errors = 30;
 
     function new();
       foreach (trackers[c]) begin
@@ -90,7 +91,7 @@ package rack_scoreboard_pkg;
 
     function void fail(string text);
       errors++;
-      if (errors <= 30) $display("ERROR at %0.1f ns: %s", $realtime, text);
+      if (errors <= shown_errors) $display("ERROR at %0.1f ns: %s", $realtime, text);
     endfunction
 
     // the state the stimulus is built from
@@ -400,6 +401,15 @@ package rack_scoreboard_pkg;
         end
         trackers[c].floating = 0;
         store(c, list);
+      end
+    endfunction
+
+    // A write of MALFORMED clears the count in every history. The bench keeps
+    // the slice's traffic away from the write, except in the cases that check
+    // the count themselves, so no input is in flight.
+    function void malformed_clear(int slice);
+      for (int c = slice; c < CONNECTIONS; c += SLICES) begin
+        foreach (trackers[c].worlds[w]) trackers[c].worlds[w].connection.malformed = 0;
       end
     endfunction
 

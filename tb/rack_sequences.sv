@@ -101,6 +101,7 @@ class rack_bench;
   longint    last_event_cycle = 0;
   longint    last_report_cycle = 0;
   longint    window_sum = 0;
+  int        reports_seen[CONNECTIONS];
 
   // per-connection bookkeeping for the stimulus
   longint    record_cycle[CONNECTIONS][SLOTS];
@@ -148,6 +149,8 @@ class rack_bench;
   bit           axi_skew = 0;
   int           axi_skew_edges = 0;
   bit           axi_skew_data = 0;
+  int           data_delay = 0;
+  bit           malformed_check = 1;
 
   function bit [1:0] expected_resp(bit [15:0] address);
     address_t target = decode(address);
@@ -208,11 +211,12 @@ class rack_bench;
         ADDRESS_SCRATCH:
           if (data !== scratch_model) sb.fail($sformatf("SCRATCH read %08h, expected %08h", data, scratch_model));
         ADDRESS_MALFORMED:
-          if (!sb.malformed_possible(target.slice, int'(data)) || data[31:16] != 0)
+          if (malformed_check && (!sb.malformed_possible(target.slice, int'(data)) || data[31:16] != 0))
             sb.fail($sformatf("slice %0d MALFORMED read %0d, expected %0d", target.slice, data, sb.malformed_expected(target.slice)));
         default: ;
       endcase
     end
+    if (axi_current.write && resp == RESP_OKAY && !axi_cut && target.kind == ADDRESS_MALFORMED) sb.malformed_clear(target.slice);
     note($sformatf("AXI %04h done %02b %08h", axi_current.address, resp, data));
     axi_data = data;
     axi_resp = resp;
@@ -237,13 +241,17 @@ class rack_bench;
     end else if (judging && (sample_bvalid || sample_rvalid)) begin
       sb.fail("AXI response with no access outstanding");
     end
+    if (judging && axi_state == AXI_RESPONSE && (axi_current.write ? sample_rvalid : sample_bvalid))
+      sb.fail($sformatf("%s response while a %s of %04h is outstanding", axi_current.write ? "read" : "write",
+                        axi_current.write ? "write" : "read", axi_current.address));
     if (axi_state == AXI_ADDRESS) begin
+      if (((pins.axil_awvalid && sample_awready) || (pins.axil_arvalid && sample_arready))
+          && slice_address(axi_current.address) && core_reset_held && core_reset_edges > 6)
+        sb.fail($sformatf("slice address %04h taken while the core is in reset", axi_current.address));
       if (pins.axil_awvalid && sample_awready) pins.axil_awvalid = 1'b0;
       if (pins.axil_wvalid && sample_wready) pins.axil_wvalid = 1'b0;
       if (pins.axil_arvalid && sample_arready) pins.axil_arvalid = 1'b0;
       if (!pins.axil_awvalid && !pins.axil_wvalid && !pins.axil_arvalid && axi_skew_edges == 0) begin
-        if (slice_address(axi_current.address) && core_reset_held && core_reset_edges > 6)
-          sb.fail($sformatf("slice access to %04h accepted while the core is in reset", axi_current.address));
         axi_state = AXI_RESPONSE;
         axi_wait_edges = 0;
         note($sformatf("AXI %s %04h issued", axi_current.write ? "write" : "read", axi_current.address));
@@ -279,6 +287,11 @@ class rack_bench;
           axi_skew_edges = 1 + random_below(3);
           if (axi_skew_data) pins.axil_wvalid = 1'b0;
           else pins.axil_awvalid = 1'b0;
+        end
+        if (data_delay > 0) begin
+          axi_skew_data = 1;
+          axi_skew_edges = data_delay;
+          pins.axil_wvalid = 1'b0;
         end
       end else begin
         pins.axil_arvalid = 1'b1;
@@ -326,6 +339,7 @@ class rack_bench;
     else if (report.count != 7'(popcount(report.mask)) || report.mask == 0)
       sb.fail($sformatf("loss report conn %0d count %0d for mask %016h", report.conn, report.count, report.mask));
     sb.report_seen(report);
+    reports_seen[report.conn]++;
     schedule_rewrites(report);
   endfunction
 
@@ -799,7 +813,7 @@ class rack_bench;
     end
   endtask
 
-  task queue_rewrite(int conn, int position, bit [28:0] tick, bit lost = 0, bit retx = 1);
+  function append_t rewrite_of(int conn, int position, bit [28:0] tick, bit lost = 0, bit retx = 1);
     rack_connection state = sb.view(conn);
     append_t request = '0;
     request.conn = 8'(conn);
@@ -810,8 +824,21 @@ class rack_bench;
     request.record.lost = lost;
     request.record.retx = retx;
     request.record.sacked = 1'b0;
-    app_fifo.push_back(request);
+    return request;
+  endfunction
+
+  task queue_rewrite(int conn, int position, bit [28:0] tick, bit lost = 0, bit retx = 1);
+    app_fifo.push_back(rewrite_of(conn, position, tick, lost, retx));
   endtask
+
+  function append_t append_of(int conn, bit [28:0] tick);
+    append_t request = '0;
+    next_seq[conn] += segment_size();
+    request.conn = 8'(conn);
+    request.record.end_seq = next_seq[conn];
+    request.record.send_time = tick;
+    return request;
+  endfunction
 
   // the ACK first, then the append delay cycles after the ACK was taken
   task offer_meeting(ack_t ack, append_t request, int delay);
@@ -1526,8 +1553,11 @@ class rack_bench;
     check_read(16'h0008);
     axi_write(16'h0000, 32'hFFFF_FFFF);
     axi_write(16'h0004, 32'hFFFF_FFFF);
-    axi_write(malformed_address(5), 32'h0);
     check_read(16'h0000);
+
+    // the two first-cycle inputs of slice 5 cleared
+    check_read(malformed_address(5));
+    axi_write(malformed_address(5), 32'h0);
     check_read(malformed_address(5));
     foreach (unmapped[i]) begin
       check_read(unmapped[i]);
@@ -2913,6 +2943,813 @@ class rack_bench;
     check_malformed_all();
   endtask
 
+  // MALFORMED clear
+
+  // Inputs of slice 0 for the same-cycle cases: an ACK below the snd_una of
+  // open connection 0 is malformed at the end of its walk, an ACK to closed
+  // connection 8 is dropped by the sequencer and an append to closed
+  // connection 16 by the append unit.
+  localparam int SOURCES = 3;
+  localparam int WALK_CONN = 0;
+  localparam int DROP_CONN = 8;
+  localparam int APPEND_CONN = 16;
+  localparam string SOURCE_NAMES[SOURCES] = '{"walk", "dropped ACK", "dropped append"};
+
+  // core cycles after the first AXI edge of a trial
+  localparam int TRIAL_ACCESS = 64;
+  localparam int TRIAL_SPAN = 128;
+
+  int same_cycle[SOURCES] = '{-1, -1, -1};
+
+  function void offer_input(int source);
+    ack_t ack = '0;
+    append_t request = '0;
+    case (source)
+      0: begin
+        ack = ack_from(sb.view(WALK_CONN), 0);
+        ack.cum_ack -= 1;
+        ack_fifo.push_back(ack);
+      end
+      1: begin
+        ack.conn = 8'(DROP_CONN);
+        ack.cum_ack = random_word();
+        ack_fifo.push_back(ack);
+      end
+      default: begin
+        request.conn = 8'(APPEND_CONN);
+        request.record.end_seq = random_word();
+        app_fifo.push_back(request);
+      end
+    endcase
+  endfunction
+
+  task read_count(int slice, output int count);
+    bit [31:0] data;
+    bit [1:0] resp;
+    axi_read(malformed_address(slice), data, resp);
+    count = int'(data);
+  endtask
+
+  // A read or write of slice 0's MALFORMED offered at an AXI edge, with each
+  // input offered at its own core cycle (-1 leaves it out). Gives the count
+  // before, what the access read and the count once all has landed.
+  task clear_trial(bit write, int offered[SOURCES], output int count_before, output int seen, output int count_after);
+    int ticket = -1;
+    flush();
+    edges(50);
+    read_count(0, count_before);
+
+    // cycle 0 is a rising clk_axil edge
+    do begin
+      @(posedge pins.clk_core);
+      #0.05;
+    end while (pins.clk_axil !== 1'b1);
+    for (int i = 0; i < TRIAL_SPAN; i++) begin
+      if (i == TRIAL_ACCESS) ticket = axi_start(write, malformed_address(0), random_word(), 4'(random_word()));
+      for (int s = 0; s < SOURCES; s++) if (offered[s] == i) offer_input(s);
+      @(posedge pins.clk_core);
+      #0.05;
+    end
+    axi_wait(ticket);
+    seen = int'(axi_data);
+
+    flush();
+    edges(200);
+    read_count(0, count_after);
+  endtask
+
+  // Moves one input until a read no longer sees it. At the first such cycle the
+  // input lands in the cycle in which the read samples the count, and a write
+  // offered at the same time takes effect in that cycle too.
+  task find_same_cycle(int source);
+    int offered[SOURCES] = same_cycle;
+    int low = 0;
+    int high = TRIAL_SPAN - 1;
+    int count_before;
+    int seen;
+    int count_after;
+    offered[source] = low;
+    clear_trial(0, offered, count_before, seen, count_after);
+    if (seen - count_before != 1) sb.fail($sformatf("%s offered at cycle %0d: a read saw %0d inputs, expected 1", SOURCE_NAMES[source], low, seen - count_before));
+    offered[source] = high;
+    clear_trial(0, offered, count_before, seen, count_after);
+    if (seen != count_before) sb.fail($sformatf("%s offered at cycle %0d: a read saw %0d inputs, expected 0", SOURCE_NAMES[source], high, seen - count_before));
+    while (high - low > 1) begin
+      offered[source] = (low + high) / 2;
+      clear_trial(0, offered, count_before, seen, count_after);
+      if (seen - count_before == 1) low = offered[source];
+      else high = offered[source];
+    end
+    same_cycle[source] = high;
+  endtask
+
+  // The inputs of the set, each at its cycle found above or one cycle to either side
+  task same_cycle_case(bit [SOURCES-1:0] set);
+    int offered[SOURCES];
+    int inputs = $countones(set);
+    int count_before;
+    int seen;
+    int count_after;
+    string name = "";
+    for (int s = 0; s < SOURCES; s++) begin
+      if (set[s]) name = {name, (name == "") ? "" : " + ", SOURCE_NAMES[s]};
+    end
+
+    // a read one cycle later than the inputs sees them all, one in their cycle none
+    for (int s = 0; s < SOURCES; s++) offered[s] = set[s] ? same_cycle[s] - 1 : -1;
+    clear_trial(0, offered, count_before, seen, count_after);
+    if (seen - count_before != inputs) sb.fail($sformatf("%s one cycle ahead of a read: the read saw %0d, expected %0d", name, seen - count_before, inputs));
+    for (int s = 0; s < SOURCES; s++) offered[s] = set[s] ? same_cycle[s] : -1;
+    clear_trial(0, offered, count_before, seen, count_after);
+    if (seen != count_before || count_after - count_before != inputs)
+      sb.fail($sformatf("%s in the cycle of a read: the read saw %0d and the count rose by %0d, expected 0 and %0d", name, seen - count_before, count_after - count_before, inputs));
+
+    // a clear in the same cycle wins, one a cycle ahead of the inputs leaves them counted
+    clear_trial(1, offered, count_before, seen, count_after);
+    if (count_after != 0) sb.fail($sformatf("%s in the cycle of a clear: count %0d afterwards, expected 0", name, count_after));
+    for (int s = 0; s < SOURCES; s++) offered[s] = set[s] ? same_cycle[s] + 1 : -1;
+    clear_trial(1, offered, count_before, seen, count_after);
+    if (count_after != inputs) sb.fail($sformatf("%s one cycle after a clear: count %0d afterwards, expected %0d", name, count_after, inputs));
+  endtask
+
+  // A clear of slice 5 around a core reset, then the ACK and append to
+  // unopened connection 77 of that slice in the first cycle after it.
+  //   0: the write is on its way, and the reset comes delay cycles after it was issued
+  //   1: the address is taken, and the data comes during the reset
+  //   2: the address is taken, and the data comes after the reset
+  //   3: the write is offered during the reset and taken once it ends
+  // Only cases 2 and 3 clear the two inputs of the first cycle.
+  int clears_cut = 0;
+
+  task clear_across_reset(int kind, int delay = 0);
+    int write;
+    flush();
+    if (kind != 3) begin
+      data_delay = (kind == 1) ? 12 : (kind == 2) ? 60 : 0;
+      write = axi_start(1, malformed_address(5), random_word(), 4'(random_word()));
+      if (kind == 0) wait_issued(write);
+      else while (axi_started <= write || pins.axil_awvalid === 1'b1) @(posedge pins.clk_core);
+      data_delay = 0;
+      edges(delay);
+    end
+    @(posedge pins.clk_core);
+    #0.15;
+    drop_stimulus();
+    pins.rst_n = 1'b0;
+    core_reset_held = 1;
+    core_reset_edges = 0;
+    if (kind < 2 && axi_state != AXI_IDLE) begin
+      axi_cut = 1;
+      axi_cut_may_complete = (kind == 0 && delay > 0);
+      axi_cut_data = '0;
+    end
+    sb.core_reset();
+    traffic_clear();
+    edges(8);
+    if (kind == 3) write = axi_start(1, malformed_address(5), random_word(), 4'(random_word()));
+    first_cycle_traffic();
+    edges(40);
+    pins.rst_n = 1'b1;
+    core_reset_held = 0;
+    wait_accepted();
+    axi_wait(write);
+    if (axi_resp == RESP_SLVERR) clears_cut++;
+    flush();
+    edges(150);
+    check_malformed_all();
+  endtask
+
+  // A write of MALFORMED cut by the AXI reset. The interface (Requests that
+  // meet) decides the outcome by what the port had taken when rst_axil_n fell:
+  // with no earlier slice access outstanding, a write whose address and data
+  // were both taken is applied, and one whose address or data was not taken is
+  // not. The access gets no response. The slice's connection CUT_CONN + slice
+  // is open, so the first access after the reset, a read of its SND_UNA, has
+  // data of its own; it must be taken at most 8 clk_axil cycles after
+  // rst_axil_n rises and wait for the late response of the cut write, and the
+  // count is read after it.
+  localparam int CUT_CONN = 200;
+  int cuts_tried = 0;
+  int cuts_taken = 0;
+
+  // ACKs to the closed connections 224 to 255 of the slice
+  task malformed_inputs(int slice, int inputs);
+    for (int i = 0; i < inputs; i++) begin
+      ack_t ack = '0;
+      ack.conn = 8'(224 + slice + 8 * (i % 4));
+      ack.cum_ack = random_word();
+      ack_fifo.push_back(ack);
+    end
+    flush();
+    edges(100);
+  endtask
+
+  // rst_axil_n falls; the master drops what it offered and its ready inputs,
+  // as its own reset would, and the access in flight ends without a response
+  function void axil_reset_start();
+    pins.rst_axil_n = 1'b0;
+    axil_reset_held = 1;
+    axil_reset_edges = 0;
+    pins.axil_awvalid = 1'b0;
+    pins.axil_wvalid = 1'b0;
+    pins.axil_arvalid = 1'b0;
+    pins.axil_bready = 1'b0;
+    pins.axil_rready = 1'b0;
+    hold_responses = 0;
+    data_delay = 0;
+    if (axi_state != AXI_IDLE) begin
+      address_t target = decode(axi_current.address);
+      if (target.kind == ADDRESS_CONNECTION) sb.config_dropped(target.conn);
+      axi_state = AXI_IDLE;
+      axi_finished++;
+    end
+    axi_skew_edges = 0;
+    axi_queue = {};
+    scratch_model = 0;
+  endfunction
+
+  // rst_axil_n rises after hold rising clk_axil edges, with the access of
+  // the ticket offered from that moment; it must be taken in time
+  task axil_release_with(int ticket, int hold, string name);
+    repeat (hold) @(posedge pins.clk_axil);
+    #0.15;
+    pins.rst_axil_n = 1'b1;
+    axil_reset_held = 0;
+    axil_release_cycle = cycle;
+    axi_drive();
+    axi_wait(ticket);
+    if (last_issue_cycle - axil_release_cycle > 2 * 9)
+      sb.fail($sformatf("%s: first access taken %0d core cycles after rst_axil_n rose", name, last_issue_cycle - axil_release_cycle));
+  endtask
+
+  // kind 0: address and data offered together; kind 1: the data 6 edges after
+  // the address. rst_axil_n falls 0.15 ns after the edge_count-th rising
+  // clk_axil edge after the master offered the write, and the reset is held
+  // for 3 or 30 edges.
+  task malformed_cut(int kind, int edge_count, output bit response_offered, output bit data_taken);
+    int slice = (edge_count + 3 * kind) % SLICES;
+    int hold = (edge_count % 2) ? 3 : 30;
+    int count_before;
+    int count_after;
+    int expected;
+    int ticket;
+    bit address_taken;
+    bit [31:0] una = sb.view(CUT_CONN + slice).snd_una;
+    string name;
+    flush();
+    malformed_inputs(slice, 1 + edge_count % 3);
+    read_count(slice, count_before);
+    hold_responses = 1;
+    data_delay = kind ? 6 : 0;
+    ticket = axi_start(1, malformed_address(slice), random_word(), 4'(random_word()));
+    while (axi_started <= ticket) begin
+      @(posedge pins.clk_axil);
+      #0.15;
+    end
+    data_delay = 0;
+    repeat (edge_count) begin
+      @(posedge pins.clk_axil);
+      #0.15;
+    end
+    address_taken = (axi_state == AXI_RESPONSE) || (axi_state == AXI_ADDRESS && pins.axil_awvalid !== 1'b1);
+    data_taken = (axi_state == AXI_RESPONSE) || (axi_state == AXI_ADDRESS && pins.axil_wvalid !== 1'b1 && axi_skew_edges == 0);
+    response_offered = (pins.axil_bvalid === 1'b1);
+    name = $sformatf("MALFORMED write of slice %0d cut by the AXI reset %0d clk_axil edges after it was offered (address %s, data %s%s)",
+                     slice, edge_count, address_taken ? string'("taken") : string'("not taken"),
+                     data_taken ? string'("taken") : string'("not taken"), response_offered ? string'(", response offered") : string'(""));
+    axil_reset_start();
+    cuts_tried++;
+    expected = count_before;
+    if (address_taken && data_taken) begin
+      cuts_taken++;
+      expected = 0;
+      sb.malformed_clear(slice);
+    end
+    note(name);
+    axil_release_with(axi_start(0, connection_address(CUT_CONN + slice, REG_SND_UNA)), hold, name);
+    if (axi_resp !== RESP_OKAY || axi_data !== una)
+      sb.fail($sformatf("%s: first access read SND_UNA %08h with response %02b, expected %08h", name, axi_data, axi_resp, una));
+    read_count(slice, count_after);
+    if (count_after != expected) sb.fail($sformatf("%s: count %0d afterwards, expected %0d", name, count_after, expected));
+    $display("%s: count %0d before, %0d afterwards", name, count_before, count_after);
+  endtask
+
+  // A write of MALFORMED offered from the first moment after an AXI reset
+  // ends: after a long reset, and after a short one that cut a slice read, so
+  // that the write also waits for the read's late response. It clears the count.
+  task malformed_first_cycle(bit short_reset);
+    int slice = short_reset ? 6 : 7;
+    int count_before;
+    int count_after;
+    int ticket;
+    int taken_cycles;
+    int response_cycles;
+    string name = $sformatf("MALFORMED write of slice %0d in the first cycle after a %s AXI reset", slice,
+                            short_reset ? string'("short") : string'("long"));
+    flush();
+    malformed_inputs(slice, 2);
+    read_count(slice, count_before);
+    if (short_reset) begin
+      // the read waits behind walks of its connection, so that its late
+      // response is still due when the write is offered
+      queue_records(CUT_CONN + 1, 32, tick_now(), 1);
+      flush();
+      edges(200);
+      for (int i = 0; i < 24; i++) ack_fifo.push_back(ack_from(sb.view(CUT_CONN + 1), 0));
+      edges(4);
+      ticket = axi_start(0, connection_address(CUT_CONN + 1, REG_SND_UNA));
+      wait_issued(ticket);
+    end
+    @(posedge pins.clk_axil);
+    #0.15;
+    axil_reset_start();
+    ticket = axi_start(1, malformed_address(slice), random_word(), 4'(random_word()));
+    axil_release_with(ticket, short_reset ? 3 : 30, name);
+    taken_cycles = int'(last_issue_cycle - axil_release_cycle);
+    response_cycles = int'(cycle - last_issue_cycle);
+    if (axi_resp !== RESP_OKAY) sb.fail($sformatf("%s: response %02b", name, axi_resp));
+    read_count(slice, count_after);
+    if (count_before == 0 || count_after != 0) sb.fail($sformatf("%s: count %0d afterwards, expected 0 from %0d", name, count_after, count_before));
+    $display("%s: count %0d before, %0d afterwards, taken %0d and answered %0d core cycles after rst_axil_n rose", name,
+             count_before, count_after, taken_cycles, taken_cycles + response_cycles);
+  endtask
+
+  task test_malformed_clear();
+    int count_before;
+    int seen;
+    int count_after;
+    ack_t ack;
+    append_t request;
+    watchdog_us = 320.0;
+
+    // slice 2 is saturated: any write clears it, and counting starts again from 0
+    check_read(malformed_address(2));
+    axi_write(malformed_address(2), 32'hFFFF_FFFF, 4'b0000);
+    check_read(malformed_address(2));
+    check_read(malformed_address(2));
+    ack = '0;
+    ack.conn = 8'd250;
+    ack_fifo.push_back(ack);
+    flush();
+    edges(100);
+    check_read(malformed_address(2));
+    request = '0;
+    request.conn = 8'd242;
+    app_fifo.push_back(request);
+    ack.conn = 8'd234;
+    ack_fifo.push_back(ack);
+    flush();
+    edges(100);
+    check_read(malformed_address(2));
+
+    // a clear of one slice leaves the other seven
+    for (int s = 0; s < SLICES; s++) begin
+      for (int t = 0; t < SLICES; t++) begin
+        ack = '0;
+        ack.conn = 8'(224 + t + 8 * (s % 4));
+        ack.cum_ack = random_word();
+        ack_fifo.push_back(ack);
+      end
+      flush();
+      edges(100);
+      axi_write(malformed_address(s), random_word(), 4'(random_word()));
+      check_malformed_all();
+    end
+
+    // writes and reads of the other slice registers leave the count
+    for (int s = 0; s < SLICES; s++) begin
+      int conn = 40 + s;
+      axi_write(connection_address(conn, REG_SND_UNA), random_word());
+      axi_write(connection_address(conn, REG_REORDER), random_word());
+      axi_write(connection_address(conn, REG_RACK), random_word());
+      axi_write(connection_address(conn, REG_RING), random_word());
+      check_connection(conn);
+    end
+    check_malformed_all();
+    check_malformed_all();
+
+    // same-cycle cases on slice 0, which check their own counts
+    open_connection(WALK_CONN, random_word(), 0);
+    queue_records(WALK_CONN, 8, tick_now(), 1);
+    settle();
+    malformed_check = 0;
+    for (int source = 0; source < SOURCES; source++) find_same_cycle(source);
+    $display("inputs in the cycle of an access offered at cycle %0d: walk %0d, dropped ACK %0d, dropped append %0d",
+             TRIAL_ACCESS, same_cycle[0], same_cycle[1], same_cycle[2]);
+    same_cycle_case(3'b001);
+    same_cycle_case(3'b010);
+    same_cycle_case(3'b100);
+    same_cycle_case(3'b110);
+    same_cycle_case(3'b111);
+    axi_write(malformed_address(0), 32'h0);
+    malformed_check = 1;
+    check_read(malformed_address(0));
+
+    // a clear in the cycle of three inputs at saturation
+    saturate_malformed(0);
+    malformed_check = 0;
+    clear_trial(1, same_cycle, count_before, seen, count_after);
+    if (count_before != 65535 || count_after != 0) sb.fail($sformatf("clear with three inputs at %0d: count %0d afterwards, expected 0 from 65535", count_before, count_after));
+    malformed_check = 1;
+    check_read(malformed_address(0));
+
+    // core resets
+    for (int delay = 0; delay < 16; delay++) clear_across_reset(0, delay);
+    $display("core resets cut off %0d of 16 clears on their way", clears_cut);
+    if (clears_cut == 0 || clears_cut == 16) sb.fail($sformatf("core resets cut off %0d of 16 clears on their way, expected some but not all", clears_cut));
+    clear_across_reset(1);
+    clear_across_reset(2);
+    clear_across_reset(3);
+
+    // AXI resets
+    for (int s = 0; s < SLICES; s++) open_connection(CUT_CONN + s, random_word(), 0);
+    for (int kind = 0; kind < 2; kind++) begin
+      bit response_offered = 0;
+      bit data_taken = 0;
+      for (int edge_count = 1; edge_count < 64; edge_count++) begin
+        malformed_cut(kind, edge_count, response_offered, data_taken);
+        if (kind == 0 ? response_offered : data_taken) break;
+      end
+      if (!(kind == 0 ? response_offered : data_taken))
+        sb.fail($sformatf("MALFORMED write, %s: no %s within 63 clk_axil edges",
+                          kind ? string'("data late") : string'("data with the address"),
+                          kind ? string'("data handshake") : string'("response")));
+    end
+    $display("AXI resets cut %0d MALFORMED writes, %0d of them after the port had taken the address and data", cuts_tried, cuts_taken);
+    malformed_first_cycle(0);
+    malformed_first_cycle(1);
+    check_malformed_all();
+  endtask
+
+  // append order: the newest send time follows the order of the append port
+
+  typedef enum int {
+    ORDER_REWRITE_APPEND,
+    ORDER_UNAPPLIED_APPEND,
+    ORDER_FULL_RING,
+    ORDER_CLOSED,
+    ORDER_APPEND_REWRITE,
+    ORDER_APPEND_REWRITE_SAME
+  } order_case_t;
+
+  localparam int ORDER_CASES = 6;
+  localparam string ORDER_NAMES[ORDER_CASES] = '{"rewrite then append", "rewrite not applied then append",
+                                                 "rewrite then append to a full ring", "rewrite then append to a closed connection",
+                                                 "append then rewrite", "append then rewrite of the appended record"};
+
+  typedef struct {
+    order_case_t kind;
+    int          conn;
+    int          closed;
+    int          gap;
+    int          unit;
+    int          reports;
+  } order_trial_t;
+
+  // The newest send time keeps units of 2^21 ticks. Every trial starts 40
+  // ticks before the end of its unit, so that its later inputs fall in the next.
+  localparam int UNIT = 1 << 21;
+  localparam int ORDER_GAPS = 10;
+
+  int order_slices[4] = '{0, 1, 6, 7};
+  int order_units[2] = '{3, 255};
+  int order_spread[8] = '{0, 7, 1, 6, 2, 5, 3, 4};
+  int order_locals[SLICES];
+  order_trial_t order_trials[$];
+
+  function bit [28:0] unit_end(int unit);
+    return 29'(unit * UNIT + UNIT - 40);
+  endfunction
+
+  function int order_connection(int slice);
+    int conn = slice + SLICES * order_locals[slice];
+    order_locals[slice]++;
+    return conn;
+  endfunction
+
+  function void add_trial(order_case_t kind, int slice, int gap, int unit);
+    order_trial_t trial;
+    trial.kind = kind;
+    trial.conn = order_connection(slice);
+    trial.closed = (kind == ORDER_CLOSED) ? order_connection(slice) : -1;
+    trial.gap = gap;
+    trial.unit = unit;
+    trial.reports = 0;
+    order_trials.push_back(trial);
+  endfunction
+
+  // Two inputs of the append port, driven on the pins so that the second is
+  // taken exactly gap core cycles after the first when the port is ready.
+  task offer_apart(append_t first, append_t second, int gap, output int apart);
+    longint first_cycle;
+    flush();
+    @(posedge pins.clk_core);
+    #0.15;
+    present_append(first);
+    while (pins.app_valid) begin
+      @(posedge pins.clk_core);
+      #0.15;
+    end
+    first_cycle = cycle;
+    repeat (gap - 1) begin
+      @(posedge pins.clk_core);
+      #0.15;
+    end
+    present_append(second);
+    while (pins.app_valid) begin
+      @(posedge pins.clk_core);
+      #0.15;
+    end
+    apart = int'(cycle - first_cycle);
+  endtask
+
+  // Slot 1 is rewritten, or the appended slot. A correct newest send time
+  // loses nothing, and a wrong one leaves a record ahead of it, which the
+  // duplicate ACK then declares lost.
+  task order_pair(order_trial_t trial);
+    bit [28:0] start = unit_end(trial.unit);
+    append_t first;
+    append_t second;
+    int apart;
+    case (trial.kind)
+      ORDER_REWRITE_APPEND: begin
+        first = rewrite_of(trial.conn, 1, start + 29'd20);
+        second = append_of(trial.conn, start + 29'd50);
+      end
+      ORDER_UNAPPLIED_APPEND: begin
+        first = rewrite_of(trial.conn, 1, start + 29'd20);
+        first.record.end_seq += 32'd1;
+        second = append_of(trial.conn, start + 29'd50);
+      end
+      ORDER_FULL_RING: begin
+        first = rewrite_of(trial.conn, 1, start + 29'd50);
+        second = append_of(trial.conn, start + 29'(70 * UNIT));
+      end
+      ORDER_CLOSED: begin
+        first = rewrite_of(trial.conn, 1, start + 29'd50);
+        second = append_of(trial.closed, start + 29'(70 * UNIT));
+      end
+      ORDER_APPEND_REWRITE: begin
+        first = append_of(trial.conn, start + 29'd30);
+        second = rewrite_of(trial.conn, 1, start + 29'd50);
+      end
+      default: begin
+        first = append_of(trial.conn, start + 29'd30);
+        second = first;
+        second.kind = 1'b1;
+        second.slot = sb.view(trial.conn).slot_of(sb.view(trial.conn).count);
+        second.record.send_time = start + 29'd50;
+        second.record.retx = 1'b1;
+      end
+    endcase
+    offer_apart(first, second, trial.gap, apart);
+    if (apart != trial.gap)
+      sb.fail($sformatf("%s, conn %0d: inputs taken %0d cycles apart, expected %0d", ORDER_NAMES[trial.kind], trial.conn, apart, trial.gap));
+  endtask
+
+  // Opens the trials' connections, offers each pair and then a duplicate ACK
+  // to each connection. A duplicate ACK leaves the RACK time invalid, so only
+  // a stale record can be lost.
+  task run_order_trials(ref string failures[string]);
+    foreach (order_trials[i]) begin
+      order_trial_t trial = order_trials[i];
+      bit [28:0] start = unit_end(trial.unit);
+      open_connection(trial.conn, random_word(), 0);
+      if (trial.kind == ORDER_FULL_RING) queue_records(trial.conn, SLOTS, start - 29'(SLOTS), 1);
+      else queue_records(trial.conn, 6, start, 1);
+      if (trial.closed >= 0) axi_write(connection_address(trial.closed, REG_RING), 32'h0);
+      order_trials[i].reports = reports_seen[trial.conn];
+    end
+    settle();
+
+    foreach (order_trials[i]) begin
+      order_pair(order_trials[i]);
+      edges(24);
+    end
+    settle();
+
+    foreach (order_trials[i]) ack_fifo.push_back(ack_from(sb.view(order_trials[i].conn), 0));
+    settle();
+    foreach (order_trials[i]) begin
+      order_trial_t trial = order_trials[i];
+      int reports = reports_seen[trial.conn] - trial.reports;
+      string key = $sformatf("%s, slice %0d, unit %0d", ORDER_NAMES[trial.kind], trial.conn % SLICES, trial.unit);
+      check_read(connection_address(trial.conn, REG_RACK));
+      if (reports != 0) begin
+        sb.fail($sformatf("%s, conn %0d of slice %0d, gap %0d, unit %0d: %0d loss reports, expected none",
+                          ORDER_NAMES[trial.kind], trial.conn, trial.conn % SLICES, trial.gap, trial.unit, reports));
+        if (!failures.exists(key)) failures[key] = "";
+        failures[key] = {failures[key], $sformatf(" %0d", trial.gap)};
+      end
+    end
+  endtask
+
+  // held append: another connection's rewrite holds the shared write path, so
+  // an append can wait in the append unit while a rewrite of its own
+  // connection reaches the queue head. That rewrite must still be taken after
+  // the append is written. Its send time, one unit past the append's, is then
+  // the newest, and the records sent before the append turn stale.
+
+  localparam int HELD_GAPS = 16;
+  int held_slices[3] = '{2, 4, 5};
+
+  typedef struct {
+    int  conn;
+    int  other;
+    bit  same_slot;
+    int  gap;
+    int  reports;
+  } held_trial_t;
+
+  // three inputs: the other connection's rewrite, the append gap cycles later,
+  // and the rewrite of the append's connection in the next cycle
+  task offer_held(append_t blocker, append_t request, held_trial_t trial, int unit);
+    bit [28:0] late = 29'((unit + 64) * UNIT + 10);
+    append_t rewrite;
+    int apart;
+    longint second_cycle;
+    offer_apart(blocker, request, trial.gap, apart);
+    second_cycle = cycle;
+    if (trial.same_slot) begin
+      rewrite = request;
+      rewrite.kind = 1'b1;
+      rewrite.slot = sb.view(trial.conn).slot_of(sb.view(trial.conn).count - 1);
+      rewrite.record.retx = 1'b1;
+      rewrite.record.send_time = late;
+    end else begin
+      rewrite = rewrite_of(trial.conn, 1, late);
+    end
+    present_append(rewrite);
+    while (pins.app_valid) begin
+      @(posedge pins.clk_core);
+      #0.15;
+    end
+    if (apart != trial.gap || cycle - second_cycle != 1)
+      sb.fail($sformatf("held append, conn %0d: inputs taken %0d and %0d cycles apart, expected %0d and 1",
+                        trial.conn, apart, int'(cycle - second_cycle), trial.gap));
+  endtask
+
+  task held_order();
+    held_trial_t trials[$];
+    int unit = 3;
+    bit [28:0] start = unit_end(unit);
+    int missed = 0;
+
+    for (int gap = 1; gap <= HELD_GAPS; gap++) begin
+      for (int same = 0; same < 2; same++) begin
+        held_trial_t trial;
+        int slice = held_slices[(2 * gap + same) % 3];
+        trial.conn = order_connection(slice);
+        trial.other = order_connection(slice);
+        trial.same_slot = same[0];
+        trial.gap = gap;
+        trials.push_back(trial);
+      end
+    end
+
+    foreach (trials[i]) begin
+      open_connection(trials[i].conn, random_word(), 0);
+      open_connection(trials[i].other, random_word(), 0);
+      queue_records(trials[i].conn, 6, start, 1);
+      queue_records(trials[i].other, 6, start, 1);
+      trials[i].reports = reports_seen[trials[i].conn];
+    end
+    settle();
+
+    foreach (trials[i]) begin
+      append_t blocker = rewrite_of(trials[i].other, 1, start + 29'd20);
+      append_t request = append_of(trials[i].conn, 29'((unit + 63) * UNIT + 10));
+      offer_held(blocker, request, trials[i], unit);
+      edges(24);
+    end
+    settle();
+
+    // The scoreboard compares each report with the model. Exactly one report,
+    // for the records sent before the append, is expected.
+    foreach (trials[i]) ack_fifo.push_back(ack_from(sb.view(trials[i].conn), 0));
+    settle();
+    foreach (trials[i]) begin
+      int reports = reports_seen[trials[i].conn] - trials[i].reports;
+      check_read(connection_address(trials[i].conn, REG_RACK));
+      if (reports != 1) begin
+        missed++;
+        sb.fail($sformatf("held append then rewrite of %s, conn %0d of slice %0d, gap %0d: %0d loss reports, expected 1",
+                          trials[i].same_slot ? "the held slot" : "an older slot", trials[i].conn, trials[i].conn % SLICES,
+                          trials[i].gap, reports));
+      end
+    end
+    if (missed == 0) $display("append order: held appends, one loss report in each of %0d trials", trials.size());
+  endtask
+
+  task append_order();
+    string failures[string];
+    watchdog_us = $realtime / 1000.0 + 160.0;
+    order_trials = {};
+    foreach (order_locals[s]) order_locals[s] = 0;
+
+    // every gap in two south and two north slices, and the other cases spread over all slices
+    foreach (order_slices[i]) begin
+      foreach (order_units[u]) begin
+        for (int gap = 1; gap <= ORDER_GAPS; gap++) add_trial(ORDER_REWRITE_APPEND, order_slices[i], gap, order_units[u]);
+      end
+    end
+    for (int kind = 1; kind < ORDER_CASES; kind++) begin
+      for (int gap = 1; gap <= ORDER_GAPS; gap++) add_trial(order_case_t'(kind), order_spread[(gap - 1 + 2 * kind) % SLICES], gap, order_units[gap % 2]);
+    end
+    run_order_trials(failures);
+    held_order();
+
+    // Each connection of a slice has a flag of its own, so every local
+    // connection of slice 3 takes one rewrite followed by an append, opened
+    // again for it.
+    order_trials = {};
+    order_locals[3] = 0;
+    for (int number = 0; number < CONNECTIONS / SLICES; number++) add_trial(ORDER_REWRITE_APPEND, 3, number % 7 + 1, order_units[number % 2]);
+    run_order_trials(failures);
+
+    foreach (failures[key]) $display("append order, %s: loss reported at gaps%s", key, failures[key]);
+    if (failures.size() == 0) $display("append order: no loss reported in any rewrite and append trial");
+  endtask
+
+  // append rate: appends of one connection back to back, one slice at a time
+
+  localparam int RATE_INPUTS = 60;
+  localparam int RATE_FROM = 10;
+  localparam int RATE_TO = 58;
+  localparam int RATE_LOCAL = 31;
+  localparam int RATE_ACK_LOCAL = 22;
+
+  longint taken_cycles[$];
+
+  // Waits until count inputs already queued for one port have been taken,
+  // and keeps the core cycle of each. Valid must stay high in between.
+  task time_inputs(bit acks, int count);
+    longint start = cycle;
+    longint total = acks ? acks_accepted : appends_accepted;
+    string port = acks ? "ACK" : "append";
+    taken_cycles = {};
+    while (taken_cycles.size() < count && cycle - start < 40 * count) begin
+      @(posedge pins.clk_core);
+      #0.15;
+      if ((acks ? acks_accepted : appends_accepted) != total) begin
+        total++;
+        taken_cycles.push_back(cycle);
+      end
+      if (taken_cycles.size() > 0 && taken_cycles.size() < count && !(acks ? pins.ack_valid : pins.app_valid)) begin
+        sb.fail($sformatf("%s port idle after %0d of %0d inputs", port, taken_cycles.size(), count));
+        break;
+      end
+    end
+    if (taken_cycles.size() < count)
+      sb.fail($sformatf("%s port took %0d of %0d inputs in %0d cycles", port, taken_cycles.size(), count, cycle - start));
+  endtask
+
+  // mean core cycles between the inputs RATE_FROM and RATE_TO, counted from 1
+  function real cycles_per_input();
+    if (taken_cycles.size() < RATE_TO) return 0.0;
+    return real'(taken_cycles[RATE_TO - 1] - taken_cycles[RATE_FROM - 1]) / real'(RATE_TO - RATE_FROM);
+  endfunction
+
+  task append_rate();
+    real rate;
+    watchdog_us = $realtime / 1000.0 + 60.0;
+    app_gap_percent = 0;
+    ack_gap_percent = 0;
+
+    // no ACK of the connection anywhere, so only the append credits set the pace
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int conn = slice + SLICES * RATE_LOCAL;
+      open_connection(conn, random_word(), 0);
+      queue_records(conn, RATE_INPUTS, tick_now(), 1);
+      time_inputs(0, RATE_INPUTS);
+      rate = cycles_per_input();
+      $display("append rate slice %0d: %0.2f cycles per append", slice, rate);
+      if (rate > 3.0) sb.fail($sformatf("append rate slice %0d: %0.2f cycles per append, slower than one every 3", slice, rate));
+    end
+
+    // duplicate ACKs of eight connections of one slice, one record each
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 8; k++) begin
+        open_connection(slice + SLICES * (RATE_ACK_LOCAL + k), random_word(), 0);
+        queue_records(slice + SLICES * (RATE_ACK_LOCAL + k), 1, tick_now(), 1);
+      end
+    end
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int i = 0; i < RATE_INPUTS; i++) ack_fifo.push_back(ack_from(sb.view(slice + SLICES * (RATE_ACK_LOCAL + i % 8)), 0));
+      time_inputs(1, RATE_INPUTS);
+      $display("ACK rate slice %0d: %0.2f cycles per ACK", slice, cycles_per_input());
+    end
+    settle();
+
+    // every appended record in place: the last one SACKed, then all acknowledged
+    for (int slice = 0; slice < SLICES; slice++) ack_fifo.push_back(single_sack(slice + SLICES * RATE_LOCAL, 0, RATE_INPUTS - 1));
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) ack_fifo.push_back(ack_from(sb.view(slice + SLICES * RATE_LOCAL), RATE_INPUTS));
+    settle();
+    for (int slice = 0; slice < SLICES; slice++) check_connection(slice + SLICES * RATE_LOCAL);
+  endtask
+
   function new(virtual rack_bench_pins bench_pins, real period);
     pins = bench_pins;
     period_ns = period;
@@ -2938,6 +3775,7 @@ class rack_bench;
   task run();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("shown_errors=%d", sb.shown_errors));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 32'h9E37_79B9 + 32'h1234_5678;
     $display("test %s", test_name);
     fork
@@ -2947,18 +3785,36 @@ class rack_bench;
       reset_guard();
     join_none
     case (test_name)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        append_rate();
+      end
       "walks": test_walks();
       "rewrite": test_rewrite();
-      "malformed": test_malformed();
+      "malformed": begin
+        test_malformed();
+        test_malformed_clear();
+      end
       "backpressure": test_backpressure();
       "dsack": test_dsack();
-      "ageing": test_ageing();
+      "ageing": begin
+        test_ageing();
+        settle();
+        append_order();
+      end
       "core_reset": test_core_reset();
       "axil_reset": test_axil_reset();
       "pll": test_pll();
       "hazards": test_hazards();
       "mixed": test_mixed();
+      "append_order": begin
+        power_up();
+        append_order();
+      end
+      "append_rate": begin
+        power_up();
+        append_rate();
+      end
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
