@@ -348,3 +348,61 @@ times, reset copies) were reviewed against the requirements in the same way.
        set the newest send time, from the shared record write path.
      - ageing run (a dropped append, a rewrite with a different ``end_seq``
        and one of a slot not outstanding, each 6 s on, then a walk)
+
+Review of release 1.4
+=====================
+
+Release 1.4 frees an append's queue entry when the append unit decides and
+keeps the record in a holding register until it is written. It also stops a
+rewrite from setting the newest send time once an append of its connection
+has been written after the rewrite was taken. Both changes were reviewed
+against the requirements, the specification and the interface in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CH-5
+     - A rewrite of connection 16 holds the shared write path, so an append
+       of connection 8 (send time 2^27 - 1) waits in the holding register
+       while a rewrite of connection 8 (send time 2^27) reaches the queue
+       head. The plan let the sequencer take that rewrite, whose flag clear
+       then came before the append's write. The newest send time stayed at
+       the append's, and slots sent before it that the rewrite's time makes
+       stale were kept. A rewrite of the held slot itself would find it not
+       outstanding and be dropped as malformed.
+     - major
+     - The specification now states that the append unit decides nothing
+       and offers no rewrite while it holds an append, as the unit already
+       did, so the rewrite is taken only after the append's record and
+       count are written.
+     - ageing run (an append held behind another connection's rewrite,
+       then a rewrite of an older slot and one of the held slot, at 16
+       gaps); it fails on a copy of the RTL whose append unit offers a
+       rewrite while it holds an append
+   * - CH-6
+     - "The last applied append or rewrite" could be read in the order the
+       slice writes them. A rewrite accepted before an append is written
+       after it, and the two readings then disagree on whether a record is
+       stale. The interface had no row for an append and a rewrite of one
+       connection.
+     - medium
+     - The interface defines the newest send time in the order accepted at
+       the append port, and the requests that meet gain a row for an append
+       and a rewrite of one connection.
+     - ageing run (a rewrite followed by an append 1 to 10 cycles later,
+       40 ticks before a 2^21-tick boundary); make release-tests
+   * - CH-7
+     - The specification gave the holding register as 64 bits and the
+       flip-flop table still counted the append unit and the newest send
+       times of release 1.3.
+     - low
+     - Sizes corrected from the synthesized netlist (81 and 288
+       flip-flops).
+     - synthesis of release 1.4

@@ -260,9 +260,10 @@ bit is not read.
 
 ``send_time`` must be the current time of the transmit engine, so that the
 send times of one connection never go backwards from one append or rewrite to
-the next. The send time of the last applied append or rewrite is the
-connection's newest send time, and the specification's section on stale send
-times judges every other time against it. A record that was given a later
+the next. The send time of the last applied append or rewrite, in the order
+accepted at the append port, is the connection's newest send time, and the
+specification's section on stale send times judges every other time against
+it. A record that was given a later
 send time than one appended or rewritten after it can count as stale, and the
 next walk then declares it lost unless it is sacked.
 
@@ -521,6 +522,11 @@ Requests that meet
        the ring full therefore still sees that ACK and waits for it.
    * - two appends of one connection
      - Applied in the order accepted, into consecutive slots.
+   * - append and rewrite of one connection
+     - Applied in the order accepted. A rewrite accepted after an append
+       sees the appended record, so it can rewrite that slot. The newest send
+       time is that of whichever of the two was accepted later and applied,
+       even when the slice writes the rewrite's record after the append's.
    * - rewrite and walk of one connection
      - Each is applied whole, one after the other, in sequencer order. Which
        goes first is free when they arrive close together. A rewrite never

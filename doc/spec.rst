@@ -399,10 +399,12 @@ malformed. If ``count`` is below 64, the entry leaves the queue in that cycle
 and the record, tail slot and connection wait in the unit's holding register.
 The record is written as given into the tail slot in the next cycle, and
 ``count`` goes up by one in the same cycle. A walk that reads the new count
-therefore also reads the record. The unit decides on the next entry once the
-held record is written, so it applies at most one append every 2 cycles.
-Freeing the entry at the decision returns its credit as early as an ACK's
-(`Spine, queues and credits`_). Appends and rewrites write the banks through
+therefore also reads the record. While it holds an append, the unit decides
+nothing and offers no rewrite to the sequencer, so it applies at most one
+append every 2 cycles, and a rewrite queued behind an append is taken only
+once the append's record and count are written. Freeing the entry at the
+decision returns its credit as early as an ACK's (`Spine, queues and
+credits`_). Appends and rewrites write the banks through
 one shared, registered write path, and walk write-back comes straight from the
 lanes. An append yields: its write waits while a pass 2 step or a rewrite
 holds the tail slot's bank, or a rewrite holds the shared path. Full rings are
@@ -1272,9 +1274,9 @@ Liberty carries its clock insertion delay. The top's slice-facing registers
 are balanced to the arrival at the slices' port registers, not at their clock
 pins, to avoid thousands of hold buffers on spine paths.
 
-Each slice has a clock gate at its root. It is open while any queue, walk,
-rescan-pending bit, loss report, credit to return or configuration access is
-pending, and through a core reset. It is woken by ``wake`` a cycle before a
+Each slice has a clock gate at its root. It is open while any queue, held
+append, walk, rescan-pending bit, loss report, credit to return or
+configuration access is pending, and through a core reset. It is woken by ``wake`` a cycle before a
 transfer reaches the port registers, and by a loss credit. Every register of
 the slice, the macros included, runs on the gated clock, except the port
 registers of ``wake``, ``loss_credit`` and ``rst_n``, which run on the free
@@ -1412,8 +1414,9 @@ append path: the newest send time could follow a rewrite written after an
 append that the transmit engine gave later (`Where the compares sit`_), and
 an append freed its queue entry a cycle after an ACK did, so the north pair
 took one append every 3.25 cycles (`Spine, queues and credits`_). The second
-needs a 64-bit holding register and the first 32 flags a slice, which the
-spare cells cannot provide. Release 1.4 therefore carries all three changes
+holds the record in the append unit (64 flip-flops beside the tail slot and
+connection that the unit held before) and the first adds 32 flags a slice,
+which the spare cells cannot provide. Release 1.4 therefore carries all three changes
 in its RTL and builds both levels again with the same constraints,
 floorplan and flow. The ECO stage above stays in the flow.
 
@@ -1597,7 +1600,7 @@ The flip-flops by unit:
      - 311
    * - u_newest_time
      - slice
-     - 256
+     - 288
    * - u_records
      - slice
      - 88
@@ -1606,7 +1609,7 @@ The flip-flops by unit:
      - 18
    * - u_append_unit
      - slice
-     - 17
+     - 81
    * - u_reset_copy
      - slice
      - 2
@@ -1653,7 +1656,9 @@ with the limits of the interface document's section on resets.
        previous connection. It prints ``FIGURE ack_rate_mpps`` (ACKs accepted
        per core cycle times 900) and gives the activity for power. A second
        part with consecutive connection numbers prints
-       ``FIGURE consecutive_ack_rate_mpps``
+       ``FIGURE consecutive_ack_rate_mpps``. Then 60 appends to one
+       connection of each slice with ``app_valid`` held high, of which the
+       10th to the 58th must be taken at one every 3 core cycles or faster
    * - ``walks``
      - walks from every head value 0 to 63, full windows that wrap into the
        head's group, back-to-back short walks of different connections in one
@@ -1682,7 +1687,14 @@ with the limits of the interface document's section on resets.
        outage, and two walks of one connection behind a walk of a connection
        10 s older in the same slice, each checked against stated outcomes as
        well as the model, and every connection walked after one of its slice
-       has sent 10 s later
+       has sent 10 s later. Then a rewrite and an append of one connection
+       taken 1 to 10 cycles apart, 40 ticks before a 2^21-tick boundary, in
+       either order, with the rewrite not applied, the append dropped or the
+       appended record rewritten, then a duplicate ACK that may lose only
+       stale records. The rewrite then append case runs in every local
+       connection of slice 3, and once more with the append held behind
+       another connection's rewrite, followed by a rewrite of an older slot
+       or of the held slot
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic with a register read outstanding, then
        traffic and an access in the first cycle after the reset ends. Then
