@@ -1656,9 +1656,7 @@ with the limits of the interface document's section on resets.
        previous connection. It prints ``FIGURE ack_rate_mpps`` (ACKs accepted
        per core cycle times 900) and gives the activity for power. A second
        part with consecutive connection numbers prints
-       ``FIGURE consecutive_ack_rate_mpps``. Then 60 appends to one
-       connection of each slice with ``app_valid`` held high, of which the
-       10th to the 58th must be taken at one every 3 core cycles or faster
+       ``FIGURE consecutive_ack_rate_mpps``
    * - ``walks``
      - walks from every head value 0 to 63, full windows that wrap into the
        head's group, back-to-back short walks of different connections in one
@@ -1676,7 +1674,10 @@ with the limits of the interface document's section on resets.
        first cycle after either
    * - ``backpressure``
      - ``loss_ready`` held low for thousands of cycles under losses, each lost
-       record reported exactly once after release, rescans
+       record reported exactly once after release, rescans. Then 60 appends
+       to one connection of each slice with ``app_valid`` held high, of
+       which the 10th to the 58th must be taken at one every 3 core cycles
+       or faster
    * - ``dsack``
      - several DSACKs within one round, persistence, send times jumping by
        more than 2^28 ticks and across the 2^29 wrap

@@ -3785,17 +3785,18 @@ class rack_bench;
       reset_guard();
     join_none
     case (test_name)
-      "workload": begin
-        test_workload();
-        append_rate();
-      end
+      "workload": test_workload();
       "walks": test_walks();
       "rewrite": test_rewrite();
       "malformed": begin
         test_malformed();
         test_malformed_clear();
       end
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        settle();
+        append_rate();
+      end
       "dsack": test_dsack();
       "ageing": begin
         test_ageing();
