@@ -574,3 +574,17 @@ and release 1.3.1 likewise commit 152c83f.
      - n/a
      - n/a
      - drc-review.rst
+   * - append-path (21ff9b2 and 4 later commits)
+     - both
+     - release 1.4's RTL built again to GDS at both levels; the slice's
+       whole sign-off run on the first build failed ``port_buffers``
+       (``copy_clear_n``), and on the second, with the placement fix,
+       SIGNOFF PASS (28 passed)
+     - +40.1 (slice sign-off), +27.3 (flat, SS)
+     - 0
+     - +5.4 (slice sign-off, FF), +6.0 (flat, FF)
+     - none
+     - 0 (slice, default draw)
+     - slice 42,011; top 33,654
+     - 6,554 (slice)
+     - append-path.rst
