@@ -262,3 +262,22 @@ bench of c92f4ec was not run against the current RTL, so the Before column
 comes from the runs on the RTL ahead of commit 1e29147. Each newly caught
 mutant fails inside the new case (at 51.4 us in the walks run, and after
 the first pulse in the pll run).
+
+Release 1.4
+-----------
+
+Release 1.4's RTL moved two draws. At the slice, a mutant in the new rewrite
+flags survived the first whole run on the new layout: the flag of one
+connection set by an append of another (``rtl/rack_newest_time.sv:36``, bit
+2 of the connection compare inverted). The order cases then ran in every
+local connection of slice 3, and the next runs caught it. The slice's
+survivors are again mutant 3 and control mutants 91 and 102 (101 above).
+
+At the top, mutant 5 is new: ``u_slice_6.u_append_unit.busy`` stuck at 1.
+Release 1.4 made ``busy`` cover the append held in the unit as well as the
+queue head, and its only load is the slice's root clock enable. Stuck at 1 it
+keeps slice 6's root gate open, where every register of an idle slice
+reloads what it holds, as for top survivor 8 (9 in release 1.4's draw), so
+no port can see it and no test was written for it. The sign-off command did
+not prove it equivalent, and the top catches 25 of 30, one under the bar
+(run make-signoff-clean-1.4, signoff/pending).
