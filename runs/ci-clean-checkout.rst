@@ -295,3 +295,15 @@ from 18:00:39 to 18:18:29 (17.8 minutes): ``signoff-levels`` 652 s,
 19 s, ``equiv-slice`` 10 s, ``early-slice`` 111 s, ``check-floorplan`` and its
 bad case 2 s, ``synth-top`` 85 s, ``early-top`` 55 s. Two top DRC draws
 started during its last four minutes.
+
+Release 1.4
+-----------
+
+A fresh clone of commit 065a81f (release 1.4's code, the figures of record
+and the pending row of the top's mutants) passed 9 of 9 checks with an empty
+environment and ``HOME`` in 20.0 minutes, beside a top DRC draw:
+``signoff-levels`` 876 s (the slice's mutants pass, the top's stand open at
+25 of 30 under their pending row), ``release-tests`` 33 s, ``place-slice``
+22 s, ``equiv-slice`` 9 s, ``early-slice`` 115 s, ``check-floorplan`` and
+its bad case 2 s, ``synth-top`` 83 s, ``early-top`` 56 s. The ECO's two CI
+checks are gone with the ECO, and ``release-tests`` takes their place.

@@ -602,3 +602,16 @@ and releases 1.3.1 and 1.4 likewise commits 152c83f and 132997a.
      - slice 42,411; top 34,014; 373,302 in all
      - 6,554 (slice), 5,044 (top)
      - make-signoff-clean-1.4.rst, release-1.4.rst
+   * - ci-clean-checkout (065a81f), release 1.4
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       9 of 9 checks pass in 20.0 minutes, the top's mutants open under
+       their pending row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst

@@ -136,6 +136,15 @@ mW); 8 scan chains holding all 78,563 scan cells; SLVT 6.85% of 373,302
 cells; the slice at 49.26% utilization by its floorplanned netlist (56.99%
 routed).
 
+Another DRC draw
+----------------
+
+``signoff run signoff/rack_top.toml --only drc --seed 2`` ran on the
+development build of the same commit's layouts, whose slice and top DEFs
+are byte for byte the release run's and whose top GDS equals it apart from
+its stream dates (``scripts/gds_compare.py``). It passed with 0 violations in
+460 of the 2,296 windows (2,542 s, beside the release run).
+
 Hand-off
 --------
 
