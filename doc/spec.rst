@@ -1499,17 +1499,17 @@ and 16, choosing whichever came nearer the plan's slice estimate. At the
 
 The plan's estimates (27,000 cells a slice and 14,000 in the top, about
 230,000 in all) counted the logic and its flip-flops. The routed design holds
-about 363,000 placed cells, because scan, the clock tree, hold and port
+about 373,000 placed cells, because scan, the clock tree, hold and port
 buffers and timing repair come on top, and the top's 11,000-odd hold buffers
 keep the spine paths to the slices' port registers. The planned size is
-therefore corrected to 41,000 cells a slice and 34,500 in the top, with the
+therefore corrected to about 42,000 cells a slice and 34,000 in the top, with the
 locked ceilings (54,000 and 28,000 synthesized) judged on the synthesized
-netlists, where the slice has 33,304 cells and the top 15,730.
+netlists, where the slice has 33,713 cells and the top 15,708.
 
-The table counts the routed netlists of the final layouts (run
-make-signoff-clean) by class, with scripts/cell_budget.py. Every scan flip-flop
-carries its own scan mux, so scan adds no cells of its own beyond the chain
-wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
+The tables count the routed netlists of release 1.4's layouts (run
+make-signoff-clean-1.4) by class and the flip-flops by unit, with
+scripts/cell_budget.py. Every scan flip-flop carries its own scan mux, so scan
+adds no cells of its own beyond the chain wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
 
 .. list-table::
    :header-rows: 1
@@ -1519,37 +1519,37 @@ wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
      - Top
      - All (8 slices and the top)
    * - flip-flops
-     - 8,778
+     - 8,874
      - 7,600
-     - 77,824
+     - 78,592
    * - clock gates
-     - 33
+     - 34
      - 75
-     - 339
+     - 347
    * - clock tree
      - 442
-     - 986
-     - 4,522
+     - 977
+     - 4,513
    * - logic
-     - 23,547
-     - 8,052
-     - 196,428
+     - 23,799
+     - 8,032
+     - 198,424
    * - timing repair
-     - 4,251
-     - 3,421
-     - 37,429
+     - 4,283
+     - 2,774
+     - 37,038
    * - slew and load repair
-     - 189
-     - 2,056
-     - 3,568
+     - 199
+     - 2,558
+     - 4,150
    * - hold buffers
-     - 2,931
-     - 11,250
-     - 34,698
+     - 3,797
+     - 11,015
+     - 41,391
    * - port buffers
-     - 519
+     - 546
      - 603
-     - 4,755
+     - 4,971
    * - tie cells
      - 37
      - 20
@@ -1559,11 +1559,9 @@ wiring. Spare cells are counted apart (section `Spare cells and ECOs`_).
      - 360
      - 3,560
    * - total
-     - 41,127
-     - 34,423
-     - 363,439
-
-The flip-flops by unit:
+     - 42,411
+     - 34,014
+     - 373,302
 
 .. list-table::
    :header-rows: 1
@@ -1604,12 +1602,12 @@ The flip-flops by unit:
    * - u_records
      - slice
      - 88
-   * - u_config_unit
-     - slice
-     - 18
    * - u_append_unit
      - slice
      - 81
+   * - u_config_unit
+     - slice
+     - 18
    * - u_reset_copy
      - slice
      - 2
