@@ -136,6 +136,31 @@ mW); 8 scan chains holding all 78,563 scan cells; SLVT 6.85% of 373,302
 cells; the slice at 49.26% utilization by its floorplanned netlist (56.99%
 routed).
 
+Another mutant draw
+-------------------
+
+For a review, ``signoff run signoff/rack_top.toml --only mutants --seed 2``
+ran on the same commit's RTL and bench (757 s). It caught 27 of 30 and 16 of
+20 control mutants. Its survivors:
+
+::
+
+   survivor 11 (all): rtl/rack_clock_gate.sv:9: g_row[0].u_spine.g_loss[0].g_served.u_gate.test_enable stuck at 0 at pin SE of u_slice_2.u_loss_queue.g_entry[2].u_gate.u_icg
+   survivor 18 (all): rtl/rack_config_unit.sv:43: the value after 'if (request_valid && !request_slice_reg) begin' inverted in 'waiting <= 1'b0;', in the logic of u_slice_1.u_config_unit.waiting
+   survivor 27 (all): rtl/rack_clock_div.sv:31: u_slice_0.g_lane[0].u_lane.test_mode stuck at 0 in 'test_mode || !rst_n', in the logic of u_clocking.u_axil_div.fall_next
+   survivor 91 (control): rtl/rack_sequencer.sv:78: 'append_holding && (append_conn == config_conn)' stuck at 0 in '!(append_holding && (append_conn == config_conn))', in the logic of u_slice_0.u_sequencer.con...
+   survivor 93 (control): rtl/rack_reg_port.sv:309: the value after 'b_valid <= 1'b0;' stuck at 0, in the logic of u_reg_port.b_valid
+   survivor 98 (control): rtl/rack_walk_control.sv:904: bit 34 of 'token[s]' stuck at 1 in 'busy || token[s].valid', in the logic of u_slice_6.u_walk_control.busy
+   survivor 106 (control): rtl/rack_walk_control.sv:323: u_slice_0.u_walk_control.read_base[3] stuck at 1 in 'bank_read_enable[b] && (read_base[3] == b[3])', in the logic of u_slice_0.u_walk_control.bank_read_
+
+The draw does not change the verdict, which is the default draw's. Control
+survivor 91 lets a configuration access of a connection be taken while an
+append of it waits in the holding register. The access commits some nine
+cycles after it is taken, and a held append is written within one or two
+unless walks hold its bank, so the outcome differs only where the held write
+waits past the commit, which no case of the bench arranges. This is a gap of
+the bench, listed in the README. The other survivors were not examined.
+
 Another DRC draw
 ----------------
 
