@@ -452,9 +452,27 @@ otherwise read as unknown after power-up. Connection and slice registers ignore
      - SLVERR
      - may already have taken effect, read data 0
 
-A global register answers within a few ``clk_axil`` cycles. A slice or
-connection access has no fixed latency, because it crosses the spine and
-waits for the connection's operation in flight.
+A global register is answered on the ``clk_axil`` edge after it is taken, or,
+when the port is already serving another access, after that access has been
+answered. A slice or connection access has no fixed latency, because it
+crosses the spine and waits for the connection's operation in flight. With
+the core idle it is answered after the number of rising ``clk_axil`` edges
+below, counted from the one that takes it (for a write, the later of address
+and data) to the one after which ``axil_rvalid`` or ``axil_bvalid`` is high.
+Each slice pair further north adds a spine row each way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Edges
+   * - global register, or an address answered with DECERR
+     - 1
+   * - ``MALFORMED`` of slice ``s``
+     - 5 + floor(``s``/2)
+   * - connection register of a connection in slice ``s``
+     - 12 + floor(``s``/2)
 
 Resets at the ports
 ===================

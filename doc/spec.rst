@@ -1705,7 +1705,10 @@ with the limits of the interface document's section on resets.
        access in the first cycle after the reset ends. Then six resets at
        different phases of ``clk_axil``, in the middle of a write handshake,
        with a read or write response held by the master, and with a slice
-       write in the slices, each with a read offered across the release
+       write in the slices, each with a read offered across the release.
+       Then the response time of global, ``MALFORMED`` and connection
+       registers of every slice with the core idle, which must equal the
+       interface's figures
    * - ``pll``
      - the PLL model drops ``LOCK`` in mid-traffic and locks again, and
        ``clk_core`` must stay still while it is out of lock. Then three more

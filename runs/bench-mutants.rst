@@ -281,3 +281,45 @@ reloads what it holds, as for top survivor 8 (9 in release 1.4's draw), so
 no port can see it and no test was written for it. The sign-off command did
 not prove it equivalent, and the top catches 25 of 30, one under the bar
 (run make-signoff-clean-1.4, signoff/pending).
+
+Register response times
+-----------------------
+
+Top survivor 27 of release 1.4's draw holds the divider's ``rise_next`` at 1
+(``rtl/rack_clock_div.sv:30``). The core side of the register port then takes
+a request on the first core edge after the AXI domain raises it, one core
+cycle before the next rising ``clk_axil`` edge, and a connection access is
+answered one ``clk_axil`` edge sooner. The interface gave slice accesses no
+fixed latency, so no case looked at the time. The interface now gives the
+response times with the core idle, and the ``axil_reset`` run ends by
+checking them for a global register, an address answered with DECERR, and
+the ``MALFORMED`` register and a connection read and write of every slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access, slice ``s``
+     - RTL
+     - Mutant 27
+   * - global register, DECERR
+     - 1
+     - 1
+   * - ``MALFORMED``
+     - 5 + floor(``s``/2)
+     - 5 + floor(``s``/2)
+   * - connection register
+     - 12 + floor(``s``/2)
+     - 11 + floor(``s``/2)
+
+The counts are rising ``clk_axil`` edges from the one that takes the access
+to the one after which the response is valid. A copy of the RTL with the
+mutant written in by hand fails the case at every connection access
+(``read of 1000 answered 11 clk_axil edges after it was taken, expected
+12``), and the clean RTL passes it.
+
+``signoff run signoff/rack_top.toml --only lock,design,bench,mutants --out
+build/mut-top -j 8`` on the working tree with the new case (610 s for the
+mutants) caught 26 of 30, with the survivors 5, 9, 13 and 21 described above,
+and no longer found anything under the pending row of the top's mutants, so
+the row is removed. Coverage, the gate-level runs and the slice's mutants
+were not run on the new case here.

@@ -2239,6 +2239,29 @@ class rack_bench;
     axil_release_cycle = cycle;
   endtask
 
+  // Register response times with the core idle, in rising clk_axil edges from
+  // the one that takes the access to the one after which the response is valid.
+  // A slice access crosses one spine row for each slice pair on the way out and
+  // again on the way back.
+  task response_time(bit write, bit [15:0] address, int expected);
+    axi_wait(axi_start(write, address));
+    if (axi_wait_edges != expected)
+      sb.fail($sformatf("%s of %04h answered %0d clk_axil edges after it was taken, expected %0d",
+                        write ? "write" : "read", address, axi_wait_edges, expected));
+  endtask
+
+  task response_times();
+    settle();
+    response_time(0, 16'h0000, 1);
+    response_time(1, 16'h0008, 1);
+    response_time(0, 16'h0104, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      response_time(0, malformed_address(s), 5 + s / 2);
+      response_time(0, connection_address(s, REG_RING), 12 + s / 2);
+      response_time(1, connection_address(s + 8, REG_RACK), 12 + s / 2);
+    end
+  endtask
+
   task test_axil_reset();
     int ticket;
     bit [31:0] data;
@@ -2275,6 +2298,7 @@ class rack_bench;
     settle();
     check_connection(8);
     check_connection(16);
+    response_times();
   endtask
 
   task test_pll();
