@@ -214,7 +214,8 @@ The register port is an AXI4-Lite slave with these choices:
 
 * ``axil_awready`` and ``axil_arready`` rise two ``clk_axil`` cycles after the
   valid, once the registered address has been decoded. For a slice or
-  connection address they stay low while the core domain is in reset.
+  connection address they stay low while the port sees the core domain in
+  reset (`Resets at the ports`_).
 * ``axil_wready`` is high while the port holds no write data, so the data may
   come before, with or after the address.
 * The port holds at most one write and one read. It takes the next write
@@ -487,11 +488,18 @@ Resets at the ports
      - ``ack_ready``, ``app_ready`` and ``loss_valid`` fall at once, between
        clock edges, and stay low until the reset ends as below. Everything in
        flight in the top and the slices is dropped, and a loss report offered
-       but not yet taken is lost. ``axil_awready`` and ``axil_arready`` stay
-       low for slice and connection addresses, global registers still answer
-       and ``STATUS`` bit 1 reads 1.
+       but not yet taken is lost. The register port sees the reset on the
+       second rising ``clk_axil`` edge after ``rst_n`` falls, or on the third
+       when ``clk_axil`` is low as it falls. A slice or connection address
+       taken in that time ends with SLVERR and never reaches a slice. From
+       that edge ``axil_awready`` and ``axil_arready`` stay low for slice and
+       connection addresses, global registers still answer, and ``STATUS``
+       bit 1, which shows the port's view, reads 1.
    * - core reset ends
-     - Connections are all closed and ``MALFORMED`` reads 0. ``ack_ready``,
+     - Connections are all closed and ``MALFORMED`` reads 0. The register
+       port sees the end of the reset on the fourth rising ``clk_axil`` edge
+       after ``rst_n`` rises with the PLL locked, and ``STATUS`` bit 1 then
+       reads 0. ``ack_ready``,
        ``app_ready`` and ``loss_valid`` stay low through the first 5 core edges
        after ``rst_n`` rises with the PLL locked, and ``ack_ready`` and
        ``app_ready`` rise at most 8 core cycles after it. A transfer in the
@@ -578,10 +586,12 @@ Requests that meet
    * - register access across a core reset
      - A slice or connection access ends with SLVERR if the reset cuts it off
        after it reached the slice, and it may then already have taken effect.
-       It also ends with SLVERR, without reaching a slice, if its address was
-       taken before the reset and it starts during it. One presented during
-       the reset is not taken until the reset ends and is then served
-       normally. Global registers are not affected.
+       It also ends with SLVERR, without reaching a slice, if its address is
+       taken after ``rst_n`` falls and before the register port sees the
+       reset, or if it was taken earlier and starts once the port sees it.
+       One presented while the port sees the reset is not taken until the
+       port sees its end, and is then served normally. Global registers are
+       not affected.
    * - write to ``MALFORMED`` and malformed inputs of its slice
      - Inputs found before the cycle in which the write reaches the slice
        are cleared with the count. Inputs found in that same cycle are not
@@ -657,7 +667,10 @@ pins are on the spine-facing edge, on M4 and M6.
      - in
      - 1
      - core reset from the top's reset copy, into the slice's own copy, so
-       the slice enters and leaves reset two edges after the top
+       the slice enters and leaves reset two edges after the top. ``wake``
+       is taken from the third rising ``clk`` edge after ``rst_n`` rises,
+       and the other inputs from the fourth, with ``wake`` high on the edge
+       before as at any time. A transfer on the third edge is lost
    * - ``copy_clear_n``
      - in
      - 1

@@ -371,8 +371,9 @@ records. For each other record:
   lost.
 * If the walk holds a reservation, a record that meets ``lose`` is written
   with ``lost`` set and its slot is set in the mask. Without a reservation
-  nothing is declared lost and no lost bit is written. If any record met
-  ``lose``, the connection's rescan-pending bit is set.
+  nothing is declared lost and no lost bit is written. If the walk holds no
+  reservation and a record met ``lose``, the connection's rescan-pending bit
+  is set.
 * A record whose sacked or lost bit changes is written exactly once. The
   write is masked to bits 63:62 (``sacked`` and ``lost``), so the other fields
   are never written by a walk. A lost bit is cleared only by a rewrite.
@@ -482,13 +483,17 @@ step, meets the final RACK time in S6. At 16 lanes the tree has four levels
 and the delay line four registers, and S6 to S9 each move one cycle later. At
 8 lanes:
 
-* An ACK issues its first read 2 cycles after it is latched in the slice's
-  ACK port register, when nothing holds it back.
+* An ACK issues its first read 3 cycles after it is latched in the slice's
+  ACK port register, when nothing holds it back. It spends one cycle in the
+  ACK queue and one in the operation register, and the read leaves from S0.
 * A walk commits 9 cycles after its last read.
-* The next operation of the same connection issues its first read 11 cycles
+* The next operation of the same connection issues its first read 12 cycles
   after that last read.
 * The walk's loss report is on the slice's ``loss_valid`` pin 2 cycles after
   the commit, when the report queue is empty and a loss credit is in hand.
+
+At 16 lanes the commit comes 10 cycles after the last read, and the next
+operation of the connection issues 13 cycles after it.
 
 Issue rate
 ----------
@@ -515,17 +520,38 @@ a pass and the bank-read cycles of a whole walk.
      - 1 step a pass, 2 cycles
 
 The next walk's reads follow with no bubble only when two rules allow it.
-The operation register holds a walk until its last pass 1 compare (S2), so a
-walk of 1 or 2 steps a pass leaves up to 2 idle issue cycles behind it, and a
-longer walk leaves none. A walk also needs its sacked-now vector, which is
-released at the commit of the walk that used it before. A third walk
-therefore waits for the first one's commit. Back to back, walks of different
-connections in one slice start at these rates:
+The operation register holds a walk until its last pass 1 compare (S2). A
+walk of 1 step a pass therefore leaves 2 idle issue cycles behind it, one of
+2 steps a pass leaves 1, and a longer walk leaves none. A walk also needs its
+sacked-now vector, which is released at the commit of the walk that used it
+before, so a third walk waits for the first one's commit. Back to back, walks
+of different connections in one slice start at these average intervals, in
+cycles:
 
-* At 8 lanes full windows follow each other every 16 read cycles, or 18 when
-  the head is not on a group boundary, and the vector release costs nothing.
-* At 16 lanes full windows run about one every 9 cycles instead of 8.
-* Short walks run about one every 5.5 cycles at 8 lanes.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Walks
+     - ``L`` = 8
+     - ``L`` = 16
+   * - full, ``head mod L`` = 0
+     - 16.0
+     - 9.5
+   * - full, ``head mod L`` not 0
+     - 18.0
+     - 10.5
+   * - ``hm + n <= L``
+     - 6.0
+     - 6.5
+
+At 8 lanes the vector release costs full windows nothing. Shorter walks pay
+for it on every second walk: walks of 1 step a pass start alternately 4 and
+8 cycles apart, and walks of 3 and 4 steps a pass average 8 and 9 cycles
+against their 6 and 8 cycles of reads. At 16 lanes a full window takes 9.5
+cycles with the head aligned, where the requirements ask for 128/``L`` = 8.
+A 16-lane build would therefore miss that figure, while the 8-lane build
+meets its 16 cycles with the head aligned.
 
 A 200 GbE port carries at most 298 million minimum-size frames a second. At 8
 lanes one slice finishes an aligned full-window ACK every 16 cycles, so the
@@ -533,9 +559,9 @@ eight slices take one every 2 cycles, 450 million a second at 900 MHz when ACKs
 spread evenly over the slices. With every head unaligned the figure is 400
 million. Real traffic is not evenly spread at every moment, which the 8-entry
 ACK queue with its out-of-order start absorbs. The sustained rate must reach
-the line rate. The workload run measures 314.9 million a second under its
-uniform traffic and 411.3 million with consecutive connection numbers (run
-make-signoff-clean).
+the line rate. The workload run measures 323.4 million a second under its
+uniform traffic and 412.2 million with consecutive connection numbers (run
+make-signoff-clean-1.4).
 
 Spine, queues and credits
 =========================
@@ -728,10 +754,11 @@ place.
 We keep only the top 8 bits of the newest send time, in units of 2^21 ticks
 (67 ms), and make the test on those bits alone. With ``d = (newest[28:21] -
 t[28:21]) mod 256``, ``t`` is stale when ``d`` is 64 or more. This moves the
-2^27 boundary by less than 2^21 ticks (1.6% of it) and lets a send time up to
-2^21 ticks ahead of the newest one pass as fresh. Neither matters at the scale
-of an outage, and 8 bits cost 256 flip-flops a slice where the full time
-would cost 928. These flip-flops have no reset, and opening a connection
+2^27 boundary by less than 2^21 ticks (1.6% of it). A send time ahead of the
+newest one passes as fresh only while it lies in the same 2^21-tick unit: 30
+ticks ahead but in the next unit, it gives ``d`` = 255 and is stale. Neither
+matters at the scale of an outage, and 8 bits cost 256 flip-flops a slice
+where the full time would cost 928. These flip-flops have no reset, and opening a connection
 leaves its newest send time alone. A newly opened ring is empty and its RACK
 time invalid, so the first applied append writes the newest send time before
 anything is judged against it.
