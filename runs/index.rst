@@ -9,7 +9,8 @@ marked with a commit were made from that commit alone and are the reference
 for the figures in the README. Each release is the commit that records it:
 release 1.0 is 8395712, release 1.1 is ec21cdd and release 1.2 is 9fb18ce.
 Release 1.3 is its code commit, adc666c, on which its release run was made,
-and releases 1.3.1 and 1.4 likewise commits 152c83f and 132997a.
+and releases 1.3.1, 1.4 and 1.4.1 likewise commits 152c83f, 132997a and
+d0777d2.
 
 .. list-table::
    :header-rows: 1
@@ -602,6 +603,20 @@ and releases 1.3.1 and 1.4 likewise commits 152c83f and 132997a.
      - slice 42,411; top 34,014; 373,302 in all
      - 6,554 (slice), 5,044 (top)
      - make-signoff-clean-1.4.rst, release-1.4.rst
+   * - make-signoff-clean-1.4.1 (d0777d2), release 1.4.1
+     - both
+     - ``make signoff`` from a clean checkout with the release bars at both
+       levels (70.8 minutes): rack_slice SIGNOFF PASS (29), rack_top SIGNOFF
+       PASS (30; mutants 26 of 30), 13 of 13 own checks; DEFs equal release
+       1.4's; hand-off of 29 files
+     - +40.1 (slice sign-off), +52.3 (top sign-off), +27.3 (flat, SS)
+     - 0
+     - +5.4 (slice sign-off, FF), +12.0 (top sign-off), +6.0 (flat, FF)
+     - none
+     - 0 at both levels (default draw)
+     - slice 42,411; top 34,014; 373,302 in all
+     - 6,554 (slice), 5,044 (top)
+     - make-signoff-clean-1.4.1.rst
    * - ci-clean-checkout (065a81f), release 1.4
      - both
      - ``.ci/run`` in a fresh clone with an empty environment and HOME:
