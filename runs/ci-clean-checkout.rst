@@ -307,3 +307,16 @@ environment and ``HOME`` in 20.0 minutes, beside a top DRC draw:
 22 s, ``equiv-slice`` 9 s, ``early-slice`` 115 s, ``check-floorplan`` and
 its bad case 2 s, ``synth-top`` 83 s, ``early-top`` 56 s. The ECO's two CI
 checks are gone with the ECO, and ``release-tests`` takes their place.
+
+Release 1.4.1
+-------------
+
+A fresh clone of commit d0777d2 (release 1.4.1) ran ``.ci/run`` with
+``env -i``, the system's ``PATH`` and an empty ``HOME``, from 11:54:37 to
+12:09:43 on 2026-12-23 (15.1 minutes), on a machine that ran nothing else.
+All 9 checks passed: ``signoff-levels`` 638 s (the mutants of both levels
+pass, the top's at 26 of 30 with no pending row), ``release-tests`` 27 s,
+``place-slice`` 18 s, ``equiv-slice`` 6 s, ``early-slice`` 96 s,
+``check-floorplan`` 3 s and its bad case 0 s, ``synth-top`` 71 s,
+``early-top`` 45 s. The later commits change run records and the README
+only.

@@ -630,3 +630,15 @@ d0777d2.
      - n/a
      - n/a
      - ci-clean-checkout.rst
+   * - ci-clean-checkout (d0777d2), release 1.4.1
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       9 of 9 checks pass in 15.1 minutes, the top's mutants included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst
