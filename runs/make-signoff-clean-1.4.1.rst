@@ -119,9 +119,16 @@ Hand-off
 ``make handoff`` wrote 29 files and ``MANIFEST.txt`` (587 MB). The manifest
 names commit d0777d2 and a clean tree, and its own sha256 begins 3ddd0f6d.
 
-Not run
--------
+Another mutant draw
+-------------------
 
-No review draw of mutants (``--seed``) or of DRC windows was made on this
-release. The seed-2 draws of release 1.4 ran on the same RTL and layouts but
-on a bench without the new case.
+``signoff run signoff/rack_top.toml --only mutants --seed 2 --out
+build/mut-top-seed2 -j 8`` ran on the development tree after the release
+run, with the same RTL and bench (847 s). It caught 27 of 30 and 16 of 20
+control mutants, with the same survivors as on release 1.4's bench (11, 18
+and 27, control 91, 93, 98 and 106; run make-signoff-clean-1.4). Its mutant
+27 is the divider's ``fall_next`` in test mode, not the ``rise_next`` of the
+default draw, and the new case does not reach it.
+
+No DRC draw other than the default one was made on this release. The seed-2
+DRC draw of release 1.4 ran on the same DEFs.
