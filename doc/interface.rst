@@ -415,7 +415,7 @@ stale still reads as valid until the next walk of its connection commits.
 A write of ``MALFORMED`` clears the count of its slice alone, whatever
 ``axil_wdata`` and ``axil_wstrb`` hold, in the cycle in which it reaches the
 slice. The count then starts again from 0, and a clear at 0xFFFF gives 0 like
-any other. Release 1.2 and earlier ignored this write.
+any other.
 
 Bits not listed read 0. ``REORDER``, ``SND_UNA`` and ``RACK`` read 0 while the
 connection is closed, because the state macros are not reset and would

@@ -665,9 +665,9 @@ Malformed inputs
 
 A malformed input is dropped with no effect beyond one count in its slice's
 ``MALFORMED`` counter. The append unit, the sequencer's selection and the
-commit of a walk or rewrite can each count one in the same cycle. From release 1.3 a write of ``MALFORMED`` clears the
-count, and the interface document gives the outcome where a clear meets
-inputs of the same cycle.
+commit of a walk or rewrite can each count one in the same cycle. A write
+of ``MALFORMED`` clears the count, and the interface document gives the
+outcome where a clear meets inputs of the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1433,19 +1433,11 @@ in the slice came to 850 buffers and 157 resized cells.
 Changes after layout
 --------------------
 
-Release 1.3 let the driver clear a slice's malformed-input count by writing
-its ``MALFORMED`` register, as a metal-only ECO on the layouts of release 1.2
-(five spare gates wired into the count's reset, run record
-eco-malformed-clear). Release 1.4 mends two faults of the slice at the
-append path: the newest send time could follow a rewrite written after an
-append that the transmit engine gave later (`Where the compares sit`_), and
-an append freed its queue entry a cycle after an ACK did, so the north pair
-took one append every 3.25 cycles (`Spine, queues and credits`_). The second
-holds the record in the append unit (64 flip-flops beside the tail slot and
-connection that the unit held before) and the first adds 32 flags a slice,
-which the spare cells cannot provide. Release 1.4 therefore carries all three changes
-in its RTL and builds both levels again with the same constraints,
-floorplan and flow. The ECO stage above stays in the flow.
+The layouts are built from the RTL, which carries the ``MALFORMED`` clear
+(`Malformed inputs`_) and the append-path rules (`Where the compares sit`_,
+`Spine, queues and credits`_). The ECO stage above stays in the flow for
+later changes on the routed databases, with the spare cells as their
+reserve.
 
 Power and IR drop
 =================
@@ -1488,8 +1480,8 @@ rails may have at most 2.3 ohm from bump to pin. The PLL's pins and straps
 span 6 um as eight fingers of 0.608 um, 4.9 um of metal, because the kit
 allows no M7 shape wider than 0.64 um (rule M7.W.2 of its deck); each strap
 finger continues a pin finger. This gives about 0.75 ohm from the bump's pad
-to the pin. Solid 6 um pins and straps, as in releases 1.0 and 1.1, break
-that rule (run drc-review). Note that the drop analysis adds the limits'
+to the pin. Solid 6 um pins and straps would break that rule (run
+drc-review). Note that the drop analysis adds the limits'
 2.8 mW for the PLL to the 2.8 mW of its Liberty, so it checks the pair at
 8 mA, where it reads 0.78% (run make-signoff-clean-1.2).
 
