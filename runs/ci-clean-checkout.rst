@@ -320,3 +320,20 @@ pass, the top's at 26 of 30 with no pending row), ``release-tests`` 27 s,
 ``check-floorplan`` 3 s and its bad case 0 s, ``synth-top`` 71 s,
 ``early-top`` 45 s. The later commits change run records and the README
 only.
+
+Kept ECO files and documents (commit a8f42ec)
+---------------------------------------------
+
+Commit a8f42ec keeps the files of the metal-only ECO of releases 1.3 and
+1.3.1 in ``eco/malformed_clear/`` and ``tools/eco_malformed_clear/``, read
+by nothing in the build, and changes documents; RTL, bench, constraints,
+flow and sign-off configurations are those of d0777d2. Before the run,
+``make -pn signoff test handoff layouts THREADS=8`` printed 6,374 lines of
+make's database, none naming those folders or the kept files. A fresh clone
+of a8f42ec ran ``.ci/run`` with ``env -i``, the system's ``PATH`` and an
+empty ``HOME``, from 14:53:29 to 15:09:39 on 2026-12-23 (16.2 minutes), on
+a machine that ran nothing else. All 9 checks passed: ``signoff-levels``
+689 s (mutants: slice 29 of 30 and 18 of 20 in its control draw, top 26 of
+30 and 20 of 20), ``release-tests`` 27 s, ``place-slice`` 18 s,
+``equiv-slice`` 7 s, ``early-slice`` 101 s, ``check-floorplan`` 2 s and its
+bad case 0 s, ``synth-top`` 77 s, ``early-top`` 47 s.

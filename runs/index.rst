@@ -642,3 +642,16 @@ d0777d2.
      - n/a
      - n/a
      - ci-clean-checkout.rst
+   * - ci-clean-checkout (a8f42ec), ECO files kept outside the build
+     - both
+     - ``.ci/run`` in a fresh clone with an empty environment and HOME:
+       9 of 9 checks pass in 16.2 minutes; mutants slice 29 of 30 and 18 of
+       20, top 26 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci-clean-checkout.rst
